@@ -1,0 +1,872 @@
+Penobscot-TSI design plan
+=========================
+
+Penobscot-TSI is the token-selection indexer of a long-context attention core.
+It stores INT4 key sketches of rank 16 for 8,192 tokens, scores every valid
+token against an INT8 query of the same rank and returns the indices of the k
+highest-scoring tokens. The attention core then fetches full keys only for
+those tokens. The indexer runs at 1.125 GHz (889 ps) in ASAP7.
+
+The design has two levels. Eight copies of one hardened slice (``tsi_slice``,
+instances ``u_slice0`` to ``u_slice7``) each hold 1,024 tokens. The top
+(``tsi_indexer``) holds the slices, the shared logic in a strip along the south
+edge and the APB register block. Every slice copy is instantiated without
+parameter overrides, so you can treat the slices as identical. The top adds
+1,024 times the slice number to every offset it drains, decodes key addresses
+and drives per-slice values on each slice's own pins.
+
+The ports, registers, transfer rules and pin order are given in the interface
+specification. This plan gives the selection algorithm,
+the candidate buffer, the cycle budget, clocking and resets, the floorplan and
+the constraints.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slice unit
+     - Function
+   * - key-load path
+     - Writes a key pair from the top into two of the four key banks.
+   * - key banks
+     - Four ``tsi_sram_256x64``. Token offset o is in bank o[1:0] at row o[9:2].
+   * - score array
+     - ``LANES`` dot-product lanes, each summing 16 INT4 x INT8 products to a
+       16-bit signed score.
+   * - select unit
+     - Compares scores with two pivots, writes (score, offset) into three
+       bucket regions, counts them and keeps each bucket's minimum and maximum.
+   * - candidate buffer
+     - Two sets (A and B) of four ``tsi_sram_256x32``, 1,024 entries a set.
+   * - slice drain
+     - Reads committed entries and sends up to four offsets a cycle to the top.
+   * - pass control
+     - Runs the sample, score and refine passes on commands from the top.
+
+The score pipeline has at least four stages: bank read with the macro output
+registered, products, adder tree and score register. A skid FIFO in front of
+the select unit absorbs the contents of the pipeline. The pass control issues
+a key read only when the FIFO has room for everything in flight, so a bank
+conflict in the candidate buffer never reaches the key banks combinationally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Top unit
+     - Function
+   * - query path
+     - Input register at the south edge, a broadcast register in the middle of
+       the strip, a register below each column, then the slice input register.
+   * - key-load path
+     - Input register, a FIFO of four pairs, slice decode and the hold rule.
+   * - pivot chooser
+     - Collects the samples of all slices and chooses the score-pass pivots.
+   * - decision unit
+     - Sums the eight slices' counts in a pipelined adder, chooses the bucket,
+       detects the final decision and computes refine pivots.
+   * - pass sequencer
+     - Sends SAMPLE, SCORE, DECIDE and REFINE commands to all slices.
+   * - drain arbiter
+     - Takes offsets from up to two slices a cycle and packs them into beats of
+       up to eight indices.
+   * - APB register block
+     - Registers in ``apb_clk`` and the crossings to ``core_clk``.
+   * - reset and test
+     - Reset synchronizers of both domains, the reset pipeline to the slices
+       and scan control.
+
+Every slice port is registered inside the slice, and every indexer input is
+registered before any logic.
+
+Selection
+---------
+
+A query runs one sample pass, one score pass and then refine passes until the
+k-th score is isolated. Let N be the number of valid tokens taken at the
+query's handshake and T = min(k, N) the number of indices the query returns.
+Slice s holds n_s = min(max(N - 1024 s, 0), 1024) valid tokens, at offsets
+0 to n_s - 1. Tokens at or beyond N are neither scored into the buffer nor
+counted. When T = 0 no pass runs and the query returns one empty beat.
+
+Sample pass
+~~~~~~~~~~~
+
+Each slice with n_s > 0 scores 16 sample tokens at offsets
+floor(j n_s / 16) for j = 0 to 15. Duplicate offsets (n_s < 16) count as
+separate samples. A slice with n_s = 0 reads no bank and its samples are
+ignored. The top collects the S samples of the slices with n_s > 0 (16 from
+each) and sorts them in descending order, v_1 >= v_2 >= ... >= v_S. It then
+sets the rank and the pivots:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Value
+     - Rule
+   * - rank r
+     - ceil(k S / N) when k < N, else S
+   * - high pivot H
+     - v_(r-14) when r - 14 >= 1, else 32,767
+   * - low pivot L
+     - v_(r+14) when r + 14 <= S, else -32,768
+
+The sample pass uses only the key banks, the score array and the result bus,
+so it can run in a slice while the previous query still refines and drains.
+
+Score and refine passes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass sorts every token of its source into three buckets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bucket
+     - Scores
+   * - above
+     - s > H
+   * - between
+     - L <= s <= H
+   * - below
+     - s < L
+
+The score pass reads the key banks and scores offsets 0 to n_s - 1. A refine
+pass reads the (score, offset) entries of the refined bucket straight from the
+candidate buffer into the select unit, bypassing the score array. After either
+pass each slice reports its three counts, then the minimum and maximum score
+of each bucket.
+
+Decision
+~~~~~~~~
+
+After every pass the top sums the counts (A, B and W for above, between and
+below) and decides with R = T - C, where C is the number of indices committed
+so far:
+
+#. If A >= R, the k-th score is in above.
+#. Otherwise, if A + B >= R, above is committed, R drops by A and the k-th
+   score is in between.
+#. Otherwise above and between are committed, R drops by A + B and the k-th
+   score is in below.
+
+Buckets above the chosen bucket b are committed and start to drain at once.
+Buckets below it are discarded. Let c_b be the count of b, and m and M its
+minimum and maximum over the slices that have entries in it. The decision is
+final in two cases:
+
+* c_b = R. Every slice then takes all its entries of b.
+* m = M, so every score in b is equal. Slice s then takes
+  t_s = min(max(R - sum of c_(b,j) for j < s, 0), c_(b,s)) entries, which
+  fills the takes from slice 0 upwards.
+
+Otherwise b is refined. The pivots of the refine pass split b's range into
+thirds. With w = M - m + 1 (at least 2),
+
+* L = m + floor(w / 3)
+* H = m + floor(2 w / 3) - 1
+
+When k >= N, the score pass has L = -32,768. Below is then empty, between
+holds every token that above does not, and the first decision is final with
+every valid token taken. A query with 0 < N <= k therefore runs exactly one
+pass.
+
+Bound on the number of passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refine pivots leave three ranges of width floor(w / 3),
+floor(2w / 3) - floor(w / 3) and w - floor(2w / 3) = ceil(w / 3). None is
+wider than ceil(w / 3), and each is narrower than w for w >= 2. Scores run
+from -16,256 to 16,384, which is 32,641 values, so the bucket chosen after the
+score pass is at most 32,641 wide. The widest bucket after each refine pass is
+then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refine pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Widest bucket
+     - 32,641
+     - 10,881
+     - 3,627
+     - 1,209
+     - 403
+     - 135
+     - 45
+     - 15
+     - 5
+     - 2
+     - 1
+
+A bucket of width 1 holds a single score, so the decision after the tenth
+refine pass is always final. A query runs at most 11 select passes (one score
+pass and ten refine passes). The testbench reads PASS_COUNT after each query
+and checks it against the reference model and against this bound. The bound
+can be reached. The model's deepest case has k = 1 and N = 1,024, one token
+scoring 14,455, one token at H + 1 of each refine pass and every other token
+at -12,680, and it takes 11 passes.
+
+Every index of a token scoring above the k-th score is returned. Among tokens
+whose score equals the k-th score the choice is free, and exactly T indices are
+returned in total. The rules above fix how many indices each slice returns, but
+not which of its tied tokens.
+
+Candidate buffer
+----------------
+
+A candidate entry is 32 bits wide. Bits [15:0] hold the score, [25:16] the
+offset and bit 26 the valid bit. Bits [31:27] are zero. Entry e of a set is in
+bank e[1:0] at row e[9:2]. Set A is banks 0 to 3 and set B is banks 4 to 7.
+
+Regions
+~~~~~~~
+
+Each set keeps the entries already committed at its bottom, from entry 0 up to
+its committed top. Both committed tops are 0 at the start of a query. A pass
+reads from its source and writes three regions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Placement
+   * - above
+     - Grows up from the committed top of the destination set.
+   * - below
+     - Grows down from entry 1,023 of the destination set.
+   * - between
+     - Grows up from the committed top of the source set and never passes the
+       read pointer.
+
+For every between entry the below region also takes one filler entry with the
+valid bit clear. In the score pass the destination set then takes exactly one
+write per bank in every cycle with four tokens a cycle, because the below
+pointer always stands one bank behind the above pointer. The score pass
+therefore never stalls. Refine passes skip fillers when they read. A refine
+pass may write fillers or not, and the space argument below holds either way.
+
+The score pass has set A as destination and set B as the source of the between
+region. When a committed above or between region starts exactly at its set's
+committed top, the commit simply moves that top. After a decision that refines
+above or below, the two sets swap roles, because the refined bucket lies in the
+destination. After a decision that refines between, they keep them. In every
+case the set that holds the refined bucket becomes the source.
+
+A region that grows down is read from its lowest entry upwards. The between
+region of the next pass then starts at the source's committed top, below that
+lowest entry, and cannot overtake the read pointer.
+
+Why the regions fit
+~~~~~~~~~~~~~~~~~~~
+
+Every valid token of a slice is at any time in exactly one committed region,
+the region being refined or a discarded region. The destination takes the
+above and below entries and at most one filler for each between entry, which
+is never more than the entries read. The committed entries of both sets plus
+the refined region never exceed n_s <= 1,024, so no region runs into another.
+
+Final region
+~~~~~~~~~~~~
+
+A below bucket is committed only by the last decision of a query (k >= N, or a
+tie at the k-th score in below). The last decision therefore names, in each
+slice, a final region (its set, start, count and direction). The slice drains
+its committed regions first and then the first t_s valid entries of the final
+region, in the region's own order. Once that drain is done, both committed tops
+return to 0.
+
+Bank access order
+~~~~~~~~~~~~~~~~~
+
+Each candidate bank serves one access a cycle. The drain read wins, then pass
+reads, then pass writes. A pass access that loses its bank stalls the select
+unit and raises the slice's ``stall`` output, which STALL_COUNT adds up.
+
+Narrow slices
+~~~~~~~~~~~~~
+
+The slice works with ``LANES`` of 2, 3 and 4. With fewer than four lanes the
+score pass walks the four key banks in rotation (three lanes take 342 rows of
+reads) and the select unit either packs scores into groups of four or stalls.
+The slice RTL states which.
+
+Cycle budget
+------------
+
+The requirement is that a query with k = 2,048 over 8,192 tokens completes
+within 1,200 cycles of its handshake on the sustained workload, with four
+lanes. The sustained workload offers each query as soon as ``query_ready``
+allows, with random sketches over all tokens and ``index_ready`` held high.
+``query_ready`` rises when the running query has finished its score pass, so
+a new query waits for the running one to finish draining before its own score
+pass can start. Its sample pass and pivot choice run during that wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Step
+     - Rate or rule
+     - Cycles
+   * - wait for the previous query's drain
+     - the previous query's time after its score pass
+     - 270
+   * - sample pass and pivot choice
+     - 16 tokens a slice, then the pivot chooser, during the wait
+     - 0
+   * - score pass
+     - 1,024 tokens at four a cycle, pipeline and three result beats
+     - 270
+   * - first decision
+     - turnaround limit
+     - 8
+   * - refine passes
+     - about 20 cycles each plus the region read, during the drain
+     - 0
+   * - drain of 2,048 indices
+     - eight indices a beat, then the arbiter and output registers
+     - 270
+   * - total from the handshake
+     -
+     - about 820
+
+This budget holds when the score pass brackets the k-th score, so that its
+first decision commits most of the 2,048 indices and the refine passes run
+while they drain. The reference model shows that the sample window of the
+pivot rule (v_(r-2) to v_(r+2) out of 128 samples) often misses. With random
+sketches and random queries (``python3 model/tsi_model.py --statistics --count
+400``) the score pass chose each bucket as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bucket chosen
+     - Queries of 400
+     - Largest slice region to refine, mean
+     - Largest slice region to refine, max
+   * - above
+     - 112
+     - 302
+     - 375
+   * - between
+     - 154
+     - 49
+     - 115
+   * - below
+     - 134
+     - 812
+     - 871
+
+The same run takes 7.38 passes on average (6.4 refine passes). When above is
+refined nothing drains until the first refine pass ends, and when below is
+refined that pass reads up to 871 entries, which is at least 218 cycles at
+four entries a cycle. With about 20 cycles of overhead for each refine pass
+and four entries read a cycle, the time after the score pass is about 420
+cycles on average and up to about 640. A sustained query then takes about
+1,100 cycles on average and up to about 1,500. These are estimates from the
+model's pass log and the stated rates, not measurements. A refine pass that
+reads fewer than four entries a cycle makes them worse. The sustained run of
+the testbench measures the real figure (``FIGURE query_cycles``).
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 889 ps
+     - all slice logic, the query, key and index interfaces
+   * - ``apb_clk``
+     - 10 ns
+     - APB register block, asynchronous to ``core_clk``
+   * - both, mode ``shift``
+     - 10 ns
+     - scan shift, with ``scan_en`` and ``test_mode`` set
+
+Multi-bit values cross between the domains only as held data qualified by a
+toggle that passes a two-flop synchronizer (``tsi_sync_bit``). Crossings and
+the reset inputs are bounded by ``set_max_delay`` of one ``core_clk`` period.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asserted asynchronously by
+the outside. In each domain the raw reset passes a two-flop synchronizer
+(``tsi_reset_sync``) whose output is the synchronous reset of every other flop
+in that domain. Both assertion and release are synchronized. The raw reset is
+used only to force ``query_ready``, ``key_ready`` and ``index_valid`` low
+through a gate at the output, so that no port accepts a transfer in the cycle
+a reset arrives. Every flop uses a synchronous reset, because the kit's scan
+flops have no asynchronous reset.
+
+Each domain also synchronizes the other domain's reset and uses it to reset
+its own end of every crossing. Either reset therefore resets both ends. The
+reset must be held for at least 16 ``core_clk`` and 4 ``apb_clk`` cycles with
+both clocks running.
+
+Reset pipeline to the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices are far from the strip, so their ``core_rst_n`` comes from a
+register pipeline with the same depth as the query broadcast (at most five
+stages). A counter in the top keeps ``query_ready`` and ``key_ready`` low
+after release until the release has reached every slice. After either reset
+the APB side sends CONTROL and VALID_TOKENS to the core again. After a core
+reset both ready outputs wait for that refresh, and after an APB reset alone
+``query_ready`` does. The interface specification gives the outcome at the
+ports.
+
+Test mode and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``test_mode`` the output of each reset synchronizer is replaced by its raw
+reset input, so that the tester drives resets directly. Clock gates are
+instances of ``tsi_clock_gate`` (the kit's ICGx1 cell). The enable of every
+gate is ORed with its domain's synchronous reset, so that the flops behind it
+take their reset values, and its test enable is ``scan_en``. Gates are used for
+wide registers that load rarely (the query vector, pivots, sample store, held
+query and APB holding registers).
+
+Scan chains
+~~~~~~~~~~~
+
+The indexer has 18 scan chains. Only the reset synchronizers' own flops are
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Chain
+     - Flops
+   * - 2s and 2s + 1
+     - slice s (its ``scan_in[0]`` and ``scan_in[1]``), s = 0 to 7
+   * - 16
+     - the top's ``core_clk`` flops
+   * - 17
+     - the top's ``apb_clk`` flops
+
+The RTL ties every ``scan_out`` low. The flow stitches the chains.
+
+Floorplan
+---------
+
+Indexer
+~~~~~~~
+
+The indexer is a rectangle of about 3:2. Its long south edge faces the
+attention core and carries every wide interface, and APB, its clock and reset
+and the scan ports enter on the west edge. The pin order is the attention
+core's and is listed in the interface specification. It is frozen with the
+outline.
+
+The slices stand in two rows of four above a south strip that holds all top
+logic. The pivot chooser, decision unit and drain arbiter sit in the middle of
+the strip. Slice s is in column s mod 4, counted from the west, with slices 0 to
+3 in the lower row. The channels between slices are plain and at most 10 um
+wide. The first estimate gives the following outline, which the trial
+synthesis will set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Derivation
+     - Size
+   * - slice
+     - see below
+     - 126 x 138 um
+   * - die width
+     - 4 x 126 + 3 x 10 + 2 x 3 um at the west and east edges
+     - 540 um
+   * - die height
+     - 50 um strip + 138 + 10 + 138 um
+     - 336 um
+   * - aspect ratio
+     - 540 / 336
+     - 1.61
+
+Over the slices the top has only M7, which is vertical. Every horizontal top
+wire therefore runs in the strip on M2, M4 and M6, and the upper row's buses
+reach the strip on M7 over the lower row. The strip height is set by the wires
+that cross its middle. The query and key pins lie mostly east of the middle
+and the index pins west of it, and the arbiter and decision logic sit in the middle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires crossing the middle of the strip
+     - Count
+   * - broadcast to the two west columns (data 128, key pair 9, four key
+       strobes, command 7, four take counts of 11, pivots 32, reset 1)
+     - 225
+   * - results of the four west slices (4 x 51)
+     - 204
+   * - drain of the four west slices (4 x 46) and their stall bits
+     - 188
+   * - ``index_`` bus from the arbiter to the west pins
+     - 119
+   * - total
+     - 736
+
+M4 and M6 give 36.5 horizontal tracks per um. A 50 um strip then has 1,823
+tracks, or 1,367 after a quarter is lost to power, vias and blockages. The
+buses take 54 % of those, which leaves the rest for the strip's own logic and
+clock. A 35 um strip would leave 957 tracks, of which the buses would take
+77 % before any wiring of the strip itself, so the strip must be at least
+50 um tall.
+
+Slice
+~~~~~
+
+Inside a slice the four key banks stand in the top row and the eight candidate
+banks in a second row. Between the two rows lies the score array, directly
+under the key banks, so that the bank read into the first product stage is
+short. The select unit and slice drain lie under the candidate banks, and the
+port registers along the south edge. Both rows are placed as back-to-back
+mirrored pairs, so that every pin edge faces a channel that opens south to the
+logic. All slice pins are on the slice's south edge on M5, in the order that
+the interface specification lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Derivation
+     - Area (um²)
+   * - key banks
+     - 4 x 16.72 x 42.0 um
+     - 2,809
+   * - candidate banks
+     - 8 x 8.36 x 42.0 um
+     - 2,809
+   * - slice outline
+     - 126 x 138 um
+     - 17,388
+   * - row area left beside the macros
+     - before halos
+     - 11,770
+
+Both macro rows are 66.9 um wide without channels. Utilization is the
+standard-cell area over the row area that the macros and their halos leave,
+and its target is 53 %. The first estimate therefore holds if the slice's
+24,000 cells average at most 0.26 um² (0.53 x 11,770 / 24,000), and somewhat
+less once the halos are set. Once the trial synthesis gives the cell area, the outline keeps
+its height and takes the width that gives 53 %.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signals
+     - Power
+   * - slice
+     - M1 to M6
+     - straps and supply pins on M6
+   * - top
+     - M1 to M7
+     - grid on M8 and M9
+
+Static IR drop is limited to 3 % per rail at the SS corner (0.63 V), shared
+between the levels because their drops add. The slice takes 1 % (6.3 mV) and
+the top grid 2 % (12.6 mV). Sign-off takes 2.5 mW for each 256x64 macro and
+1.5 mW for each 256x32 macro, which is 22 mW of macro power per slice and
+176 mW for the indexer, plus the logic power from the workload's activity.
+
+The top grid is fed as from the chip's bump array. For each rail a 16 um pad
+on M9 stands at every 50 um, and the straps under each pad are given to
+sign-off as feed points. The VSS pads are offset by 25 um to the east of the
+VDD pads. The 1 % and 2 % split is checked again after the first IR run of
+the slice.
+
+Timing constraints
+------------------
+
+Every level has one SDC per mode (``func`` and ``shift``), arranged by clock
+and interface. Setup is checked at SS (0.63 V, 100 C) and hold at both SS and
+FF, with 5 % OCV and an uncertainty of 27 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Interface of the indexer
+     - Ports
+     - Delay
+   * - query
+     - ``query_*`` inputs, ``query_ready`` output
+     - 355 ps
+   * - key write
+     - ``key_*`` inputs, ``key_ready`` output
+     - 400 ps
+   * - indices
+     - ``index_*`` outputs, ``index_ready`` input
+     - 355 ps
+   * - APB
+     - ``apb_p*``
+     - 4 ns
+
+Delays are counted from the mean clock arrival at the registers. The limits
+give no driver or load, so each SDC states its own. A mid-size buffer drives
+every input, and each output sees the attention core's pin and a short wire.
+
+The slice has one SDC per mode that holds at all eight placements, with a
+budget on every port. Every slice port is registered inside the slice, so a
+budget splits one ``core_clk`` period between the top's wire and the slice's
+own path from the pin to its register (or from its register to the pin). The
+budgets may be revised once, after the first flat run. Flat timing reads both
+levels' netlists and parasitics at all eight instances and is the sign-off
+for the slice boundary.
+
+Trial synthesis
+---------------
+
+``LANES`` is set once, to the value whose slice comes nearest 24,000 cells.
+The top is estimated at 12,000 cells, mostly pipeline registers. The limits are
+48,000 cells for the slice and 24,000 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Slice cells
+     - Score array cells
+     - Cell area (um²)
+   * - 2
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 3
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 4
+     - to be measured
+     - to be measured
+     - to be measured
+
+Budget record
+-------------
+
+The first column gives the initial budget of each slice port group as the
+external delay in the slice SDC (the share of the 889 ps period that the top
+uses). Each side gets half the period at first, because the port registers
+sit at the slice's south edge and the longest top wire, from a column register
+in the strip to the upper row, is only about 175 um. The later columns are
+filled after the flat runs. A slack there is the worst over the eight
+instances, followed by the instance in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Initial budget
+     - Worst flat slack, first run
+     - Revised budget
+     - Worst flat slack, final
+   * - ``key_write``, ``key_pair``
+     - in
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``broadcast_data``
+     - in
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``command_*``
+     - in
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``drain_ready``
+     - in
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``core_rst_n``
+     - in
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``result_*``
+     - out
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``drain_valid``, ``drain_mask``, ``drain_offset``
+     - out
+     - 445 ps
+     - pending
+     - pending
+     - pending
+   * - ``stall``
+     - out
+     - 445 ps
+     - pending
+     - pending
+     - pending
+
+The worst flat slack of each port group at every instance is recorded below
+for the first run and again for the final run.
+
+.. list-table:: Worst flat slack by instance, first run
+   :header-rows: 1
+
+   * - Port group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+     - u_slice4
+     - u_slice5
+     - u_slice6
+     - u_slice7
+   * - ``key_write``, ``key_pair``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``broadcast_data``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``command_*``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``drain_ready``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``core_rst_n``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``result_*``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``drain_valid``, ``drain_mask``, ``drain_offset``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``stall``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+Verification
+------------
+
+The reference model (model/tsi_model.py) implements the selection rules above
+pass for pass. The testbench takes its expected results from it, and the
+model's ``--selftest`` option checks the model against a sorted list on random and
+directed cases. The self-checking testbench runs these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - sustained queries with k = 2,048 over 8,192 random sketches, prints
+       ``FIGURE query_cycles``, the spacing of handshakes and the stall count
+   * - ``+test=ties``
+     - few distinct key values, ties at the k-th score in each bucket, k >= N
+   * - ``+test=back_to_back``
+     - a query offered in every cycle
+   * - ``+test=corner_k``
+     - k = 0, 1, N and above N, N = 0, partial N
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic and an access right after it
+   * - ``+test=reset_apb``
+     - APB reset alone in mid-traffic and an access right after it
+   * - ``+test=key_order``
+     - key writes against a query handshake, two writes to one pair, N
+       changed during a query
+   * - ``+test=apb_regs``
+     - register map, refused writes and counters
+   * - ``+test=backpressure``
+     - random ``index_ready``
+
+The RTL asserts the 5-cycle query latency from the south-edge input register
+to every slice's input register, the 8-cycle turnaround from the last slice's
+count register to the decision registered in every slice, and one access per
+candidate bank per cycle.
