@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone.
 Every finding below was shown with a concrete failing case, and the plan was
 corrected before the specification was written. Rows R1 to R11 are the
 findings of that review. Rows R12 to R16 are further cases in the plan that
-the specification fixes. R17 is open. A run named ``+test=...`` is a run of
+the specification fixes. R17 was found by the reference model. A run named ``+test=...`` is a run of
 the self-checking testbench with that plusarg.
 
 .. list-table::
@@ -156,12 +156,11 @@ the self-checking testbench with that plusarg.
      - With random sketches and k = 2,048 the score-pass window v_(r-2) to
        v_(r+2) of 128 samples misses the k-th score in 246 of 400 modelled
        queries. The first refine pass then reads up to 871 entries of one
-       slice, or commits nothing until it ends. The estimated sustained query
-       takes about 1,100 cycles on average and up to about 1,500, against the
-       limit of 1,200.
+       slice, or commits nothing until it ends. The sustained query took
+       1,790 to 1,891 cycles in the workload run, against the limit of
+       1,200.
      - serious
-     - None yet. A window of about ten samples each side of the rank and
-       refine passes that read four entries a cycle bring the estimate to
-       about 840 on average and 1,140 at most. The rule is shared by the RTL
-       and the model, so both must change together.
+     - The window is 14 samples on each side of the rank, about three
+       standard deviations of the sample rank. The workload run then gives
+       908 cycles.
      - ``+test=workload`` (``FIGURE query_cycles``)

@@ -1,0 +1,94 @@
+{
+ "top": "tsi_slice",
+ "files": [
+  "rtl/common/tsi_clock_gate.v",
+  "rtl/common/tsi_sram_256x32.v",
+  "rtl/common/tsi_sram_256x64.v",
+  "rtl/slice/tsi_slice.v",
+  "rtl/slice/tsi_slice_candidate_buffer.v",
+  "rtl/slice/tsi_slice_dot_product.v",
+  "rtl/slice/tsi_slice_drain.v",
+  "rtl/slice/tsi_slice_key_store.v",
+  "rtl/slice/tsi_slice_pass_control.v",
+  "rtl/slice/tsi_slice_refine_read.v",
+  "rtl/slice/tsi_slice_result.v",
+  "rtl/slice/tsi_slice_sample_store.v",
+  "rtl/slice/tsi_slice_score_array.v",
+  "rtl/slice/tsi_slice_score_issue.v",
+  "rtl/slice/tsi_slice_select.v",
+  "rtl/slice/tsi_slice_skid_fifo.v",
+  "rtl/slice/tsi_slice_write_queue.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.889,
+   "target_ns": 0.889
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "tsi_indexer_tb",
+  "files": [
+   "rtl/common/tsi_reset_sync.v",
+   "rtl/common/tsi_sync_bit.v",
+   "rtl/top/tsi_apb_registers.v",
+   "rtl/top/tsi_broadcast_column.v",
+   "rtl/top/tsi_decision.v",
+   "rtl/top/tsi_drain_arbiter.v",
+   "rtl/top/tsi_index_port.v",
+   "rtl/top/tsi_indexer.v",
+   "rtl/top/tsi_key_path.v",
+   "rtl/top/tsi_pivot_chooser.v",
+   "rtl/top/tsi_query_port.v",
+   "rtl/top/tsi_register_bridge.v",
+   "rtl/top/tsi_reset_control.v",
+   "rtl/top/tsi_sequencer.v",
+   "tb/tsi_indexer_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 20,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload",
+   "+test=ties",
+   "+test=back_to_back",
+   "+test=corner_k",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=key_order",
+   "+test=apb_regs",
+   "+test=backpressure"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/tsi_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/slice.mk",
+  "sdc": [
+   "constraints/slice_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
