@@ -1,0 +1,40 @@
+# Simulator command lines for the testbench
+
+ifndef SIM_MK_INCLUDED
+SIM_MK_INCLUDED := 1
+
+SIM ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+BENCH_VERILATOR ?= verilator
+BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+
+# Pass a run when its last line of bench output says so
+bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+$(BENCH_BUILD)/sources.f: $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+# Four-state run: poppy compiles and runs in one call, keeping its work in a cache
+sim-%: $(BENCH_BUILD)/sources.f
+	@echo "sim: run $*"
+	cd $(ROOT) && $(SIM) sim -f $(BENCH_BUILD)/sources.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+		--timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(BENCH_BUILD)/poppy \
+		+test=$* +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/sim-$*.log
+	@$(call bench_verdict,$(BENCH_BUILD)/sim-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(BENCH_BUILD)/sim-$*.log; exit 1; }
+
+# Two-state build, as the sign-off bench check builds it
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	@echo "bench: building the two-state testbench"
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(@F) $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+bench-%: $(BENCH_BINARY)
+	@echo "bench: run $*"
+	cd $(ROOT) && $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/bench-$*.log
+	@$(call bench_verdict,$(BENCH_BUILD)/bench-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(BENCH_BUILD)/bench-$*.log; exit 1; }
+
+endif
