@@ -1,0 +1,18 @@
+# Slice views for the top
+
+source $::env(ROOT)/flow/common/setup.tcl
+set folder $::env(SLICE_BUILD)
+read_db $folder/place.odb
+
+# Read the constraints without input drivers
+set ::slice_views 1
+source $::env(ROOT)/flow/common/constraints.tcl
+estimate_parasitics -placement
+
+# Write this corner's timing model, and the outline with the slow corner
+file mkdir $folder/abstract
+set corner $::env(FLOW_CORNERS)
+write_timing_model -library_name tsi_slice_$corner $folder/abstract/tsi_slice_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/abstract/tsi_slice.lef
+}
