@@ -142,7 +142,8 @@ the self-checking testbench with that plusarg.
        nothing says which keys the next query sees.
      - minor
      - The specification states that pairs not yet written are discarded, at
-       most 10, and that the key banks keep their contents.
+       most 5 (four in the FIFO and one in the broadcast register), and that the
+       key banks keep their contents.
      - ``+test=reset_core``
    * - R16
      - A key pair accepted in the same cycle as a query handshake could reach

@@ -206,6 +206,11 @@ Queries
 * the running query, if there is one, has finished its score pass,
 * the key FIFO holds no pair.
 
+``query_ready`` is never high in two cycles running, because the handshake is
+seen a cycle later, so a sender must hold ``query_valid`` until the transfer.
+While ``query_valid`` is high ``key_ready`` stays low, so that a steady key
+stream cannot keep a pair in the FIFO and hold every query out.
+
 At most two queries are therefore in the indexer, the running one (refining
 and draining) and the next one (sampled, waiting for the running one to
 drain). A query takes ``query_k``, ``query_head`` and the core's copy of
@@ -335,9 +340,9 @@ so no port accepts a transfer while the logic behind it is in reset.
    * - ``core_rst_n`` alone
      - Queries in flight are abandoned and their remaining beats are never
        sent. The key banks keep their contents. Pairs accepted but not yet
-       written are discarded, at most 10 of them (one in the input register,
-       four in the FIFO and one in each of at most five stages to the key
-       banks). The counters are cleared. APB accesses other than to ID end
+       written are discarded, at most 5 of them (four in the FIFO and one in
+       the broadcast register). Rewrite the last five pairs you sent before
+       the reset. The counters are cleared. APB accesses other than to ID end
        with ``apb_pslverr`` until the APB side has seen the release, and an
        access already waiting for the core when the reset arrives ends the
        same way and leaves the registers unchanged.
@@ -345,13 +350,14 @@ so no port accepts a transfer while the logic behind it is in reset.
      - CONTROL and VALID_TOKENS return to their reset values and the APB side
        sends them to the core again. ``query_ready`` falls within three
        ``core_clk`` cycles of ``apb_rst_n`` falling and stays low until that
-       refresh has landed. Queries already accepted run to their end with the
-       N they took. ``key_ready`` and ``index_valid`` are not affected.
+       refresh has landed, and so does ``key_ready``. Queries already accepted
+       run to their end with the N they took. ``index_valid`` is not
+       affected.
    * - first cycle after ``core_rst_n`` rises
      - ``query_ready`` and ``key_ready`` stay low until the release has passed
-       the synchronizer (two ``core_clk`` edges), reached every slice through
-       the reset pipeline (at most five cycles) and the APB side has sent
-       CONTROL and VALID_TOKENS again. A valid held by the sender waits and is
+       the synchronizer (two ``core_clk`` edges), eight more cycles have let it
+       reach every slice, and the APB side has sent CONTROL and VALID_TOKENS
+       again (about 40 ``core_clk`` cycles in all with a 10 ns ``apb_clk``). A valid held by the sender waits and is
        accepted once ready rises.
    * - first cycle after ``apb_rst_n`` rises
      - The APB side stays in reset for two more ``apb_clk`` edges. An access
