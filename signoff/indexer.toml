@@ -1,4 +1,4 @@
-include = "signoff/indexer.limits.toml"
+include = ["signoff/indexer.limits.toml", "signoff/indexer_power.toml"]
 design = "designs/indexer.json"
 patience = 3
 
@@ -28,6 +28,30 @@ sdc = ["constraints/indexer_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/indexer_shift.sdc"]
+
+# Driver and load that the constraints state for every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan shift: the tester drives and samples at 40% of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports in functional mode: half the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[rebuilt]]
+committed = "signoff/indexer_power.toml"
+built = "build/indexer/power_sources.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one check and keep its log
+check() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log"
+    fi
+}
+
+# Accept a sign-off run only when no check in it failed
+signoff_checked() {
+    local out=$1
+    shift
+    signoff run "$@" --out "$out" > "$out.txt" 2>&1
+    local status=$?
+    cat "$out.txt"
+    [ $status -eq 0 ] || return 1
+    ! grep -qE '^(FAIL|ERROR) ' "$out.txt"
+}
+
+# Specification and model
+check lock signoff lock
+check model python3 model/tsi_model.py --selftest --seed 1
+check cases make cases-check
+
+# Testbench and mutants at both levels
+check indexer-function signoff_checked build/signoff/ci_indexer signoff/indexer.toml --only lock,design,bench,mutants
+check slice-function signoff_checked build/signoff/ci_slice signoff/slice.toml --only lock,design,bench,mutants
+
+# Slice flow through global placement, then equivalence
+check slice-place make slice-place
+check slice-equiv make slice-equiv
+check slice-floorplan-targets make slice-check
+
+# Constraints of every level before routing
+check slice-early signoff_checked build/signoff/ci_slice_early signoff/slice.toml --early build/slice/place.def
+check indexer-synth make indexer-synth
+check indexer-early signoff_checked build/signoff/ci_indexer_early signoff/indexer.toml --early build/indexer/synth.v
+
+echo "ci: failed checks: ${failures[*]:-none}"
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
