@@ -18,8 +18,14 @@ help:
 
 .PHONY: help
 
+# Floorplan and scan targets of the placed slice
+slice-check: $(BUILD)/slice/place.odb
+	@echo "slice: floorplan check"
+	cd $(BUILD)/slice && ROOT=$(ROOT) CHECK_DEF=$(BUILD)/slice/place.def CHECK_LEVEL=slice \
+		$(PNR_RUN) $(ROOT)/scripts/check_floorplan.tcl
+
 # Checks of every landing
 test:
 	bash scripts/ci_checks.sh
 
-.PHONY: test
+.PHONY: test slice-check
