@@ -2,12 +2,14 @@
 
 source $::env(ROOT)/flow/common/setup.tcl
 set folder $::env(SLICE_BUILD)
-read_db $folder/place.odb
+read_db $folder/final.odb
 
-# Read the constraints without input drivers
+# Read the constraints without input drivers, against the built tree and the extracted wires
 set ::slice_views 1
+set ::clock_tree_built 1
 source $::env(ROOT)/flow/common/constraints.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $folder/final.spef
 
 # Write this corner's timing model, and the outline with the slow corner
 file mkdir $folder/abstract
