@@ -67,7 +67,10 @@
    "+test=reset_apb",
    "+test=key_order",
    "+test=apb_regs",
-   "+test=backpressure"
+   "+test=backpressure",
+   "+test=single_slice",
+   "+test=sample_timing",
+   "+test=pivot_samples"
   ]
  },
  "spec": "doc/plan.rst",

@@ -845,6 +845,14 @@ directed cases. The self-checking testbench runs these cases:
      - register map, refused writes and counters
    * - ``+test=backpressure``
      - random ``index_ready``
+   * - ``+test=single_slice``
+     - N = 1,024, so that slice 0 alone works, with refine passes and the
+       drain meeting on its banks and the next query sampled mid-refine
+   * - ``+test=sample_timing``
+     - the next query's sample pass moved across short refine passes
+   * - ``+test=pivot_samples``
+     - sampled tokens that mislead the pivots, so that the score pass refines
+       above and below
 
 The RTL asserts the 5-cycle query latency from the south-edge input register
 to every slice's input register, the 8-cycle turnaround from the last slice's

@@ -15,6 +15,8 @@ module tsi_indexer_tb;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_ERRORS = 25;
+  localparam int SWEEP_ROUNDS = 16;
+  localparam int RESET_CYCLES = 50;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -861,6 +863,24 @@ module tsi_indexer_tb;
       fail("query 3 was not abandoned by the core reset in its drain");
     check_counters();
     expect_register(ADDR_VALID_TOKENS, TOKENS, 32'h0000_3fff, "VALID_TOKENS after the write caught by the reset");
+
+    // Reset the core again as soon as query_ready rises, while the
+    // acknowledge of the refresh is still on its way to the APB side
+    write_register(ADDR_CONTROL, 1, "CONTROL");
+    assert_core_reset();
+    wait_cycles(RESET_CYCLES);
+    release_core_reset();
+    next_cycle();
+    while (query_ready_seen !== 1'b1)
+      next_cycle();
+    assert_core_reset();
+    wait_cycles(RESET_CYCLES);
+    release_core_reset();
+    offer_query(5);
+    wait_done(5);
+    check_counters();
+    expect_register(ADDR_VALID_TOKENS, TOKENS, 32'h0000_3fff, "VALID_TOKENS after a reset in the refresh");
+    expect_register(ADDR_CONTROL, 1, 32'h0000_0001, "CONTROL after a reset in the refresh");
   endtask
 
   // APB reset alone while a query runs and a write waits for the core
@@ -970,6 +990,82 @@ module tsi_indexer_tb;
     run_in_turn(3, 3);
   endtask
 
+  // Require stall cycles since the last counter check
+  task automatic expect_stalls(input string reason);
+    longint earlier;
+    earlier = last_stall_count;
+    check_counters();
+    if (last_stall_count <= earlier)
+      fail($sformatf("STALL_COUNT did not rise (%0d) although %s", last_stall_count, reason));
+  endtask
+
+  task automatic wait_first_beat(input int query);
+    while (first_beat_cycle[query] < 0 && !abandoned[query])
+      next_cycle();
+  endtask
+
+  // Slice 0 alone, with keys shaped so that passes and the drain meet
+  task automatic run_single_slice();
+    load_keys();
+    write_register(ADDR_VALID_TOKENS, 32'(n_of(0)), "VALID_TOKENS");
+
+    // Offer the second query once the first drains, so that its samples
+    // are taken during the first query's refine passes
+    offer_query(0);
+    wait_first_beat(0);
+    $display("bench: query 0 drains from cycle %0d, offering query 1", cycle);
+    offer_query(1);
+    wait_done(0);
+    wait_done(1);
+    expect_stalls("the first refine pass writes set A while the drain reads it");
+
+    // Refine entries that were written while the drain held their banks
+    offer_query(2);
+    wait_done(2);
+    check_counters();
+  endtask
+
+  // Clear the results of a query so that its case can be offered again
+  function automatic void forget_query(input int query);
+    foreach (seen_mark[token])
+      if (seen_mark[token] == query + 1)
+        seen_mark[token] = 0;
+    accepted[query] = 1'b0;
+    done[query] = 1'b0;
+    abandoned[query] = 1'b0;
+    accept_cycle[query] = -1;
+    first_beat_cycle[query] = -1;
+    last_beat_cycle[query] = -1;
+    returned[query] = 0;
+    must_returned[query] = 0;
+  endfunction
+
+  // Sweep the cycle at which a query's sample pass meets the refine passes
+  // of the query before it, one cycle further each round
+  task automatic run_sample_timing();
+    load_keys();
+    write_register(ADDR_VALID_TOKENS, 32'(n_of(0)), "VALID_TOKENS");
+    for (int delay = 0; delay < SWEEP_ROUNDS; delay++) begin
+      forget_query(0);
+      forget_query(1);
+      offer_query(0);
+      wait_accepted(0);
+
+      // Offer the next query a chosen time after the score pass ends, which
+      // query_ready shows once it rises again after the handshake
+      next_cycle();
+      while (query_ready_seen !== 1'b1)
+        next_cycle();
+      wait_cycles(delay);
+      offer_query(1);
+      wait_done(0);
+      wait_done(1);
+      $display("bench: round %0d, query 1 accepted %0d cycles after query 0", delay,
+               accept_cycle[1] - accept_cycle[0]);
+    end
+    check_counters();
+  endtask
+
   // Main sequence
   initial begin : main
     string file;
@@ -1002,7 +1098,11 @@ module tsi_indexer_tb;
       finish_bench();
     end
     $readmemh({"tests/cases/", test_name, "_classes.hex"}, class_mem);
-    $readmemh(key_set == 1 ? "tests/cases/keys_ties.hex" : "tests/cases/keys_random.hex", key_mem);
+    case (key_set)
+      1: $readmemh("tests/cases/keys_ties.hex", key_mem);
+      2: $readmemh({"tests/cases/", test_name, "_keys.hex"}, key_mem);
+      default: $readmemh("tests/cases/keys_random.hex", key_mem);
+    endcase
     if (write_total > 0)
       $readmemh({"tests/cases/", test_name, "_writes.hex"}, write_mem);
     for (int query = 0; query < query_total; query++)
@@ -1030,6 +1130,9 @@ module tsi_indexer_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "apb_regs": run_apb_regs();
+      "single_slice": run_single_slice();
+      "sample_timing": run_sample_timing();
+      "pivot_samples": run_in_turn_all();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -1,7 +1,7 @@
 # Testbench runs and case files
 
 BENCH_TOP := tsi_indexer_tb
-BENCH_RUNS := workload ties back_to_back corner_k reset_core reset_apb key_order apb_regs backpressure
+BENCH_RUNS := workload ties back_to_back corner_k reset_core reset_apb key_order apb_regs backpressure single_slice sample_timing pivot_samples
 BENCH_PERIOD_NS := 0.889
 BENCH_BUILD := $(BUILD)/bench
 BENCH_SOURCES = $(sort $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/slice/*.v $(ROOT)/rtl/top/*.v)) \
