@@ -632,7 +632,9 @@ Trial synthesis
 
 ``LANES`` is set once, to the value whose slice comes nearest 24,000 cells.
 The top is estimated at 12,000 cells, mostly pipeline registers. The limits are
-48,000 cells for the slice and 24,000 for the top.
+48,000 cells for the slice and 24,000 for the top. The figures below come from
+``make slice-trial`` (run slice_003), at the slow corner with 889 ps. Cells
+include the 12 SRAMs, and the area is that of the standard cells alone.
 
 .. list-table::
    :header-rows: 1
@@ -640,19 +642,33 @@ The top is estimated at 12,000 cells, mostly pipeline registers. The limits are
    * - ``LANES``
      - Slice cells
      - Score array cells
+     - Flops
      - Cell area (um²)
+     - SLVT share
    * - 2
-     - to be measured
-     - to be measured
-     - to be measured
+     - 15,581
+     - 3,574
+     - 3,580
+     - 2,207.6
+     - 7.4%
    * - 3
-     - to be measured
-     - to be measured
-     - to be measured
+     - 17,554
+     - 5,226
+     - 3,783
+     - 2,474.8
+     - 8.0%
    * - 4
-     - to be measured
-     - to be measured
-     - to be measured
+     - 18,717
+     - 6,342
+     - 3,986
+     - 2,652.9
+     - 8.7%
+
+Four lanes come nearest 24,000, so ``LANES`` stays at 4. The top synthesizes
+to 25,415 cells with 8,657 flops (run indexer_006), about twice the estimate
+and just over the 24,000 of its limits file, within the 1.5 times that
+synthesis may hold. The sample store alone takes 2,048 flops (128 samples of
+16 bits), and the result stores and decision pipeline about 2,500.
 
 Budget record
 -------------
