@@ -37,4 +37,34 @@ bench-%: $(BENCH_BINARY)
 	cd $(ROOT) && $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/bench-$*.log
 	@$(call bench_verdict,$(BENCH_BUILD)/bench-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(BENCH_BUILD)/bench-$*.log; exit 1; }
 
+# Slice testbench: a run name is the test, then the seed after a dash (random-2)
+slice_bench_args = +test=$(word 1,$(subst -, ,$(1))) $(addprefix +seed=,$(word 2,$(subst -, ,$(1))))
+SLICE_BENCH_BINARY := $(SLICE_BENCH_BUILD)/verilator/V$(SLICE_BENCH_TOP)
+
+$(SLICE_BENCH_BUILD)/sources.f: $(SLICE_BENCH_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(SLICE_BENCH_SOURCES) > $@
+
+# Four-state run of the slice testbench
+slice-sim-%: $(SLICE_BENCH_BUILD)/sources.f
+	@echo "sim: slice run $*"
+	cd $(ROOT) && $(SIM) sim -f $(SLICE_BENCH_BUILD)/sources.f --top $(SLICE_BENCH_TOP) --seed $(SIM_SEED) \
+		--timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(SLICE_BENCH_BUILD)/poppy \
+		$(call slice_bench_args,$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SLICE_BENCH_BUILD)/sim-$*.log
+	@$(call bench_verdict,$(SLICE_BENCH_BUILD)/sim-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(SLICE_BENCH_BUILD)/sim-$*.log; exit 1; }
+
+# Two-state build of the slice testbench, as the sign-off bench check builds it
+$(SLICE_BENCH_BINARY): $(SLICE_BENCH_SOURCES)
+	@echo "bench: building the slice testbench"
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
+		--top-module $(SLICE_BENCH_TOP) -Mdir $(@D) -o $(@F) $(SLICE_BENCH_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+slice-bench-%: $(SLICE_BENCH_BINARY)
+	@echo "bench: slice run $*"
+	cd $(ROOT) && $(SLICE_BENCH_BINARY) $(call slice_bench_args,$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1 \
+		| tee $(SLICE_BENCH_BUILD)/bench-$*.log
+	@$(call bench_verdict,$(SLICE_BENCH_BUILD)/bench-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(SLICE_BENCH_BUILD)/bench-$*.log; exit 1; }
+
 endif
