@@ -8,6 +8,13 @@ BENCH_SOURCES = $(sort $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/slice/*.v $
 	$(sort $(wildcard $(ROOT)/tests/models/*.v)) $(ROOT)/tb/tsi_indexer_tb.sv
 CASES_DIR := $(ROOT)/tests/cases
 
+SLICE_BENCH_TOP := tsi_slice_tb
+SLICE_BENCH_RUNS := random-1 random-2 random-3 early_decide-1 early_decide-2 final_drain short_reset ties corner_count \
+	backpressure sample_timing
+SLICE_BENCH_BUILD := $(BUILD)/slice_bench
+SLICE_BENCH_SOURCES = $(sort $(wildcard $(ROOT)/rtl/common/tsi_clock_gate.v $(ROOT)/rtl/common/tsi_sram_*.v \
+	$(ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(ROOT)/tests/models/*.v)) $(ROOT)/tb/tsi_slice_tb.sv
+
 include $(ROOT)/tools/sim.mk
 
 # Regenerate the case files from the reference model
@@ -24,4 +31,8 @@ cases-check:
 sim: $(addprefix sim-,$(BENCH_RUNS))
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
-.PHONY: cases cases-check sim bench
+# Slice testbench runs
+slice-sim: $(addprefix slice-sim-,$(SLICE_BENCH_RUNS))
+slice-bench: $(addprefix slice-bench-,$(SLICE_BENCH_RUNS))
+
+.PHONY: cases cases-check sim bench slice-sim slice-bench
