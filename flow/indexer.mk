@@ -75,3 +75,99 @@ indexer-place: $(INDEXER_BUILD)/place.odb
 indexer: indexer-place
 
 .PHONY: indexer indexer-synth indexer-floorplan indexer-pdn indexer-place indexer-images indexer-check
+
+# Back end: scan, clock trees, routing, fill, GDS
+INDEXER_BACKEND_ENV = $(INDEXER_ENV) PNR_HOOKS=$(ROOT)/tools/indexer_backend_hooks.tcl \
+	INDEXER_SHIFT_SDC=$(ROOT)/constraints/indexer_shift.sdc
+indexer_backend_inputs = $(indexer_flow_inputs) $(ROOT)/tools/indexer_backend_hooks.tcl
+indexer_scan_inputs = $(INDEXER_BUILD)/place.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/scan.tcl
+indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/cts.tcl
+indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_inputs) \
+	$(ROOT)/flow/indexer/global_route.tcl
+indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
+indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl
+
+$(eval $(call content_stamp,$(INDEXER_BUILD)/scan.stamp,$(indexer_scan_inputs)))
+$(eval $(call content_stamp,$(INDEXER_BUILD)/cts.stamp,$(indexer_cts_inputs)))
+$(eval $(call content_stamp,$(INDEXER_BUILD)/global_route.stamp,$(indexer_global_route_inputs)))
+$(eval $(call content_stamp,$(INDEXER_BUILD)/route.stamp,$(indexer_route_inputs)))
+$(eval $(call content_stamp,$(INDEXER_BUILD)/finish.stamp,$(indexer_finish_inputs)))
+
+# Scan flops swapped and stitched by location
+$(INDEXER_BUILD)/scan.odb: $(INDEXER_BUILD)/scan.stamp $(INDEXER_BUILD)/place.odb
+	@echo "indexer: scan"
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/scan.tcl \
+		> scan.log 2>&1 || { tail -20 scan.log; exit 1; }
+	@cat $(INDEXER_BUILD)/reports/scan_chains.txt $(INDEXER_BUILD)/reports/scan_summary.txt
+
+# Clock trees, then setup and hold repair at both corners
+$(INDEXER_BUILD)/cts.odb: $(INDEXER_BUILD)/cts.stamp $(INDEXER_BUILD)/scan.odb
+	@echo "indexer: clock trees"
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/cts.tcl \
+		> cts.log 2>&1 || { tail -20 cts.log; exit 1; }
+	@cat $(INDEXER_BUILD)/reports/cts_summary.txt
+
+# Global route and repair on its wires
+$(INDEXER_BUILD)/global_route.odb: $(INDEXER_BUILD)/global_route.stamp $(INDEXER_BUILD)/cts.odb
+	@echo "indexer: global route"
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/global_route.tcl \
+		> global_route.log 2>&1 || { tail -20 global_route.log; exit 1; }
+	@cat $(INDEXER_BUILD)/reports/global_route_summary.txt
+
+# Detailed route and antennas
+$(INDEXER_BUILD)/route.odb: $(INDEXER_BUILD)/route.stamp $(INDEXER_BUILD)/global_route.odb
+	@echo "indexer: detailed route"
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/route.tcl \
+		> route.log 2>&1 || { tail -20 route.log; exit 1; }
+
+# Fill, final database and netlist, extracted timing
+$(INDEXER_BUILD)/final.def: $(INDEXER_BUILD)/finish.stamp $(INDEXER_BUILD)/route.odb
+	@echo "indexer: finish"
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/finish.tcl \
+		> finish.log 2>&1 || { tail -20 finish.log; exit 1; }
+	@cat $(INDEXER_BUILD)/reports/final_summary.txt
+
+# GDS of the final layout, merged with the kit's cells and the slice's own GDS
+# The slice's GDS holds the fakeram macros as empty cells, which sign-off takes
+# as black boxes. LEF paths in the technology file are absolute, because
+# KLayout counts relative ones from the DEF's folder.
+INDEXER_CELL_GDS = $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/slice/final.gds
+$(INDEXER_BUILD)/final.gds: $(INDEXER_BUILD)/final.def $(BUILD)/slice/final.gds
+	@echo "indexer: GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+		--output $(INDEXER_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		$(SLICE_VIEWS)/tsi_slice.lef --reference-dir $(INDEXER_BUILD) > $(INDEXER_BUILD)/gds.log 2>&1
+	cd $(INDEXER_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsi_indexer -rd in_def=final.def \
+		-rd in_files="$(INDEXER_CELL_GDS)" -rd seal_file= -rd out_file=final.gds -rd tech_file=klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+
+# Picture of the routed indexer
+indexer-routed-image: $(INDEXER_BUILD)/final.def
+	@echo "indexer: routed picture"
+	cd $(INDEXER_BUILD) && IMAGE_DEF=$(INDEXER_BUILD)/final.def IMAGE_FILE=$(INDEXER_BUILD)/final.png \
+		$(VIEWER_RUN) $(ROOT)/flow/common/image.tcl > routed_image.log 2>&1 || { tail -20 routed_image.log; exit 1; }
+	mkdir -p $(ROOT)/doc/images
+	$(IMAGE_QUANTIZE) $(INDEXER_BUILD)/final.png -colors 16 $(ROOT)/doc/images/indexer_routed.png
+
+indexer-scan: $(INDEXER_BUILD)/scan.odb
+indexer-cts: $(INDEXER_BUILD)/cts.odb
+indexer-global-route: $(INDEXER_BUILD)/global_route.odb
+indexer-route: $(INDEXER_BUILD)/route.odb
+indexer-finish: $(INDEXER_BUILD)/final.def
+indexer-gds: $(INDEXER_BUILD)/final.gds
+
+.PHONY: indexer-scan indexer-cts indexer-global-route indexer-route indexer-finish indexer-gds indexer-routed-image
+
+# Equivalence of the final netlist and the RTL, with scan shift off
+# The slices are compared at their pins. The scan outputs leave both sides,
+# because the RTL ties the top's own chains off, and fill and taps leave the
+# netlist.
+indexer-equiv: $(INDEXER_BUILD)/final.def
+	@echo "indexer: equivalence of the final netlist"
+	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $(INDEXER_BUILD)/final.v \
+		| perl -0pe 's/,\s*scan_out\);/);/; s/output \[17:0\] scan_out;/wire [17:0] scan_out;/' \
+		> $(INDEXER_BUILD)/final_functional.v
+	$(call equiv_check,tsi_indexer,$(indexer_rtl),$(INDEXER_BUILD)/final_functional.v,$(INDEXER_BUILD)/synth/stages,$(realpath $(BUILD))/indexer/equiv_final,{scan_en: 0},['core_clk'$(comma) 'apb_clk'],--blackbox tsi_slice --remove-port scan_out)
+	@echo "indexer: final netlist equals the RTL"
+
+.PHONY: indexer-equiv

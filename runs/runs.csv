@@ -13,3 +13,7 @@ slice,slice_005,47f6915-dirty,stitch,50.9,0.0,-8.7,,,3245.2
 slice,slice_005,47f6915-dirty,cts,0.4,0.0,3.0,,,3770.9
 slice,slice_006,47f6915-dirty,global_route,21.2,0.0,3.4,0,,3873.1
 slice,slice_006,47f6915-dirty,signoff,67.1,0.0,8.8,0,0,3873.1
+indexer,indexer_007,c827db0-dirty,scan,-20.5,-165.6,-4.0,,,5930.0
+indexer,indexer_007,c827db0-dirty,cts,-129.0,-19524.1,1.7,,,7281.7
+indexer,indexer_007,c827db0-dirty,global_route,-40.4,-3221.4,2.7,0,,7697.4
+indexer,indexer_007,c827db0-dirty,final,76.6,0.0,-33.5,0,0,29790.3

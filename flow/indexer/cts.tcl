@@ -1,0 +1,289 @@
+# Indexer clock trees
+
+set here [file dirname [info script]]
+source $here/setup.tcl
+read_db $results/scan.odb
+source $here/design.tcl
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# Read a slice's clock insertion delay from its timing view
+# The view gives the earliest and latest arrival at the slice's registers. The
+# tree aims at their midpoint, taken at the lowest input slew.
+proc slice_insertion {library} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no $kind in $library"
+    }
+    lappend times $value
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+set insertion [dict create]
+foreach corner $flow_corners {
+  dict set insertion $corner [slice_insertion $::env(SLICE_LIB_[string toupper $corner])]
+}
+puts "cts: slice insertion delay $insertion ps"
+
+# Take the slice clock pins off the clock net
+# Left on the net, the slices pull every flop down to their own insertion
+# delay plus the way to the upper row, and the tree grows to 20 levels. They
+# are hung on the finished tree below instead.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm core_clk]
+  lappend slice_pins $pin
+  $pin disconnect
+}
+puts "cts: [llength $slice_pins] slice clock pins taken off the tree"
+
+# Build both register trees from strong buffers, priced on M5
+# The kit's clock wire value is M2-like, and clock nets go on M5 to M7.
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers {*}[flow_hook tree_limits]
+
+# Time the tree as built
+set ::clock_tree_built 1
+source $here/design.tcl
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the slow-corner arrival of core_clk at a pin, midway between early and late
+proc clock_arrival {pin {corner slow}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Place a new buffer, driving a new clock net from a given net
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Run a repeated clock branch from the root of the tree to a pin
+# The branch runs along the middle of the strip in steps of 60 um, turns north
+# under the pin and ends two rows under it. A pin of the upper row is reached
+# over the lower slice on M7, from a strong buffer at the top of the strip to a
+# last buffer in the channel between the rows.
+proc clock_branch {pin name root strip_middle strip_top} {
+  set row [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+  set row_height [expr {[$row yMax] - [$row yMin]}]
+  lassign [[$root getFirstOutput] getAvgXY] found x y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set step [ord::microns_to_dbu 60]
+  set net $root
+  set count 0
+  set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $x $y]
+  set steps [expr {max(1, int(ceil(abs($pin_x - $x) / double($step))))}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    set x_next [expr {$x + ($pin_x - $x) * $i / double($steps)}]
+    set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $x_next $strip_middle]
+  }
+  set landing [expr {$strip_top - 2 * $row_height}]
+  if {$pin_y - $strip_top > [ord::microns_to_dbu 20]} {
+    set net [clock_buffer ${name}_[incr count] BUFx16f_ASAP7_75t_L $net $pin_x $landing]
+    set landing [expr {$pin_y - 2 * $row_height}]
+  }
+  set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $pin_x $landing]
+  $pin disconnect
+  $pin connect $net
+  return $count
+}
+
+# Delay a pin by one small buffer in front of it
+proc pad_pin {pin name} {
+  set net [$pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set padded [clock_buffer $name BUFx4_ASAP7_75t_L $net $x $y]
+  $pin disconnect
+  $pin connect $padded
+}
+
+# Return a pin's core_clk arrival by its odb pin
+proc pin_arrival {pin {corner slow}} {
+  clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner
+}
+
+# Hang each slice and the reset synchronizer on the tree
+# A slice's registers see the clock at its pin plus its own insertion delay,
+# so the pin wants the top flops' mean arrival less that delay. Each branch
+# leaves the root, and small buffers in front of the pin then make up what
+# the branch lacks, measured after each round.
+set mean [mean_clock_arrival core_clk slow]
+set wanted [expr {$mean - [dict get $insertion slow]}]
+puts [format "cts: top flops' mean arrival %.1f ps, slice pins wanted at %.1f ps" $mean $wanted]
+set root [[$block findBTerm core_clk] getNet]
+set root [[[[lindex [$root getITerms] 0] getInst] findITerm Y] getNet]
+set strip_top Inf
+foreach pin $slice_pins {
+  set strip_top [expr {min($strip_top, [[[$pin getInst] getBBox] yMin])}]
+}
+set strip_middle [expr {$strip_top / 2}]
+set hung {}
+foreach pin $slice_pins {
+  set name [string map {u_slice slice_clock} [[$pin getInst] getName]]
+  clock_branch $pin $name $root $strip_middle $strip_top
+  lappend hung $pin $name $wanted
+}
+
+# Hold the register tree back until every branch can meet its aim
+# The branches to the east slices reach their pins later than the slices'
+# insertion delay allows. A chain of buffers under the root delays every flop
+# alike, which costs no slack between flops, and the branches keep the
+# root's own edge.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set late 0
+foreach {pin name target} $hung {
+  set late [expr {max($late, [pin_arrival $pin] - $target)}]
+}
+set tree_loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+    lappend tree_loads $iterm
+  }
+}
+set hold_back 0
+if {$late > 0} {
+  set hold_back [expr {int(ceil(($late + 10) / 22.0))}]
+  lassign [[$root getFirstOutput] getAvgXY] found x y
+  set net $root
+  for {set i 1} {$i <= $hold_back} {incr i} {
+    set net [clock_buffer clock_hold_back$i BUFx12f_ASAP7_75t_L $net $x $y]
+  }
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set wanted [expr {$mean - [dict get $insertion slow]}]
+set aims {}
+foreach {pin name target} $hung {
+  lappend aims $pin $name $wanted
+}
+set hung $aims
+puts [format "cts: latest branch %.1f ps over its aim, %d buffers hold the tree back, mean now %.1f ps, slice pins wanted at %.1f ps" \
+  $late $hold_back $mean $wanted]
+
+# Clock the core reset synchronizer's last stage early
+# Its output is the core's synchronous reset, which reaches every flop and,
+# through the gates' enables, every clock gate. The gates see the clock about
+# 200 ps before the flops behind them, so that path misses by some 240 ps at
+# the slow corner. The stage takes its clock 120 ps ahead of the flops. Its
+# only input is the first stage, a direct wire, so its setup keeps ample room.
+# Earlier than that, hold repair pads the reset paths to every flop and slows
+# the same paths again.
+set reset_flop [$block findInst u_reset.u_core_own.stage_second\$_DFF_P_]
+if {$reset_flop eq "NULL"} {
+  error "cts: no core reset synchronizer"
+}
+set reset_pin [$reset_flop findITerm CLK]
+clock_branch $reset_pin reset_clock $root $strip_middle $strip_top
+lappend hung $reset_pin reset_clock [expr {$mean - 120}]
+
+# Pad each branch up to its wanted arrival
+# The first round adds one buffer, so that the next rounds know its delay.
+set_propagated_clock [all_clocks]
+set pads [dict create]
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set before [dict create]
+  foreach {pin name target} $hung {
+    set arrival [pin_arrival $pin]
+    dict set before $name $arrival
+    set short [expr {$target - $arrival}]
+    if {$round == 1} {
+      set count [expr {$short > 12 ? 1 : 0}]
+    } else {
+      set step [dict get $pad_delay $name]
+      set count [expr {$step > 0 ? max(0, int(floor($short / $step + 0.5))) : 0}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      dict incr pads $name
+      pad_pin $pin ${name}_pad[dict get $pads $name]
+    }
+    puts [format "cts: round %d, %s at %.1f ps, %+.1f ps from its aim, %d buffers added" \
+      $round $name $arrival [expr {-$short}] $count]
+  }
+  if {$round == 1} {
+    estimate_parasitics -placement
+    set pad_delay [dict create]
+    foreach {pin name target} $hung {
+      dict set pad_delay $name [expr {[pin_arrival $pin] - [dict get $before $name]}]
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# Report each slice's registers against the top's flops
+proc report_slice_clocks {file} {
+  global flow_corners insertion slice_pins
+  set channel [open $file w]
+  foreach corner $flow_corners {
+    set mean [mean_clock_arrival core_clk $corner]
+    puts $channel [format "%s: top flops' mean arrival %.1f ps, slice insertion %.1f ps" \
+      $corner $mean [dict get $insertion $corner]]
+    foreach pin $slice_pins {
+      set name [[$pin getInst] getName]
+      set arrival [clock_arrival [get_pins $name/core_clk] $corner]
+      set registers [expr {$arrival + [dict get $insertion $corner]}]
+      puts $channel [format "  %s: pin %.1f ps, registers %.1f ps, %+.1f ps from the top's mean" \
+        $name $arrival $registers [expr {$registers - $mean}]]
+    }
+  }
+  close $channel
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slice_clocks $results/reports/cts_slices_built.txt
+puts [exec cat $results/reports/cts_slices_built.txt]
+
+# Repair slew, setup and hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report the trees at each corner
+estimate_parasitics -placement
+set clock_report $results/reports/cts_clock.rpt
+file delete $clock_report
+foreach corner [sta::corners] {
+  report_clock_skew -corner [$corner name] -digits 1 >> $clock_report
+  report_clock_latency -corner [$corner name] -digits 1 >> $clock_report
+}
+report_slice_clocks $results/reports/cts_slices.txt
+puts [exec cat $results/reports/cts_slices.txt]
+
+# Save the stage
+report_stage cts $results/reports
+write_db $results/cts.odb
+write_def $results/cts.def
+write_verilog $results/cts.v
+puts "cts: done"
