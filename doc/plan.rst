@@ -677,9 +677,21 @@ The first column gives the initial budget of each slice port group as the
 external delay in the slice SDC (the share of the 889 ps period that the top
 uses). Each side gets half the period at first, because the port registers
 sit at the slice's south edge and the longest top wire, from a column register
-in the strip to the upper row, is only about 175 um. The later columns are
-filled after the flat runs. A slack there is the worst over the eight
-instances, followed by the instance in parentheses.
+in the strip to the upper row, is only about 175 um. The early budget of every
+port is 0 ps.
+
+The slacks come from flat timing (``make flat-timing``). It links the final
+netlists of both levels, reads each slice's extracted parasitics at its own
+instance, and times the indexer constraints of both modes with setup at SS and
+hold at SS and FF. The slack of a port group at an instance is that of the
+worst path through any of its pins. In the first table a slack is the worst
+over the eight instances, followed by the instance in parentheses. The
+second table gives every instance as setup / hold, in ps. The run records in
+``runs/`` hold the full reports and the range of budgets that each group
+allows.
+
+The first run was made before the top was routed. Its top wires are estimated
+from the top's global routes, so its figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -687,62 +699,59 @@ instances, followed by the instance in parentheses.
    * - Port group
      - Direction
      - Initial budget
-     - Worst flat slack, first run
+     - Worst flat slack, first run (estimate)
      - Revised budget
      - Worst flat slack, final
    * - ``key_write``, ``key_pair``
      - in
      - 445 ps
-     - pending
+     - setup +258 ps (u_slice7), hold +95 ps (u_slice2)
      - pending
      - pending
    * - ``broadcast_data``
      - in
      - 445 ps
-     - pending
+     - setup +261 ps (u_slice4), hold +86 ps (u_slice2)
      - pending
      - pending
    * - ``command_*``
      - in
      - 445 ps
-     - pending
+     - setup +278 ps (u_slice4), hold +67 ps (u_slice2)
      - pending
      - pending
    * - ``drain_ready``
      - in
      - 445 ps
-     - pending
+     - setup +207 ps (u_slice7), hold +89 ps (u_slice1)
      - pending
      - pending
    * - ``core_rst_n``
      - in
      - 445 ps
-     - pending
+     - setup +336 ps (u_slice7), hold +92 ps (u_slice1)
      - pending
      - pending
    * - ``result_*``
      - out
      - 445 ps
-     - pending
+     - setup +221 ps (u_slice6), hold +42 ps (u_slice5)
      - pending
      - pending
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
      - out
      - 445 ps
-     - pending
+     - setup +246 ps (u_slice6), hold +54 ps (u_slice1)
      - pending
      - pending
    * - ``stall``
      - out
      - 445 ps
-     - pending
+     - setup +305 ps (u_slice6), hold +53 ps (u_slice0)
      - pending
      - pending
 
-The worst flat slack of each port group at every instance is recorded below
-for the first run and again for the final run.
-
-.. list-table:: Worst flat slack by instance, first run
+.. list-table:: Worst flat slack by instance, first run (estimate), setup / hold in ps
    :header-rows: 1
 
    * - Port group
@@ -755,77 +764,77 @@ for the first run and again for the final run.
      - u_slice6
      - u_slice7
    * - ``key_write``, ``key_pair``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 298 / 133
+     - 356 / 119
+     - 351 / 94
+     - 316 / 142
+     - 284 / 164
+     - 339 / 138
+     - 341 / 116
+     - 258 / 174
    * - ``broadcast_data``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 317 / 106
+     - 364 / 88
+     - 347 / 86
+     - 327 / 95
+     - 261 / 136
+     - 321 / 114
+     - 300 / 105
+     - 279 / 119
    * - ``command_*``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 321 / 101
+     - 375 / 78
+     - 407 / 67
+     - 346 / 92
+     - 278 / 139
+     - 289 / 118
+     - 327 / 94
+     - 318 / 131
    * - ``drain_ready``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 236 / 142
+     - 330 / 89
+     - 242 / 139
+     - 233 / 136
+     - 220 / 153
+     - 273 / 122
+     - 244 / 128
+     - 207 / 156
    * - ``core_rst_n``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 410 / 126
+     - 481 / 92
+     - 444 / 102
+     - 426 / 118
+     - 372 / 146
+     - 396 / 131
+     - 430 / 101
+     - 336 / 158
    * - ``result_*``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 288 / 80
+     - 336 / 58
+     - 335 / 43
+     - 283 / 64
+     - 237 / 54
+     - 285 / 42
+     - 221 / 44
+     - 240 / 62
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 336 / 67
+     - 393 / 54
+     - 307 / 85
+     - 269 / 110
+     - 379 / 80
+     - 354 / 69
+     - 246 / 140
+     - 267 / 159
    * - ``stall``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 525 / 53
+     - 405 / 111
+     - 316 / 166
+     - 362 / 156
+     - 530 / 66
+     - 375 / 158
+     - 305 / 201
+     - 320 / 205
 
 Verification
 ------------
