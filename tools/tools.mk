@@ -7,7 +7,7 @@ SIM := poppy
 EQUIV := eqcheck
 VIEWER := openroad
 IMAGE_QUANTIZE := convert
-THREADS := 4
+THREADS := 8
 
 # Command lines
 SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
