@@ -4,7 +4,7 @@ module tsi_reset_sync (
   input  wire clock,
   input  wire test_mode,
   input  wire reset_in_n,
-  output wire reset_out_n
+  output reg  reset_out_n
 );
 
   reg stage_first;
@@ -18,6 +18,15 @@ module tsi_reset_sync (
   end
 
   // Bypass in test mode
-  assign reset_out_n = test_mode ? reset_in_n : stage_second;
+  // Both terms are kept as nets, because synthesis otherwise adds the
+  // consensus term of the mux, through which the raw reset stays sensitized
+  // when test_mode is held low.
+  (* keep *) wire raw_term = test_mode & reset_in_n;
+  (* keep *) wire synchronized_term = !test_mode & stage_second;
+
+  // Register the output, so that the bypass drives one flop rather than every
+  // reset load in the domain
+  always @(posedge clock)
+    reset_out_n <= raw_term | synchronized_term;
 
 endmodule

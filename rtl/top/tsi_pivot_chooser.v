@@ -37,6 +37,7 @@ module tsi_pivot_chooser (
   reg  [8:0]  rank_low;
   reg  [3:0]  bit_index;
   reg  [2:0]  phase;
+  reg  [47:0] group_select;
   reg  [15:0] found_high;
   reg  [15:0] found_low;
   reg  [23:0] above_high;
@@ -99,23 +100,41 @@ module tsi_pivot_chooser (
     end
   end
 
+  // Decode the next phase's beat group into a registered one-hot select
+  // The select fans out to every sample bit of the compare. Decoding it from
+  // the phase counter in the same cycle cost the compare about 100 ps at
+  // placement, so each slice gets its own registered copy.
+  wire       search_state = (state != STATE_IDLE) & (state != STATE_PRODUCT) & (state != STATE_NUMERATOR) &
+                            (state != STATE_DIVIDE) & (state != STATE_COLLECT);
+  wire       search_start = (state == STATE_COLLECT) & (&slice_complete);
+  wire [2:0] phase_next = search_start ? 3'd0 : search_state ? phase + 3'd1 : phase;
+  wire [5:0] select_next = (phase_next < 3'd6) ? (6'd1 << phase_next) : 6'd1;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n)
+      group_select <= {8{6'd1}};
+    else
+      group_select <= {8{select_next}};
+  end
+
   // Read one beat of every slice per cycle, offset to unsigned order
-  wire [2:0]  group = (phase < 3'd6) ? phase : 3'd0;
   reg [383:0] group_values;
   reg [23:0]  group_mask;
+  reg [5:0]   select;
 
   always @(*) begin
     for (slice = 0; slice < 8; slice = slice + 1) begin
+      select = group_select[6*slice +: 6];
       for (lane = 0; lane < 3; lane = lane + 1) begin
-        case (group)
-          3'd1: group_values[48*slice+16*lane +: 16] = samples[256*slice+48+16*lane +: 16] ^ 16'h8000;
-          3'd2: group_values[48*slice+16*lane +: 16] = samples[256*slice+96+16*lane +: 16] ^ 16'h8000;
-          3'd3: group_values[48*slice+16*lane +: 16] = samples[256*slice+144+16*lane +: 16] ^ 16'h8000;
-          3'd4: group_values[48*slice+16*lane +: 16] = samples[256*slice+192+16*lane +: 16] ^ 16'h8000;
-          3'd5: group_values[48*slice+16*lane +: 16] = samples[256*slice+240 +: 16] ^ 16'h8000;
-          default: group_values[48*slice+16*lane +: 16] = samples[256*slice+16*lane +: 16] ^ 16'h8000;
-        endcase
-        group_mask[3*slice+lane] = (slice < active_slices) & ((group != 3'd5) | (lane == 0));
+        group_values[48*slice+16*lane +: 16] =
+          ({16{select[0]}} & samples[256*slice+16*lane +: 16]) |
+          ({16{select[1]}} & samples[256*slice+48+16*lane +: 16]) |
+          ({16{select[2]}} & samples[256*slice+96+16*lane +: 16]) |
+          ({16{select[3]}} & samples[256*slice+144+16*lane +: 16]) |
+          ({16{select[4]}} & samples[256*slice+192+16*lane +: 16]) |
+          ({16{select[5]}} & samples[256*slice+240 +: 16]);
+        group_values[48*slice+16*lane +: 16] = group_values[48*slice+16*lane +: 16] ^ 16'h8000;
+        group_mask[3*slice+lane] = (slice < active_slices) & (!select[5] | (lane == 0));
       end
     end
   end
