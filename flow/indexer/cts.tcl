@@ -124,7 +124,7 @@ proc pin_arrival {pin {corner slow}} {
   clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner
 }
 
-# Hang each slice and the reset synchronizer on the tree
+# Hang each slice on the tree
 # A slice's registers see the clock at its pin plus its own insertion delay,
 # so the pin wants the top flops' mean arrival less that delay. Each branch
 # leaves the root, and small buffers in front of the pin then make up what
@@ -186,22 +186,6 @@ foreach {pin name target} $hung {
 set hung $aims
 puts [format "cts: latest branch %.1f ps over its aim, %d buffers hold the tree back, mean now %.1f ps, slice pins wanted at %.1f ps" \
   $late $hold_back $mean $wanted]
-
-# Clock the core reset synchronizer's last stage early
-# Its output is the core's synchronous reset, which reaches every flop and,
-# through the gates' enables, every clock gate. The gates see the clock about
-# 200 ps before the flops behind them, so that path misses by some 240 ps at
-# the slow corner. The stage takes its clock 120 ps ahead of the flops. Its
-# only input is the first stage, a direct wire, so its setup keeps ample room.
-# Earlier than that, hold repair pads the reset paths to every flop and slows
-# the same paths again.
-set reset_flop [$block findInst u_reset.u_core_own.stage_second\$_DFF_P_]
-if {$reset_flop eq "NULL"} {
-  error "cts: no core reset synchronizer"
-}
-set reset_pin [$reset_flop findITerm CLK]
-clock_branch $reset_pin reset_clock $root $strip_middle $strip_top
-lappend hung $reset_pin reset_clock [expr {$mean - 120}]
 
 # Pad each branch up to its wanted arrival
 # The first round adds one buffer, so that the next rounds know its delay.

@@ -6,8 +6,8 @@ link_design tsi_slice
 source $::env(ROOT)/flow/common/constraints.tcl
 
 # Size the die from the trial synthesis
-set width 126.0
-set height 138.0
+set width 131.22
+set height 143.64
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
