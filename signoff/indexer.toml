@@ -58,3 +58,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle", "u_bridge.acknowledge_toggle"]
+reason = "register bridge handshake, one toggle each way through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_control", "u_apb.request_tokens", "u_apb.request_select"]
+reason = "APB request fields, held from the request toggle until its acknowledge returns, and loaded in the core only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data"]
+reason = "bridge response, held from the acknowledge toggle until the next request, and loaded on the APB side only on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "raw resets, each synchronized into both clock domains before any register uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan inputs, read only while scan_en shifts the chains and held off by it in functional mode"
