@@ -158,6 +158,19 @@ indexer-gds: $(INDEXER_BUILD)/final.gds
 
 .PHONY: indexer-scan indexer-cts indexer-global-route indexer-route indexer-finish indexer-gds indexer-routed-image
 
+# Scan shift through all 18 chains of the final netlists of both levels
+indexer-scan-shift: $(INDEXER_BUILD)/final.def $(BUILD)/slice/final.def
+	@echo "indexer: scan shift"
+	rm -rf $(INDEXER_BUILD)/scan_shift
+	$(ROOT)/scripts/scan_shift.sh $(BUILD)/slice/final.v $(INDEXER_BUILD)/scan_shift $(INDEXER_BUILD)/final.v
+	cd $(ROOT) && $(call scan_sim_run,$(INDEXER_BUILD)/scan_shift/files.f,indexer_scan_shift_tb,\
+		$$(cat $(INDEXER_BUILD)/scan_shift/plusargs),$(INDEXER_BUILD)/scan_shift/cache) \
+		> $(INDEXER_BUILD)/scan_shift/sim.log 2>&1 || true
+	@grep -E '^(scan:|SCAN (PASS|FAIL)$$)' $(INDEXER_BUILD)/scan_shift/sim.log || true
+	@grep -qx 'SCAN PASS' $(INDEXER_BUILD)/scan_shift/sim.log || { tail -20 $(INDEXER_BUILD)/scan_shift/sim.log; exit 1; }
+
+.PHONY: indexer-scan-shift
+
 # Equivalence of the final netlist and the RTL, with scan shift off
 # The slices are compared at their pins. The scan outputs leave both sides,
 # because the RTL ties the top's own chains off, and fill and taps leave the

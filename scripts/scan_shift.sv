@@ -5,12 +5,14 @@
 module scan_shift_tb;
 
     localparam int CHAINS = 2;
-    localparam int EXTRA = 300;
     localparam real PERIOD_NS = 10.0;
 
     logic core_clk = 1'b0;
-    logic [CHAINS-1:0] scan_in = '0;
+    logic [CHAINS-1:0] report = '0;
+    wire [CHAINS-1:0] scan_in;
     wire [CHAINS-1:0] scan_out;
+    wire [CHAINS-1:0] done;
+    wire [CHAINS-1:0] passed;
 
     tsi_slice dut (
         .core_clk(core_clk),
@@ -40,72 +42,38 @@ module scan_shift_tb;
 
     always #(PERIOD_NS / 2) core_clk = ~core_clk;
 
-    int lengths [CHAINS];
-    bit sent [CHAINS][$];
-    int errors [CHAINS];
-    int checked [CHAINS];
-    int edges = 0;
-    int cycles;
-    int seed = 1;
+    for (genvar chain = 0; chain < CHAINS; chain++) begin : checks
+        scan_chain_check #(.CHAIN(chain), .CLOCK("core_clk")) check (
+            .clock(core_clk),
+            .scan_out(scan_out[chain]),
+            .report(report[chain]),
+            .scan_in(scan_in[chain]),
+            .done(done[chain]),
+            .passed(passed[chain])
+        );
+    end
 
+    // Report progress
     initial begin
-        // Read the expected chain lengths
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            string name;
-            name = $sformatf("chain%0d_length=%%d", chain);
-            if (!$value$plusargs(name, lengths[chain]) || lengths[chain] < 1) begin
-                $display("SCAN FAIL: no length given for chain %0d", chain);
-                $finish;
-            end
-            errors[chain] = 0;
-            checked[chain] = 0;
-        end
-        void'($value$plusargs("seed=%d", seed));
+        int cycles;
         cycles = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            cycles = (lengths[chain] > cycles) ? lengths[chain] : cycles;
-        end
-        cycles += EXTRA;
-        $display("scan: shifting %0d cycles through %0d chains of %0d and %0d flops", cycles, CHAINS,
-            lengths[0], lengths[1]);
-
-        // Shift a random pattern in and compare what leaves each chain
-        // Every SDFH flop inverts, so a chain of odd length returns the complement of its input.
-        void'($urandom(seed));
-        @(negedge core_clk);
-        while (edges < cycles) begin
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                int index;
-                index = edges - lengths[chain];
-                if (index >= 0) begin
-                    logic expected;
-                    expected = sent[chain][index] ^ lengths[chain][0];
-                    checked[chain]++;
-                    if (scan_out[chain] !== expected) begin
-                        if (errors[chain] < 5) begin
-                            $display("scan: chain %0d bit %0d came out as %b, expected %b", chain, index,
-                                scan_out[chain], expected);
-                        end
-                        errors[chain]++;
-                    end
-                end
-                scan_in[chain] = $urandom_range(0, 1);
-                sent[chain].push_back(scan_in[chain]);
-            end
+        forever begin
             @(posedge core_clk);
-            edges++;
-            @(negedge core_clk);
-            if (edges % 1000 == 0) begin
-                $display("scan: %0d of %0d cycles", edges, cycles);
+            cycles++;
+            if (cycles % 1000 == 0) begin
+                $display("scan: %0d core_clk cycles, %0d of %0d chains done", cycles, $countones(done), CHAINS);
             end
         end
+    end
 
-        // Report each chain
+    // Report each chain in order, then the verdict
+    initial begin
+        wait (&done);
         for (int chain = 0; chain < CHAINS; chain++) begin
-            $display("scan: chain %0d, %0d flops, %0d bits compared, %0d wrong", chain, lengths[chain],
-                checked[chain], errors[chain]);
+            report[chain] = 1'b1;
+            #1;
         end
-        if (errors[0] == 0 && errors[1] == 0 && checked[0] > 0 && checked[1] > 0) begin
+        if (&passed) begin
             $display("SCAN PASS");
         end else begin
             $display("SCAN FAIL");
