@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/indexer.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 help:
 	@echo "make test       checks run by CI"
@@ -29,3 +30,28 @@ test:
 	bash scripts/ci_checks.sh
 
 .PHONY: test slice-check
+
+# Every level to GDS, then sign-off and the project's own checks
+# Sign-off runs one level at a time, because a whole run of the top takes most
+# of the machine's memory. Every step runs, and the count of failed steps
+# decides the result.
+SIGNOFF := signoff
+signoff: slice indexer-gds
+	@failed=0; \
+	for level in slice indexer; do \
+		echo "signoff: whole run of $$level"; \
+		$(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
+		tail -1 $(BUILD)/signoff_$$level.log; \
+		grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || failed=$$((failed + 1)); \
+	done; \
+	for step in slice-scan-shift indexer-scan-shift slice-equiv-final indexer-equiv check-targets \
+		indexer-final-check reset-sim flat-timing; do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step > $(BUILD)/signoff_$$step.log 2>&1 \
+			&& echo "signoff: $$step passed" \
+			|| { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; tail -5 $(BUILD)/signoff_$$step.log; }; \
+	done; \
+	echo "signoff: $$failed steps not passed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff
