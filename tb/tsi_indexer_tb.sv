@@ -384,7 +384,10 @@ module tsi_indexer_tb;
       last_stall_count = 0;
     end else begin
       if (watch_ready_rise && query_ready_seen === 1'b1) begin
-        $display("bench: query_ready rose %0d cycles after the core reset ended", cycle - core_release_cycle);
+        if (test_mode)
+          $display("bench: query_ready rose %0d cycles after the core reset ended, in test mode", cycle - core_release_cycle);
+        else
+          $display("bench: query_ready rose %0d cycles after the core reset ended", cycle - core_release_cycle);
         watch_ready_rise = 1'b0;
       end
       if (query_valid && query_ready_seen === 1'b1)
@@ -668,6 +671,12 @@ module tsi_indexer_tb;
     $display("bench: core reset released at cycle %0d", cycle);
   endtask
 
+  // Release just after an APB edge, so that APB accesses can be timed against it
+  task automatic release_core_reset_after_apb_edge();
+    @(posedge apb_clk);
+    release_core_reset();
+  endtask
+
   // Offer queries one at a time, each after the previous one ends
   task automatic run_in_turn(input int first, input int last);
     for (int query = first; query <= last; query++) begin
@@ -881,6 +890,55 @@ module tsi_indexer_tb;
     check_counters();
     expect_register(ADDR_VALID_TOKENS, TOKENS, 32'h0000_3fff, "VALID_TOKENS after a reset in the refresh");
     expect_register(ADDR_CONTROL, 1, 32'h0000_0001, "CONTROL after a reset in the refresh");
+
+    // Release the core reset just after an APB edge in functional mode. A read of
+    // CONTROL then reaches the APB side two edges later, before its synchronizer
+    // has passed the release, and must be refused.
+    assert_core_reset();
+    wait_cycles(RESET_CYCLES);
+    release_core_reset_after_apb_edge();
+    read_register(ADDR_CONTROL, data, error);
+    if (!error)
+      fail("read of CONTROL two APB edges after the core reset ended was served before the synchronizer passed the release");
+    while (watch_ready_rise)
+      next_cycle();
+
+    // Reset a running query in test mode, where every synchronizer passes its raw reset
+    test_mode = 1'b1;
+    $display("bench: test_mode set at cycle %0d", cycle);
+    forget_query(5);
+    offer_query(5);
+    wait_accepted(5);
+    wait_cycles(100);
+    assert_core_reset();
+    fork
+      begin
+        #40.0;
+        apb_access(1'b1, ADDR_VALID_TOKENS, 4000, data, error, aborted);
+        if (!error)
+          fail("write of VALID_TOKENS during the core reset in test mode did not end with apb_pslverr");
+      end
+      wait_cycles(RESET_CYCLES);
+    join
+    if (!abandoned[5] || done[5])
+      fail("query 5 was not abandoned by the core reset in test mode");
+
+    // Read CONTROL as above, which the bypass lets through
+    release_core_reset_after_apb_edge();
+    read_register(ADDR_CONTROL, data, error);
+    if (error)
+      fail("read of CONTROL two APB edges after the core reset ended in test mode was refused");
+    else if (data[0] !== 1'b1)
+      fail($sformatf("CONTROL reads %08h after the core reset in test mode", data));
+
+    // Run the query again before leaving test mode
+    forget_query(5);
+    offer_query(5);
+    wait_done(5);
+    check_counters();
+    expect_register(ADDR_VALID_TOKENS, TOKENS, 32'h0000_3fff, "VALID_TOKENS after the reset in test mode");
+    test_mode = 1'b0;
+    $display("bench: test_mode cleared at cycle %0d", cycle);
   endtask
 
   // APB reset alone while a query runs and a write waits for the core
