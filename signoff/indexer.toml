@@ -85,3 +85,9 @@ reason = "raw resets, each synchronized into both clock domains before any regis
 scheme = "other"
 from = ["scan_in"]
 reason = "scan inputs, read only while scan_en shifts the chains and held off by it in functional mode"
+
+# Coverage
+[[coverage.exclude]]
+module = "tsi_sequencer"
+text = ["if (issue_score) begin"]
+reason = "the run's first cycle always issues SCORE, because no pass is in flight to raise decide_valid, a refine needs RUN_REFINE, and a query accepted in that cycle would have needed the waiting slot free two cycles earlier"
