@@ -1,10 +1,12 @@
 // Reset synchronizer
 
-module tsi_reset_sync (
+module tsi_reset_sync #(
+  parameter REGISTERED = 0
+) (
   input  wire clock,
   input  wire test_mode,
   input  wire reset_in_n,
-  output reg  reset_out_n
+  output wire reset_out_n
 );
 
   reg stage_first;
@@ -24,9 +26,18 @@ module tsi_reset_sync (
   (* keep *) wire raw_term = test_mode & reset_in_n;
   (* keep *) wire synchronized_term = !test_mode & stage_second;
 
-  // Register the output, so that the bypass drives one flop rather than every
-  // reset load in the domain
-  always @(posedge clock)
-    reset_out_n <= raw_term | synchronized_term;
+  // Register the output where it fans out to a whole domain
+  // The bypass then drives one flop rather than every reset load, and the
+  // reset reaches the domain one cycle later.
+  generate
+    if (REGISTERED) begin : gen_registered
+      reg reset_held_n;
+      always @(posedge clock)
+        reset_held_n <= raw_term | synchronized_term;
+      assign reset_out_n = reset_held_n;
+    end else begin : gen_direct
+      assign reset_out_n = raw_term | synchronized_term;
+    end
+  endgenerate
 
 endmodule

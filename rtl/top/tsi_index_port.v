@@ -65,8 +65,11 @@ module tsi_index_port (
   end
 
   // Queue beats behind it
+  // Every beat is written at the free entry, also one that goes straight to
+  // the output and leaves the entry free. The entries' enables then do not
+  // wait for index_ready, which arrives late from outside.
   always @(posedge core_clk) begin
-    if (skid_push)
+    if (beat_valid)
       skid[skid_write] <= incoming;
   end
 

@@ -48,6 +48,7 @@ module tsi_pivot_chooser (
   reg  [23:0] beat_count;
 
   wire [2047:0] samples;
+  wire [7:0]    sample_beats;
 
   integer slice;
   integer lane;
@@ -57,7 +58,28 @@ module tsi_pivot_chooser (
   genvar b;
   generate
     for (s = 0; s < 8; s = s + 1) begin : gen_slice
-      wire sample_beat = result_valid[s] & (result_kind[2*s+1:2*s] == KIND_SAMPLES);
+
+      // Stage each sample beat in front of the store
+      // The beat gates see the clock about 200 ps before the flops, and the
+      // upper row's results reach the strip late, so the gates' enables
+      // come from this register and not from the slice's pins.
+      reg        sample_beat;
+      reg [47:0] sample_data;
+
+      always @(posedge core_clk) begin
+        if (!core_reset_n)
+          sample_beat <= 1'b0;
+        else
+          sample_beat <= result_valid[s] & (result_kind[2*s+1:2*s] == KIND_SAMPLES);
+      end
+
+      always @(posedge core_clk) begin
+        if (result_valid[s])
+          sample_data <= result_data[48*s+47:48*s];
+      end
+
+      assign sample_beats[s] = sample_beat;
+
       for (b = 0; b < 6; b = b + 1) begin : gen_beat
         wire beat_clock;
         tsi_clock_gate u_beat_gate (
@@ -69,13 +91,13 @@ module tsi_pivot_chooser (
         if (b < 5) begin : gen_three
           reg [47:0] value;
           always @(posedge beat_clock) begin
-            value <= result_data[48*s+47:48*s];
+            value <= sample_data;
           end
           assign samples[256*s+48*b+47:256*s+48*b] = value;
         end else begin : gen_one
           reg [15:0] value;
           always @(posedge beat_clock) begin
-            value <= result_data[48*s+15:48*s];
+            value <= sample_data[15:0];
           end
           assign samples[256*s+255:256*s+240] = value;
         end
@@ -95,7 +117,7 @@ module tsi_pivot_chooser (
     for (slice = 0; slice < 8; slice = slice + 1) begin
       if (!core_reset_n | start)
         beat_count[3*slice +: 3] <= 3'd0;
-      else if (result_valid[slice] & (result_kind[2*slice +: 2] == KIND_SAMPLES) & !slice_complete[slice])
+      else if (sample_beats[slice] & !slice_complete[slice])
         beat_count[3*slice +: 3] <= beat_count[3*slice +: 3] + 3'd1;
     end
   end

@@ -22,7 +22,7 @@ module tsi_reset_control (
   reg  [3:0] settle_count;
 
   // Synchronize both resets into the core domain
-  tsi_reset_sync u_core_own (
+  tsi_reset_sync #(.REGISTERED(1)) u_core_own (
     .clock       (core_clk),
     .test_mode   (test_mode),
     .reset_in_n  (core_rst_n),
