@@ -355,7 +355,7 @@ so no port accepts a transfer while the logic behind it is in reset.
        affected.
    * - first cycle after ``core_rst_n`` rises
      - ``query_ready`` and ``key_ready`` stay low until the release has passed
-       the synchronizer (two ``core_clk`` edges), eight more cycles have let it
+       the synchronizer (three ``core_clk`` edges), eight more cycles have let it
        reach every slice, and the APB side has sent CONTROL and VALID_TOKENS
        again (about 40 ``core_clk`` cycles in all with a 10 ns ``apb_clk``). A valid held by the sender waits and is
        accepted once ready rises.

@@ -395,7 +395,10 @@ Reset synchronizers
 ``core_rst_n`` and ``apb_rst_n`` are active low and asserted asynchronously by
 the outside. In each domain the raw reset passes a two-flop synchronizer
 (``tsi_reset_sync``) whose output is the synchronous reset of every other flop
-in that domain. Both assertion and release are synchronized. The raw reset is
+in that domain. Both assertion and release are synchronized. The core's own
+synchronizer has a third, registered stage (``REGISTERED``), because its output
+reaches about 8,700 registers and, through the enables, every clock gate of
+the strip. The raw reset is
 used only to force ``query_ready``, ``key_ready`` and ``index_valid`` low
 through a gate at the output, so that no port accepts a transfer in the cycle
 a reset arrives. Every flop uses a synchronous reset, because the kit's scan
@@ -422,7 +425,10 @@ Test mode and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``test_mode`` the output of each reset synchronizer is replaced by its raw
-reset input, so that the tester drives resets directly. Clock gates are
+reset input, so that the tester drives resets directly. The bypass is written
+as two kept AND terms, so that with ``test_mode`` held low no path from the raw
+reset stays sensitized. In the core's synchronizer the bypass drives only the
+registered third stage, which is on a scan chain. Clock gates are
 instances of ``tsi_clock_gate`` (the kit's ICGx1 cell). The enable of every
 gate is ORed with its domain's synchronous reset, so that the flops behind it
 take their reset values, and its test enable is ``scan_en``. Gates are used for

@@ -8,7 +8,8 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) FLOW_CORNERS="slow fast" PNR_HOOKS=$(ROOT)/tool
 SLICE_LANES ?=
 SLICE_TRIAL_LANES := 2 3 4
 
-slice_rtl = $(sort $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/slice/*.v))
+slice_rtl = $(sort $(addprefix $(ROOT)/rtl/common/,tsi_clock_gate.v tsi_sram_256x32.v tsi_sram_256x64.v) \
+	$(wildcard $(ROOT)/rtl/slice/*.v))
 slice_synth_inputs = $(slice_rtl) $(ROOT)/constraints/slice_func.sdc $(ROOT)/tools/synth.tcl
 slice_kit_words = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	$(KIT_RC) $(KIT_TRACKS) $(DONT_USE) $(SYNTH_DONT_USE)
