@@ -62,6 +62,16 @@ foreach inst $slices {
   $inst setPlacementStatus FIRM
 }
 
+# Keep global placement out of the channel between the slice rows
+# The upper row's pins open into this channel, and the sample store drawn to
+# them left the router short of tracks there. Repair and the tree may still
+# place buffers in it.
+set row_gap_bottom [expr {$strip + $slice_height}]
+set row_gap_top [expr {$strip + $step_y}]
+set row_gap [odb::dbBlockage_create $block [ord::microns_to_dbu 1.08] [ord::microns_to_dbu $row_gap_bottom] \
+  [ord::microns_to_dbu [expr {$die_width - 1.08}]] [ord::microns_to_dbu $row_gap_top]]
+$row_gap setSoft
+
 # Cut rows and insert taps
 # Rows under the slices go, and so do the short rows left in the 10 um
 # channels between columns, which would get no taps.
