@@ -25,9 +25,11 @@ module tsi_drain_arbiter (
   integer i;
   integer j;
 
-  // Two-word buffer per slice, entry 0 is the oldest
+  // Two-word buffer per slice, read and written by pointers
   reg [1:0]  occupancy [0:7];
   reg [43:0] entry [0:7][0:1];
+  reg [7:0]  write_side;
+  reg [7:0]  read_side;
   reg [2:0]  pointer;
 
   reg        picked_valid;
@@ -90,14 +92,14 @@ module tsi_drain_arbiter (
   end
 
   // Buffer the words and grant a slice only when both entries stay safe
+  // The free entry takes the slice's drain word in every cycle that the buffer
+  // is not full, and a word counts only once it is accepted. A slice is ready
+  // only while at most one entry is used, so the entry enables wait neither
+  // for the pick nor for the slice's valid.
   always @(posedge core_clk) begin
     for (s = 0; s < 8; s = s + 1) begin
-      if (((occupancy[s] == 2'd1) & !pop[s]) | ((occupancy[s] == 2'd2) & pop[s]))
-        entry[s][1] <= {drain_mask[4*s +: 4], drain_offset[40*s +: 40]};
-      if (pop[s] & (occupancy[s] == 2'd2))
-        entry[s][0] <= entry[s][1];
-      else if ((occupancy[s] == 2'd0) | pop[s])
-        entry[s][0] <= {drain_mask[4*s +: 4], drain_offset[40*s +: 40]};
+      if (occupancy[s] != 2'd2)
+        entry[s][write_side[s]] <= {drain_mask[4*s +: 4], drain_offset[40*s +: 40]};
     end
   end
 
@@ -106,11 +108,17 @@ module tsi_drain_arbiter (
       for (s = 0; s < 8; s = s + 1)
         occupancy[s] <= 2'd0;
       drain_ready <= 8'd0;
+      write_side <= 8'd0;
+      read_side <= 8'd0;
       pointer <= 3'd0;
     end else begin
       for (s = 0; s < 8; s = s + 1) begin
         occupancy[s] <= occupancy[s] + {1'b0, drain_valid[s] & drain_ready[s]} - {1'b0, pop[s]};
         drain_ready[s] <= ({1'b0, occupancy[s]} + {2'd0, drain_ready[s]} - {2'd0, pop[s]}) <= 3'd1;
+        if (drain_valid[s] & drain_ready[s])
+          write_side[s] <= !write_side[s];
+        if (pop[s])
+          read_side[s] <= !read_side[s];
       end
       if (pick_second)
         pointer <= second_slice + 3'd1;
@@ -120,6 +128,13 @@ module tsi_drain_arbiter (
   end
 
   // Hold the picked words for packing
+  reg [43:0] oldest [0:7];
+
+  always @(*) begin
+    for (s = 0; s < 8; s = s + 1)
+      oldest[s] = entry[s][read_side[s]];
+  end
+
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
       picked_valid <= 1'b0;
@@ -135,8 +150,8 @@ module tsi_drain_arbiter (
   always @(posedge core_clk) begin
     picked_slice[0] <= first_slice;
     picked_slice[1] <= second_slice;
-    picked_word[0] <= entry[first_slice][0];
-    picked_word[1] <= entry[second_slice][0];
+    picked_word[0] <= oldest[first_slice];
+    picked_word[1] <= oldest[second_slice];
   end
 
   // Pack up to eight indices from lane 0, adding the slice number
