@@ -41,9 +41,9 @@ check lock signoff lock
 check model python3 model/tsi_model.py --selftest --seed 1
 check cases make cases-check
 
-# Testbench and mutants at both levels
-check indexer-function signoff_checked build/signoff/ci_indexer signoff/indexer.toml --only lock,design,bench,mutants
-check slice-function signoff_checked build/signoff/ci_slice signoff/slice.toml --only lock,design,bench,mutants
+# Testbench, coverage and mutants at both levels, the RTL being frozen
+check indexer-function signoff_checked build/signoff/ci_indexer signoff/indexer.toml --only lock,design,bench,coverage,mutants
+check slice-function signoff_checked build/signoff/ci_slice signoff/slice.toml --only lock,design,bench,coverage,mutants
 
 # Slice flow through global placement, then equivalence
 check slice-place make slice-place
