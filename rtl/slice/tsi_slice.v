@@ -432,9 +432,18 @@ module tsi_slice #(
         end
     end
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge core_clk)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check that between entries land only on rows already read
     always @(posedge core_clk) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (!(refine && (between_pointer > read_bound)))
                 else $error("between region passes the read pointer");
             assert (!(score_group_valid && refine_group_valid))

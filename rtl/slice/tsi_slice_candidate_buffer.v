@@ -47,6 +47,15 @@ module tsi_slice_candidate_buffer (
     assign pass_lost = pass_valid && !pass_grant;
     assign pass_use = pass_hit & {8{pass_grant}};
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_store
             wire [7:0] address;
@@ -81,7 +90,7 @@ module tsi_slice_candidate_buffer (
 
             // Check one access a cycle
             always @(posedge clock) begin
-                if (!reset) begin
+                if ((&reset_history) && !reset) begin
                     assert (({1'b0, drain_hit[bank]} + {1'b0, pass_use[bank]} + {1'b0, write_grant[bank]}) <= 2'd1)
                         else $error("candidate bank %0d has two accesses in one cycle", bank);
                 end

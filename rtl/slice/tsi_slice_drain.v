@@ -223,9 +223,18 @@ module tsi_slice_drain (
         end
     end
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check the drain stays below the committed tops
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (drain_pointer_a <= committed_top_a)
                 else $error("drain passes the committed top of set A");
             assert (drain_pointer_b <= committed_top_b)

@@ -13,6 +13,15 @@ module tsi_slice_key_store (
 
     genvar bank;
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
 
@@ -31,7 +40,7 @@ module tsi_slice_key_store (
 
             // Check one access a cycle
             always @(posedge clock) begin
-                if (!reset) begin
+                if ((&reset_history) && !reset) begin
                     assert (!(bank_write && read_enable[bank]))
                         else $error("key bank %0d written and read in one cycle", bank);
                 end

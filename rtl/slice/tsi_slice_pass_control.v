@@ -144,9 +144,18 @@ module tsi_slice_pass_control (
         end
     end
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check the command order
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (!(score_start && ((committed_top_a != 11'd0) || (committed_top_b != 11'd0) || dest_set)))
                 else $error("SCORE before the previous query ended");
             assert (!((pass_start || decide) && pass_active))

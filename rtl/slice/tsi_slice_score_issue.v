@@ -166,9 +166,18 @@ module tsi_slice_score_issue #(
         read_row <= next_row;
     end
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check that sample and score passes never overlap
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (!(sample_active && score_active))
                 else $error("sample and score passes overlap");
         end

@@ -329,9 +329,18 @@ module tsi_slice_select (
         end
     end
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check that the regions of a pass fit their sets
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (({1'b0, above_pointer} + {1'b0, below_length}) <= 12'd1024)
                 else $error("above and below regions overlap");
             assert (between_pointer <= 11'd1024)

@@ -57,9 +57,18 @@ module tsi_slice_skid_fifo #(
     assign head_valid = (count != 4'd0);
     assign head_data = entry[read_pointer];
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check for overflow and underflow
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (!(push && (count == 4'd8)))
                 else $error("skid FIFO overflow");
             assert (!(pop && (count == 4'd0)))

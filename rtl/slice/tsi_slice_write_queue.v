@@ -58,9 +58,18 @@ module tsi_slice_write_queue (
     // Room counts the entry that leaves in this cycle
     assign room = (second_valid ? 2'd0 : (first_valid ? 2'd1 : 2'd2)) + {1'b0, pop};
 
+    // Arm the checks after a long reset
+    // A simulation may start from any register state, and the reset pipeline
+    // then passes random values for a few cycles, so the checks wait until the
+    // reset has been seen in eight cycles in a row.
+    reg [7:0] reset_history = 8'd0;
+
+    always @(posedge clock)
+        reset_history <= {reset_history[6:0], reset} | {8{&reset_history}};
+
     // Check that pushes fit and pops find an entry
     always @(posedge clock) begin
-        if (!reset) begin
+        if ((&reset_history) && !reset) begin
             assert (({1'b0, push_up} + {1'b0, push_down}) <= room)
                 else $error("write queue overflow");
             assert (!(pop && !first_valid))
