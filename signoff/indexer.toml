@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers sit at word addresses, so the two low bits of the byte address are ignored, as the interface specification states"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
