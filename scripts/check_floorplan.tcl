@@ -288,7 +288,7 @@ verdict layers/flow [expr {$setting > 0 && $setting <= $top_layer}] "flow routes
 # once stitched, that is once some scan_in port reaches a scan flop.
 # Find the next element of a chain from a net
 # A chain link may pass buffers and inverters that repair or the stitching
-# put in, so these are followed up to 16 levels deep.
+# put in, so these are followed up to 64 levels deep.
 proc next_link {net depth} {
   foreach bterm [$net getBTerms] {
     if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
@@ -309,7 +309,7 @@ proc next_link {net depth} {
       lappend through [[$inst findITerm Y] getNet]
     }
   }
-  if {$depth < 16} {
+  if {$depth < 64} {
     foreach next $through {
       set found [next_link $next [expr {$depth + 1}]]
       if {[lindex $found 0] ne "none"} {

@@ -13,6 +13,7 @@ if {$step eq "summary"} {
   set judged {SS {setup hold} FF {hold}}
   set ports {}
   set ranges {}
+  set trees {}
 
   # Read every session's rows
   foreach mode {func shift} {
@@ -45,6 +46,9 @@ if {$step eq "summary"} {
               set known [expr {[dict exists $ranges $mode $check $group] ? [dict get $ranges $mode $check $group] : {}}]
               dict set ranges $mode $check $group [linsert $known end [list $low $high $slice]]
             }
+          }
+          tree {
+            dict set trees $mode $corner [lindex $fields 1] [lrange $fields 2 end]
           }
           design {
             lassign [lrange $fields 1 end] check slack failing
@@ -99,6 +103,25 @@ if {$step eq "summary"} {
     }
     puts $report ""
   }
+
+  # Tabulate the clock tree of both levels
+  puts $report "Clock arrival at the core_clk registers in ps, functional mode: earliest, latest, mean, spread"
+  foreach corner {SS FF} {
+    if {![dict exists $trees func $corner all]} {
+      lappend failures "func $corner: no clock tree figures"
+      continue
+    }
+    foreach key [concat top $slices all] {
+      if {![dict exists $trees func $corner $key]} {
+        lappend failures "func $corner: no clock tree figures for $key"
+        continue
+      }
+      lassign [dict get $trees func $corner $key] low high mean count
+      puts $report [format "%-3s %-9s %8.1f %8.1f %8.1f %8.1f  %d registers" $corner $key $low $high $mean \
+        [expr {$high - $low}] $count]
+    }
+  }
+  puts $report ""
 
   # Propose budgets that all eight instances meet
   # Each path allows a range of outside shares. The ranges of all paths at all
@@ -269,6 +292,36 @@ foreach pin $register_pins {
     dict lappend arrivals $slice [expr {($early + $late) / 2.0}]
   }
 }
+# Measure the clock tree across both levels
+# Every core_clk register of the top and of all eight slices, with the
+# early and late arrival that the session's corner gives.
+set tree {}
+foreach pin $register_pins {
+  set name [get_full_name $pin]
+  set part [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    continue
+  }
+  foreach key [list $part all] {
+    if {![dict exists $tree $key]} {
+      dict set tree $key [list $early $late 0.0 0]
+    }
+    lassign [dict get $tree $key] low high sum count
+    dict set tree $key [list [expr {min($low, $early)}] [expr {max($high, $late)}] \
+      [expr {$sum + ($early + $late) / 2.0}] [expr {$count + 1}]]
+  }
+}
+foreach key [concat top $slices all] {
+  if {![dict exists $tree $key]} {
+    error "flat: no clocked register found in $key"
+  }
+  lassign [dict get $tree $key] low high sum count
+  puts [format "flat: clock %s earliest %.1f ps, latest %.1f ps, mean %.1f ps, spread %.1f ps over %d registers" \
+    $key $low $high [expr {$sum / $count}] [expr {$high - $low}] $count]
+  record tree $key [format %.2f $low] [format %.2f $high] [format %.2f [expr {$sum / $count}]] $count
+}
+
 set mean_arrival {}
 foreach slice $slices {
   if {![dict exists $arrivals $slice]} {
