@@ -495,6 +495,35 @@ synthesis will set:
      - 540 / 336
      - 1.61
 
+The first routed slice held 56.9% of its core with cells and macros, against
+the target of 53%, because the clock tree and hold buffers came after the
+outline had been sized. The outline was then grown by about 4% in each
+direction. The final layouts of both levels have these sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size
+     - Area (um²)
+   * - slice die
+     - 131.22 x 143.64 um
+     - 18,848.4
+   * - slice core
+     - 129.06 x 141.48 um
+     - 18,259.4
+   * - indexer die
+     - 559.872 x 350.460 um
+     - 196,212.7
+   * - channels between columns and between rows
+     - 9.612 um and 9.720 um
+     -
+
+The routed slice then holds 52.3% of its core. The channel between the slice
+rows keeps its standard-cell rows, but global placement is kept out of it by a
+soft blockage, because the upper row's pins open into it.
+
 Over the slices the top has only M7, which is vertical. Every horizontal top
 wire therefore runs in the strip on M2, M4 and M6, and the upper row's buses
 reach the strip on M7 over the lower row. The strip height is set by the wires
@@ -690,14 +719,16 @@ The slacks come from flat timing (``make flat-timing``). It links the final
 netlists of both levels, reads each slice's extracted parasitics at its own
 instance, and times the indexer constraints of both modes with setup at SS and
 hold at SS and FF. The slack of a port group at an instance is that of the
-worst path through any of its pins. In the first table a slack is the worst
-over the eight instances, followed by the instance in parentheses. The
-second table gives every instance as setup / hold, in ps. The run records in
-``runs/`` hold the full reports and the range of budgets that each group
-allows.
+worst path through any of its pins. The budget range is the span of outside
+shares that every path of the group at all eight instances allows: at least
+what the top's wire takes, and at most what the slice's own path leaves.
 
-The first run was made before the top was routed. Its top wires are estimated
-from the top's global routes, so its figures are estimates.
+The first flat run (run flat_002) read both levels' files from their whole
+sign-off runs, the slice at commit ``b852365`` and the top at commit
+``bc23a7c``. Every slice port group meets at every instance in both modes. In
+the shift mode the functional ports keep more than 9.2 ns of setup slack and
+the same hold slack as below, and the scan links between the top's ports and
+the slices at least 4.9 ns of setup and 64.4 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -705,59 +736,77 @@ from the top's global routes, so its figures are estimates.
    * - Port group
      - Direction
      - Initial budget
-     - Worst flat slack, first run (estimate)
+     - Worst flat slack, first run
+     - Late budget range, first run
      - Revised budget
      - Worst flat slack, final
    * - ``key_write``, ``key_pair``
      - in
      - 445 ps
-     - setup +258 ps (u_slice7), hold +95 ps (u_slice2)
-     - pending
-     - pending
+     - setup +385 ps (u_slice4), hold +64 ps (u_slice1)
+     - 299 to 602 ps
+     - not revised
+     - not run
    * - ``broadcast_data``
      - in
      - 445 ps
-     - setup +261 ps (u_slice4), hold +86 ps (u_slice2)
-     - pending
-     - pending
+     - setup +351 ps (u_slice4), hold +50 ps (u_slice2)
+     - 338 to 639 ps
+     - not revised
+     - not run
    * - ``command_*``
      - in
      - 445 ps
-     - setup +278 ps (u_slice4), hold +67 ps (u_slice2)
-     - pending
-     - pending
+     - setup +321 ps (u_slice7), hold +38 ps (u_slice3)
+     - 336 to 641 ps
+     - not revised
+     - not run
    * - ``drain_ready``
      - in
      - 445 ps
-     - setup +207 ps (u_slice7), hold +89 ps (u_slice1)
-     - pending
-     - pending
+     - setup +283 ps (u_slice3), hold +74 ps (u_slice1)
+     - 230 to 506 ps
+     - not revised
+     - not run
    * - ``core_rst_n``
      - in
      - 445 ps
-     - setup +336 ps (u_slice7), hold +92 ps (u_slice1)
-     - pending
-     - pending
+     - setup +387 ps (u_slice6), hold +53 ps (u_slice3)
+     - 273 to 654 ps
+     - not revised
+     - not run
    * - ``result_*``
      - out
      - 445 ps
-     - setup +221 ps (u_slice6), hold +42 ps (u_slice5)
-     - pending
-     - pending
+     - setup +121 ps (u_slice2), hold +60 ps (u_slice1)
+     - 605 to 642 ps
+     - not revised
+     - not run
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
      - out
      - 445 ps
-     - setup +246 ps (u_slice6), hold +54 ps (u_slice1)
-     - pending
-     - pending
+     - setup +286 ps (u_slice7), hold +61 ps (u_slice1)
+     - 419 to 664 ps
+     - not revised
+     - not run
    * - ``stall``
      - out
      - 445 ps
-     - setup +305 ps (u_slice6), hold +53 ps (u_slice0)
-     - pending
-     - pending
+     - setup +363 ps (u_slice7), hold +93 ps (u_slice4)
+     - 326 to 678 ps
+     - not revised
+     - not run
 
-.. list-table:: Worst flat slack by instance, first run (estimate), setup / hold in ps
+The late range of ``result_*`` (605 to 642 ps) lies above its budget of
+445 ps. The top's wire from the south edge of slices 1 and 2 to the pivot
+chooser's sample stage and the decision registers in the strip takes up to
+605 ps, and the flat paths meet only because the slices' own output paths use
+less than their half. The early ranges all contain 0, so the early budgets can
+stay. The budgets have not been revised. A revision would give ``result_*``
+about 623 ps and ``drain_*`` about 542 ps, and needs the slice to be closed
+again against them.
+
+.. list-table:: Worst flat slack by instance, first run, functional mode, setup at SS / hold at SS and FF, in ps
    :header-rows: 1
 
    * - Port group
@@ -770,77 +819,77 @@ from the top's global routes, so its figures are estimates.
      - u_slice6
      - u_slice7
    * - ``key_write``, ``key_pair``
-     - 298 / 133
-     - 356 / 119
-     - 351 / 94
-     - 316 / 142
-     - 284 / 164
-     - 339 / 138
-     - 341 / 116
-     - 258 / 174
+     - 402 / 80
+     - 454 / 64
+     - 457 / 69
+     - 400 / 74
+     - 385 / 115
+     - 396 / 101
+     - 435 / 95
+     - 409 / 85
    * - ``broadcast_data``
-     - 317 / 106
-     - 364 / 88
-     - 347 / 86
-     - 327 / 95
-     - 261 / 136
-     - 321 / 114
-     - 300 / 105
-     - 279 / 119
+     - 375 / 63
+     - 448 / 57
+     - 437 / 50
+     - 362 / 55
+     - 351 / 98
+     - 373 / 86
+     - 351 / 82
+     - 359 / 65
    * - ``command_*``
-     - 321 / 101
-     - 375 / 78
-     - 407 / 67
-     - 346 / 92
-     - 278 / 139
-     - 289 / 118
-     - 327 / 94
-     - 318 / 131
+     - 392 / 52
+     - 481 / 49
+     - 429 / 44
+     - 374 / 38
+     - 338 / 88
+     - 359 / 78
+     - 349 / 78
+     - 321 / 65
    * - ``drain_ready``
-     - 236 / 142
-     - 330 / 89
-     - 242 / 139
-     - 233 / 136
-     - 220 / 153
-     - 273 / 122
-     - 244 / 128
-     - 207 / 156
+     - 324 / 96
+     - 370 / 74
+     - 294 / 110
+     - 283 / 123
+     - 304 / 112
+     - 330 / 98
+     - 288 / 119
+     - 313 / 90
    * - ``core_rst_n``
-     - 410 / 126
-     - 481 / 92
-     - 444 / 102
-     - 426 / 118
-     - 372 / 146
-     - 396 / 131
-     - 430 / 101
-     - 336 / 158
+     - 551 / 55
+     - 532 / 69
+     - 542 / 58
+     - 539 / 53
+     - 463 / 95
+     - 450 / 106
+     - 387 / 130
+     - 445 / 88
    * - ``result_*``
-     - 288 / 80
-     - 336 / 58
-     - 335 / 43
-     - 283 / 64
-     - 237 / 54
-     - 285 / 42
-     - 221 / 44
-     - 240 / 62
+     - 291 / 76
+     - 172 / 60
+     - 121 / 68
+     - 272 / 71
+     - 281 / 114
+     - 300 / 79
+     - 284 / 78
+     - 257 / 113
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
-     - 336 / 67
-     - 393 / 54
-     - 307 / 85
-     - 269 / 110
-     - 379 / 80
-     - 354 / 69
-     - 246 / 140
-     - 267 / 159
+     - 335 / 68
+     - 323 / 61
+     - 306 / 107
+     - 295 / 128
+     - 332 / 98
+     - 364 / 102
+     - 310 / 130
+     - 286 / 141
    * - ``stall``
-     - 525 / 53
-     - 405 / 111
-     - 316 / 166
-     - 362 / 156
-     - 530 / 66
-     - 375 / 158
-     - 305 / 201
-     - 320 / 205
+     - 379 / 134
+     - 411 / 118
+     - 374 / 166
+     - 384 / 169
+     - 502 / 93
+     - 493 / 93
+     - 418 / 154
+     - 363 / 182
 
 Verification
 ------------

@@ -17,3 +17,32 @@ indexer,indexer_007,c827db0-dirty,scan,-20.5,-165.6,-4.0,,,5930.0
 indexer,indexer_007,c827db0-dirty,cts,-129.0,-19524.1,1.7,,,7281.7
 indexer,indexer_007,c827db0-dirty,global_route,-40.4,-3221.4,2.7,0,,7697.4
 indexer,indexer_007,c827db0-dirty,final,76.6,0.0,-33.5,0,0,29790.3
+slice,slice_007,8dafb0a,place,60.4,0.0,-8.4,,,3271.9
+slice,slice_007,8dafb0a,cts,1.2,0.0,4.6,,,3758.4
+slice,slice_007,8dafb0a,global_route,20.6,0.0,4.6,0,,3839.1
+slice,slice_007,8dafb0a,signoff,68.6,0.0,9.7,0,0,3839.1
+indexer,indexer_008,256018f-dirty,place,-23.6,-70.7,-10.0,,,5240.9
+indexer,indexer_008,256018f-dirty,cts,-165.3,-38675.4,-6.6,,,7113.3
+indexer,indexer_008,256018f-dirty,global_route,-101.7,-22092.8,-5.9,0,,8176.7
+indexer,indexer_009,256018f-dirty,place,-56.5,-432.8,-9.5,,,5196.5
+indexer,indexer_009,256018f-dirty,cts,-89.8,-10044.2,0.3,,,6892.4
+indexer,indexer_009,256018f-dirty,global_route,1.2,0.0,3.2,0,,7574.5
+indexer,indexer_009,256018f-dirty,signoff_slack,83.6,0.0,8.2,0,,7574.5
+indexer,indexer_010,49e49ce,place,22.2,0.0,-10.9,,,5187.2
+indexer,indexer_010,49e49ce,cts,-80.1,-2024.9,0.8,,,6796.1
+indexer,indexer_010,49e49ce,global_route,19.5,0.0,3.2,0,,7575.1
+indexer,indexer_011,8dafb0a-dirty,place,-3.0,-3.0,-9.4,,,5203.8
+indexer,indexer_011,8dafb0a-dirty,cts,-231.6,-55122.4,0.5,,,6961.4
+indexer,indexer_011,8dafb0a-dirty,global_route,-129.1,-19363.5,2.6,0,,7712.6
+indexer,indexer_011,8dafb0a-dirty,signoff_slack,-23.8,-213.2,8.3,0,,7712.6
+indexer,indexer_012,ed33e54,place,-307.5,-79906.9,-9.3,,,5384.2
+indexer,indexer_012,ed33e54,cts,-360.8,-163839.7,1.2,,,7139.8
+indexer,indexer_012,ed33e54,global_route,-130.3,-61663.5,3.5,0,,7921.0
+indexer,indexer_013,ed33e54-dirty,place,-78.8,-689.6,-9.5,,,5403.7
+indexer,indexer_013,ed33e54-dirty,cts,-98.8,-2553.5,1.8,,,7264.1
+indexer,indexer_013,ed33e54-dirty,global_route,-245.6,-1697.1,-27.4,2,,7631.7
+indexer,indexer_013,ed33e54-dirty,route,,,,2,16,7631.7
+indexer,indexer_014,bc23a7c,place,52.4,0.0,-9.5,,,5437.0
+indexer,indexer_014,bc23a7c,cts,-79.1,-2215.2,1.5,,,7087.9
+indexer,indexer_014,bc23a7c,global_route,-1.2,-3.4,3.9,0,,7650.2
+indexer,indexer_014,bc23a7c,signoff_slack,88.2,0.0,8.5,0,0,7650.2

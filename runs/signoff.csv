@@ -1,14 +1,28 @@
 name,figure,value
+indexer,bench_query_cycles,908
+indexer,cell_area_um2,7650.21
+indexer,core_area_um2,112334
+indexer,die_area_um2,196213
+indexer,excepted_endpoints,544
+indexer,exceptions,18
+indexer,hold_slack_ns,0.008538
+indexer,max_delays_ns,0.889
+indexer,period_ns,0.889
+indexer,power_mw,562.503
+indexer,setup_slack_ns,0.088151
+indexer,synth_cells,27054
+indexer,timed_endpoints,39848
+indexer,wire_length_um,655914
 slice,bench_query_cycles,908
-slice,cell_area_um2,3873.1
-slice,core_area_um2,16816.3
-slice,die_area_um2,17388
+slice,cell_area_um2,3839.13
+slice,core_area_um2,18259.4
+slice,die_area_um2,18848.4
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.00883
+slice,hold_slack_ns,0.009677
 slice,period_ns,0.889
-slice,power_mw,68.0489
-slice,setup_slack_ns,0.06708
+slice,power_mw,67.9703
+slice,setup_slack_ns,0.068565
 slice,synth_cells,18705
 slice,timed_endpoints,17378
-slice,wire_length_um,195002
+slice,wire_length_um,195017
