@@ -145,6 +145,7 @@ $(INDEXER_BUILD)/final.gds: $(INDEXER_BUILD)/final.def $(BUILD)/slice/final.gds
 indexer-routed-image: $(INDEXER_BUILD)/final.def
 	@echo "indexer: routed picture"
 	cd $(INDEXER_BUILD) && IMAGE_DEF=$(INDEXER_BUILD)/final.def IMAGE_FILE=$(INDEXER_BUILD)/final.png \
+		IMAGE_BLOCK_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
 		$(VIEWER_RUN) $(ROOT)/flow/common/image.tcl > routed_image.log 2>&1 || { tail -20 routed_image.log; exit 1; }
 	mkdir -p $(ROOT)/doc/images
 	$(IMAGE_QUANTIZE) $(INDEXER_BUILD)/final.png -colors 16 $(ROOT)/doc/images/indexer_routed.png

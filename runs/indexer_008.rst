@@ -149,3 +149,54 @@ RTL.
 
 The cell counts of the flow line include fill and decap cells. The top has
 53,448 cells and 7,650.2 um² after global routing, 15.8% of them SLVT.
+
+Whole sign-off runs of run 014
+------------------------------
+
+The first whole run (``signoff run signoff/indexer.toml --record``) failed
+five checks, each of the configuration or of the slice's RTL:
+
+- ``structure``: the two low bits of ``apb_paddr`` are unread. They are now
+  listed under ``[[allow]]`` with the reason.
+- ``gatesim``: all 24 runs stopped in the first cycle on an assertion of
+  ``tsi_slice_select``, because the top's gate-level runs simulate the slices
+  as RTL from random register states. The slice's checks now wait for a long
+  reset (commit ``b852365``). The slice's layout did not change.
+- ``sdc``: the 4,889 ps bound of the shift mode exceeded one period. It was
+  taken out.
+- ``rebuilt``: the bump list had not been regenerated for the wider die.
+- ``levels``: the slice's own whole run was being repeated at the time.
+
+The second whole run, on commit ``4805df1``, passed every check but the
+static drop:
+
+.. code-block:: text
+
+   PASS  coverage     4 of 4 items passed, 93 s
+   PASS  slack        36 of 36 items passed, 133 s
+   PASS  gatesim      24 of 24 items passed, 282 s
+   PASS  power        4 of 4 items passed, 395 s
+           note: each tsi_slice counts with the 67.97 mW of its own run
+   PASS  mutants      2 of 2 items passed, 502 s
+   FAIL  ir           0 of 2 items passed, 564 s
+           fail drop/VDD: 3.5693 % (at most 2), 25 mV at u_slice6 (350.298, 275.164)
+           fail drop/VSS: 3.0506 % (at most 2), 21.4 mV at u_slice4 (68.634, 274.78)
+   PASS  lvs          7 of 7 items passed, 572 s
+   PASS  drc          3 of 3 items passed, 1465 s
+           note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL indexer (not signed off): 29 passed; failed: ir
+
+Each slice draws 67.97 mW in the top's analysis, 59.97 mW of it in its 12
+macros. The limits give the macros' power as ``macro_mw`` 2.5 and 1.5, which
+sign-off adds to the power that the fakeram Liberty views give, while the
+specification takes 2.5 mW for each 256x64 macro and 1.5 mW for each 256x32
+macro in all. With those figures a slice draws 30.0 mW (8.0 mW of logic and
+22 mW of macros). A run of the ``ir`` check alone, from a scratch
+configuration that includes ``signoff/indexer.toml`` and sets
+``power.macro_mw.tsi_slice = 30.0``, read 1.58% on VDD and 1.88% on VSS, within
+the top's 2%. The two items stand in ``signoff/pending``.
+
+The top's mutant score is 27 of 30 and 19 of 20 in control logic. Coverage
+reaches every line and branch but the two points of ``tsi_sequencer`` that the
+configuration excludes with their reason.

@@ -4,7 +4,17 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(IMAGE_DEF)
+if {[info exists ::env(IMAGE_BLOCK_LEFS)]} {
+    foreach lef $::env(IMAGE_BLOCK_LEFS) {
+        read_lef $lef
+    }
+}
+
+# Leave on a read error, because the window would otherwise stay open
+if {[catch {read_def $::env(IMAGE_DEF)} message]} {
+    puts stderr "image: $message"
+    exit 1
+}
 
 # Show cells, macros and pins without the power grid
 gui::fit
