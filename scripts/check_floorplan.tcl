@@ -58,9 +58,10 @@ set unplaced [llength [lmap inst [$block getInsts] {
 verdict placed [expr {$unplaced == 0}] "$unplaced of [llength [$block getInsts]] instances unplaced"
 
 # Check the slice utilization
-# The slice core is sized for 53% from the synthesized netlist. Placement
-# repair adds about one to two points of buffers and resized cells, so a
-# placed slice outside 51 to 55% has a core and a netlist that no longer match.
+# The slice core is sized so that the routed slice holds at most 53%. The
+# clock tree and hold repair add about three points after placement (49.2%
+# placed, 52.3% routed), so a placed slice outside 47 to 51% has a core and a
+# netlist that no longer match.
 if {$level eq "slice"} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -71,8 +72,8 @@ if {$level eq "slice"} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-  verdict utilization [expr {$utilization >= 51.0 && $utilization <= 55.0}] \
-    [format "%.1f%% of the core, target 53 +- 2%%" $utilization]
+  verdict utilization [expr {$utilization >= 47.0 && $utilization <= 51.0}] \
+    [format "%.1f%% of the core when placed, 47 to 51%% for 53%% routed" $utilization]
 }
 
 # Check the slice grid and channels
