@@ -200,3 +200,11 @@ the top's 2%. The two items stand in ``signoff/pending``.
 The top's mutant score is 27 of 30 and 19 of 20 in control logic. Coverage
 reaches every line and branch but the two points of ``tsi_sequencer`` that the
 configuration excludes with their reason.
+
+A third whole run, on commit ``500831b`` with those items in
+``signoff/pending``, ended as follows:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 621 s
+   SIGNOFF OPEN indexer (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record

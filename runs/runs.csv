@@ -46,3 +46,4 @@ indexer,indexer_014,bc23a7c,place,52.4,0.0,-9.5,,,5437.0
 indexer,indexer_014,bc23a7c,cts,-79.1,-2215.2,1.5,,,7087.9
 indexer,indexer_014,bc23a7c,global_route,-1.2,-3.4,3.9,0,,7650.2
 indexer,indexer_014,bc23a7c,signoff_slack,88.2,0.0,8.5,0,0,7650.2
+indexer,indexer_014,4805df1,signoff,88.2,0.0,8.5,0,0,7650.2
