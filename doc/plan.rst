@@ -580,19 +580,20 @@ the interface specification lists.
    * - candidate banks
      - 8 x 8.36 x 42.0 um
      - 2,809
-   * - slice outline
-     - 126 x 138 um
-     - 17,388
-   * - row area left beside the macros
-     - before halos
-     - 11,770
+   * - slice core, final
+     - 129.06 x 141.48 um
+     - 18,259.4
+   * - cells after routing, with taps, tree and hold buffers
+     - 26,678 cells
+     - 3,927.3
 
-Both macro rows are 66.9 um wide without channels. Utilization is the
-standard-cell area over the row area that the macros and their halos leave,
-and its target is 53 %. The first estimate therefore holds if the slice's
-24,000 cells average at most 0.26 um² (0.53 x 11,770 / 24,000), and somewhat
-less once the halos are set. Once the trial synthesis gives the cell area, the outline keeps
-its height and takes the width that gives 53 %.
+Both macro rows are 66.9 um wide without channels. Utilization is the area of
+the standard cells (taps, tree and repair buffers included) and the macros over
+the core area, and its target is 53 %. The first outline (126 x 138 um) was
+sized for 53 % from the placed netlist and read 56.9 % after routing, because
+the clock tree and hold repair add about three points. The final outline
+holds 49.2 % when placed and 52.3 % after routing ((3,927.3 + 5,617.9) /
+18,259.4).
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ holds the shared logic in a strip along its south edge.
 The design is **not signed off**. The slice passes its whole sign-off run
 (SIGNOFF PASS). The indexer top, with the eight slices merged into its GDS,
 passes every check of its whole sign-off run but the static IR drop, which
-`signoff/pending` lists: the limits count each SRAM's Liberty power on top of
+`signoff/pending` lists (SIGNOFF OPEN): the limits count each SRAM's Liberty power on top of
 the specification's 2.5 and 1.5 mW, and with the specification's figures the
 same grid drops 1.88%, within its 2%. Flat timing across both levels meets at
 every slice port of every instance, and misses hold by 2.4 ps at one top
