@@ -18,7 +18,10 @@ the specification's 2.5 and 1.5 mW, and with the specification's figures the
 same grid drops 1.88%, within its 2%. Flat timing across both levels meets at
 every slice port of every instance, and misses hold by 2.4 ps at one top
 output (`scan_out[16]`) against the mean clock arrival of all registers. The
-port budgets have not been revised.
+port budgets have not been revised. `make signoff` from a clean checkout
+rebuilds both levels to the same layouts and verdicts; the project's own
+equivalence run of the final top ends inconclusive, while sign-off's
+equivalence checks pass (`runs/make_signoff_001.rst`).
 
 The RTL is frozen at commit `b852365`. The last changes before the freeze, each
 answering a run report, are recorded in `runs/indexer_008.rst`.
