@@ -612,17 +612,20 @@ Routing layers and power
      - M1 to M7
      - grid on M8 and M9
 
-Static IR drop is limited to 3 % per rail at the SS corner (0.63 V), shared
-between the levels because their drops add. The slice takes 1 % (6.3 mV) and
-the top grid 2 % (12.6 mV). Sign-off takes 2.5 mW for each 256x64 macro and
-1.5 mW for each 256x32 macro, which is 22 mW of macro power per slice and
-176 mW for the indexer, plus the logic power from the workload's activity.
+Static IR drop is limited to 3 % per rail at the SS corner (0.63 V, 100 C),
+shared between the levels because their drops add. The slice takes 0.5 %
+(3.2 mV) and the top grid 2.5 % (15.8 mV). Power and IR drop are analysed at
+SS at both levels. The top counts each slice as 32.0 mW, which is 22.0 mW in
+its twelve macros (2.5 mW for each 256x64 macro and 1.5 mW for each 256x32
+macro) and a logic budget of 10.0 mW. The slice's own run adds the same macro
+figures to the placeholder power of the kit's SRAM views, which overstates
+its macro power, so its logic power is taken as its total less its macro
+power. The target check holds that figure to the 10.0 mW budget.
 
 The top grid is fed as from the chip's bump array. For each rail a 16 um pad
 on M9 stands at every 50 um, and the straps under each pad are given to
 sign-off as feed points. The VSS pads are offset by 25 um to the east of the
-VDD pads. The 1 % and 2 % split is checked again after the first IR run of
-the slice.
+VDD pads.
 
 Timing constraints
 ------------------

@@ -126,6 +126,24 @@ if {$complete} {
   verdict ir/total [expr {$drops <= $ir_total_limit}] [format "drops add to %.3f%%, at most %.1f%%" $drops $ir_total_limit]
 }
 
+# Check the slice's logic power against its share at the top
+# The top counts each slice as 32.0 mW, 22.0 of it in the macros at the
+# specification's figures. The slice's own run adds those figures to the
+# kit's placeholder SRAM power, so its logic is its power less its macros'.
+set logic_budget 10.0
+set text [read_text power/slice_logic $::env(TARGET_SLICE_REPORT)]
+if {$text ne ""} {
+  if {![regexp {"power_mw":\s*([-+0-9.eE]+)} $text -> power]
+      || ![regexp {"macro_power_mw":\s*([-+0-9.eE]+)} $text -> macro_power]} {
+    verdict power/slice_logic 0 "no power_mw or macro_power_mw figure in $::env(TARGET_SLICE_REPORT)"
+  } else {
+    set logic [expr {$power - $macro_power}]
+    verdict power/slice_logic [expr {$logic <= $logic_budget}] \
+      [format "%.2f mW of logic (%.2f mW less %.2f mW in macros), at most %.1f mW" \
+        $logic $power $macro_power $logic_budget]
+  }
+}
+
 # Name the targets checked elsewhere
 puts "targets: note channel widths and the pin order are checked by the floorplan check on the final indexer layout"
 

@@ -65,7 +65,7 @@ TARGET_INDEXER_NETLIST ?= $(SIGNOFF_BUILD)/indexer/layout/final.v
 TARGET_SLICE_REPORT ?= $(SIGNOFF_BUILD)/slice/report.json
 TARGET_INDEXER_REPORT ?= $(SIGNOFF_BUILD)/indexer/report.json
 check-targets:
-	@echo "targets: utilization, threshold mix and IR-drop split"
+	@echo "targets: utilization, threshold mix, IR-drop split and slice logic power"
 	mkdir -p $(CHECKS_BUILD)/targets
 	cd $(CHECKS_BUILD)/targets && ROOT=$(ROOT) TARGET_SLICE_DEF=$(TARGET_SLICE_DEF) \
 		TARGET_SLICE_NETLIST=$(TARGET_SLICE_NETLIST) TARGET_INDEXER_NETLIST=$(TARGET_INDEXER_NETLIST) \

@@ -4,12 +4,20 @@ kind = "block"
 kit = "asap7"
 cells = 24000
 
+# Static IR drop: 3% per rail at SS in all, 2.5% for the top grid and 0.5% inside a slice
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# Each slice counts as 22.0 mW in its macros (2.5 mW per 256x64, 1.5 mW per 256x32)
+# and a logic budget of 10.0 mW, in place of its own run's power, which adds the
+# specification's macro power to the kit's placeholder SRAM power.
+[power]
+corner = "SS"
+macro_mw = { tsi_slice = 32.0 }
 
 [timing]
 max_delay_ns = 0.889
@@ -66,3 +74,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_query_cycles"
 max = 1200
+
+# Outline at 53% slice utilization, frozen with the pin order
+[[goal]]
+figure = "die_area_um2"
+min = 196212
+max = 196213
