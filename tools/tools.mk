@@ -59,12 +59,17 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 # control rule is off, as it serves one clock only. Write a comma inside an argument as $(comma).
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down.
+# The synthesis stages instantiate the black boxes without declaring them, and the checker leaves out every stage
+# that names an undeclared module. So each stage gets the reference's box declarations appended.
 define equiv_check
 	rm -rf $(5)
 	mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS)) -o $(5)/in/ref.v $(8) $(2) > $(5)/ref.log 2>&1
 	cp $(3) $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
+	if grep -qs '^module' $(5)/in/ref.v.boxes; then \
+		for stage in $(5)/in/stages/*.v; do cat $(5)/in/ref.v.boxes >> $$stage; done; \
+	fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
