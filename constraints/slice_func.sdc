@@ -49,8 +49,10 @@ set_input_delay {*}$outside -max [expr {$inside_share * $period}] $key_inputs
 set_input_delay {*}$outside -min 0 $key_inputs
 
 # Results
+# The top's decision logic sits behind result_valid, so the outside share is
+# 610 ps here. The plan derives it from the first flat run.
 set result_outputs [get_ports {result_*}]
-set_output_delay {*}$outside -max [expr {$inside_share * $period}] $result_outputs
+set_output_delay {*}$outside -max 610 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Drain

@@ -29,6 +29,11 @@ output_ns = [0.0, 0.4445]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Results: the top's decision logic behind result_valid takes a larger share
+[[timing.port]]
+name = "result_*"
+output_ns = [0.0, 0.610]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
