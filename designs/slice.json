@@ -33,44 +33,27 @@
   "sync": true
  },
  "bench": {
-  "top": "tsi_indexer_tb",
+  "top": "tsi_slice_tb",
   "files": [
-   "rtl/common/tsi_reset_sync.v",
-   "rtl/common/tsi_sync_bit.v",
-   "rtl/top/tsi_apb_registers.v",
-   "rtl/top/tsi_broadcast_column.v",
-   "rtl/top/tsi_decision.v",
-   "rtl/top/tsi_drain_arbiter.v",
-   "rtl/top/tsi_index_port.v",
-   "rtl/top/tsi_indexer.v",
-   "rtl/top/tsi_key_path.v",
-   "rtl/top/tsi_pivot_chooser.v",
-   "rtl/top/tsi_query_port.v",
-   "rtl/top/tsi_register_bridge.v",
-   "rtl/top/tsi_reset_control.v",
-   "rtl/top/tsi_sequencer.v",
-   "tb/tsi_indexer_tb.sv"
+   "tb/tsi_slice_tb.sv"
   ],
   "inc": [],
-  "data": [
-   "tests/cases"
-  ],
-  "seconds": 20,
+  "data": [],
+  "seconds": 10,
   "timescale": "1ns/1ps",
-  "instance": "dut.u_slice0",
   "plusargs": [
    "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=early_decide +seed=1",
+   "+test=early_decide +seed=2",
+   "+test=final_drain",
+   "+test=short_reset",
    "+test=ties",
-   "+test=back_to_back",
-   "+test=corner_k",
-   "+test=reset_core",
-   "+test=reset_apb",
-   "+test=key_order",
-   "+test=apb_regs",
+   "+test=corner_count",
    "+test=backpressure",
-   "+test=single_slice",
-   "+test=sample_timing",
-   "+test=pivot_samples"
+   "+test=sample_timing"
   ]
  },
  "spec": "doc/plan.rst",

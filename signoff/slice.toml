@@ -40,8 +40,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Slice-level testbench: drives command timing and reset lengths that the top never produces
-[[extra_bench]]
-top = "tsi_slice_tb"
-files = ["tb/tsi_slice_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=early_decide +seed=1", "+test=early_decide +seed=2", "+test=final_drain", "+test=short_reset", "+test=ties", "+test=corner_count", "+test=backpressure", "+test=sample_timing"]

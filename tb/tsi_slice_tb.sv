@@ -66,8 +66,12 @@ module tsi_slice_tb;
   localparam int TRIGGER_PASS_CYCLE = 2;
   localparam int TRIGGER_DRAIN_WORD = 3;
 
-  // Scripted refine pivots at the thirds of the bucket's range
+  // Scripted refine pivots at the thirds of the bucket's range, or crossed
   localparam int THIRDS = -1;
+  localparam int CROSSED = -2;
+
+  // Scripted final take of every entry, sent as a count above the bucket's
+  localparam int TAKE_BEYOND = -2;
 
   localparam int PIVOT_MAX = 32767;
   localparam int PIVOT_MIN = -32768;
@@ -92,6 +96,7 @@ module tsi_slice_tb;
     int first_step;
     int step_total;
     int sample_delay;
+    bit crossed;
   } plan_t;
 
   // Clock and reset
@@ -161,6 +166,8 @@ module tsi_slice_tb;
   // first cycle after its reset rises. Both spacings default to one cycle, and a run can set them to zero.
   int score_spacing = 1;
   int release_spacing = 1;
+  // Cycles from the last RANGE beat to DECIDE, as the top's count sum and decision take them
+  int turnaround = 0;
   int burst_left = 0;
   bit burst_ready = 1'b1;
 
@@ -238,6 +245,7 @@ module tsi_slice_tb;
   int decide_bucket = 0;
   bit decide_final = 1'b0;
   int decide_take = 0;
+  int decide_extra = 0;
   bit decide_stall = 1'b0;
   int refine_low = 0;
   int refine_high = 0;
@@ -443,6 +451,7 @@ module tsi_slice_tb;
     int stored;
     step_t step;
     decide_stall = 1'b0;
+    decide_extra = 0;
     stored = last_count[ABOVE] + last_count[BETWEEN] + last_count[BELOW];
 
     // Scripted steps
@@ -452,11 +461,15 @@ module tsi_slice_tb;
       decide_bucket = step.bucket;
       decide_final = step.final_decision;
       decide_take = (step.take < 0 || step.take > last_count[step.bucket]) ? last_count[step.bucket] : step.take;
+      if (step.take == TAKE_BEYOND)
+        decide_extra = pick(1, 300);
       decide_stall = step.expect_stall;
-      if (step.edge_entries != THIRDS)
-        set_edge_pivots(decide_bucket, step.edge_entries);
-      else
+      if (step.edge_entries == THIRDS)
         set_refine_pivots(decide_bucket);
+      else if (step.edge_entries == CROSSED)
+        set_crossed_pivots(decide_bucket);
+      else
+        set_edge_pivots(decide_bucket, step.edge_entries);
       return;
     end
 
@@ -532,6 +545,17 @@ module tsi_slice_tb;
     refine_low = scores[scores.size() - 1 - entries] - 65536;
   endfunction
 
+  // Refine pivots with L above H, so that the middle third scores above H and below L
+  function automatic void set_crossed_pivots(input int bucket);
+    int width;
+    set_refine_pivots(bucket);
+    if (last_count[bucket] == 0 || last_min[bucket] == last_max[bucket])
+      return;
+    width = last_max[bucket] - last_min[bucket] + 1;
+    refine_high = last_min[bucket] + width / 3;
+    refine_low = last_min[bucket] + (2 * width) / 3 + 1;
+  endfunction
+
   // Refine pivots at the thirds of one bucket's range
   function automatic void set_refine_pivots(input int bucket);
     int width;
@@ -588,7 +612,7 @@ module tsi_slice_tb;
     final_taken = 0;
     high = pivot_at(run_plan.count, run_plan.vector, run_plan.high_rank, PIVOT_MAX);
     low = pivot_at(run_plan.count, run_plan.vector, run_plan.low_rank, PIVOT_MIN);
-    if (low > high + 1)
+    if (low > high + 1 && !run_plan.crossed)
       low = high + 1;
     drive_command(CODE_SCORE, run_plan.count, low, high, 0, 1'b0);
     expect_pass(low, high, 1'b0, run_plan.count);
@@ -598,14 +622,14 @@ module tsi_slice_tb;
   endtask
 
   task automatic issue_decide();
-    drive_command(CODE_DECIDE, decide_take, 0, 0, decide_bucket, decide_final);
+    drive_command(CODE_DECIDE, decide_take + decide_extra, 0, 0, decide_bucket, decide_final);
     if (decide_bucket > ABOVE)
       run_committed += last_count[ABOVE];
     if (decide_bucket > BETWEEN)
       run_committed += last_count[BETWEEN];
     apply_decision(decide_bucket, decide_final, decide_take);
     $display("bench: cycle %0d: DECIDE %s%s, take %0d, %0d committed entries to drain", cycle,
-             bucket_name(decide_bucket), decide_final ? " final" : "", decide_final ? decide_take : 0,
+             bucket_name(decide_bucket), decide_final ? " final" : "", decide_final ? decide_take + decide_extra : 0,
              committed_left);
     if (decide_final) begin
       run_state = RUN_DRAIN;
@@ -792,7 +816,7 @@ module tsi_slice_tb;
       sample_wait = (run_plan.sample_delay >= 0) ? run_plan.sample_delay : gap();
     choose_decision();
     run_state = RUN_DECIDE;
-    run_wait = gap();
+    run_wait = turnaround + gap();
   endtask
 
   task automatic check_drain();
@@ -976,6 +1000,7 @@ module tsi_slice_tb;
     plan.first_step = steps.size();
     plan.step_total = 0;
     plan.sample_delay = -1;
+    plan.crossed = 1'b0;
     plans.push_back(plan);
   endfunction
 
@@ -1143,6 +1168,7 @@ module tsi_slice_tb;
 
   // Final regions of more than 64 entries, with the next SCORE right after the last drain word
   task automatic run_final_drain();
+    int high_rank;
     ready_mode = READY_HIGH;
     gap_max = 0;
     load_keys(0);
@@ -1181,6 +1207,14 @@ module tsi_slice_tb;
       add_step(ABOVE, 1'b1, -1, 1'b0);
       add_plan(TOKENS, 0, pick(10, 400), -1, POLICY_SCRIPT);
       add_step(BETWEEN, 1'b1, size, 1'b0);
+    end
+    wait_idle();
+
+    // Take counts above the region, which drain every valid entry and then end the query
+    for (int size = 60; size <= 140; size++) begin
+      high_rank = pick(10, 300);
+      add_plan(TOKENS, 0, high_rank, high_rank + size, POLICY_SCRIPT);
+      add_step(BETWEEN, 1'b1, TAKE_BEYOND, 1'b0);
     end
     wait_idle();
   endtask
@@ -1280,6 +1314,36 @@ module tsi_slice_tb;
       add_plan(counts[index], counts[index], -1, -1, POLICY_RULE);
     end
     wait_idle();
+
+    // Pivots with L above H, where a score above H counts above even when it is below L
+    for (int query = 0; query < 4; query++) begin
+      add_drawn_plan(TOKENS, 100, 600, 200, 500, 20, 150, POLICY_RULE);
+      plans[plans.size() - 1].crossed = 1'b1;
+      add_drawn_plan(TOKENS, 0, 0, 200, 500, 20, 150, POLICY_SCRIPT);
+      plans[plans.size() - 1].crossed = 1'b1;
+      add_step(ABOVE, 1'b0, -1, 1'b0, CROSSED);
+      add_step(BELOW, 1'b1, pick(1, 60), 1'b0);
+      add_drawn_plan(TOKENS, 0, 0, 100, 300, 400, 700, POLICY_SCRIPT);
+      add_step(BELOW, 1'b0, -1, 1'b0, CROSSED);
+      add_step(ABOVE, 1'b0, -1, 1'b0, CROSSED);
+      add_step(ABOVE, 1'b1, -1, 1'b0);
+    end
+    wait_idle();
+  endtask
+
+  // Sustained queries as the top's workload gives them to one slice. With k = 2,048 over 8,192 tokens each
+  // slice returns about 256 indices, and the pivots lie 14 samples of 128 on either side of that rank.
+  // The drain arbiter serves two of the eight slices a cycle, and each decision comes back after the
+  // 8-cycle turnaround.
+  task automatic run_workload();
+    ready_mode = READY_RANDOM;
+    ready_percent = 25;
+    gap_max = 0;
+    turnaround = 8;
+    load_keys(0);
+    for (int query = 0; query < 8; query++)
+      add_drawn_plan(TOKENS, 256, 256, 120, 170, 340, 400, POLICY_RULE);
+    wait_idle();
   endtask
 
   // Long stretches of drain_ready low
@@ -1326,6 +1390,7 @@ module tsi_slice_tb;
     $display("bench: reset released at cycle %0d", cycle);
 
     case (test_name)
+      "workload": run_workload();
       "random": run_random(30);
       "early_decide": run_early_decide();
       "final_drain": run_final_drain();

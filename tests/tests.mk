@@ -9,7 +9,7 @@ BENCH_SOURCES = $(sort $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/slice/*.v $
 CASES_DIR := $(ROOT)/tests/cases
 
 SLICE_BENCH_TOP := tsi_slice_tb
-SLICE_BENCH_RUNS := random-1 random-2 random-3 early_decide-1 early_decide-2 final_drain short_reset ties corner_count \
+SLICE_BENCH_RUNS := workload random-1 random-2 random-3 early_decide-1 early_decide-2 final_drain short_reset ties corner_count \
 	backpressure sample_timing
 SLICE_BENCH_BUILD := $(BUILD)/slice_bench
 SLICE_BENCH_SOURCES = $(sort $(wildcard $(ROOT)/rtl/common/tsi_clock_gate.v $(ROOT)/rtl/common/tsi_sram_*.v \
