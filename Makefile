@@ -9,6 +9,7 @@ include flow/slice.mk
 include flow/indexer.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 help:
 	@echo "make test       checks run by CI"
@@ -16,6 +17,7 @@ help:
 	@echo "make slice      slice through placement"
 	@echo "make indexer    indexer through placement"
 	@echo "make signoff    every level to GDS, then sign-off"
+	@echo "make handoff    hand-off views of both levels into build/handoff"
 
 .PHONY: help
 

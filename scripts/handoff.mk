@@ -1,0 +1,77 @@
+# Hand-off views
+
+HANDOFF_BUILD := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# Flat timing reports at every instance, and the port budgets
+handoff_flat_files := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS_setup_paths.rpt $(mode)_SS_setup_endpoints.rpt \
+	$(foreach corner,SS FF,$(mode)_$(corner)_hold_paths.rpt $(mode)_$(corner)_hold_endpoints.rpt $(mode)_$(corner).tsv)) \
+	summary.txt ports.txt
+handoff_spef = $(foreach corner,SS FF,$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef)
+
+# Views copied as built, each as view=source
+handoff_copies := slice/tsi_slice.gds=$(SLICE_BUILD)/final.gds \
+	slice/tsi_slice.lef=$(SLICE_BUILD)/abstract/tsi_slice.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),slice/tsi_slice_$(corner).lib=$(SLICE_BUILD)/abstract/tsi_slice_$(corner).lib) \
+	slice/tsi_slice.v=$(SLICE_BUILD)/final.v \
+	$(foreach corner,SS FF,slice/tsi_slice_$(corner).spef=$(SIGNOFF_BUILD)/slice/parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),slice/tsi_slice_$(mode).sdc=$(ROOT)/constraints/slice_$(mode).sdc) \
+	indexer/tsi_indexer.gds=$(INDEXER_BUILD)/final.gds \
+	indexer/tsi_indexer.v=$(INDEXER_BUILD)/final.v \
+	$(foreach corner,SS FF,indexer/tsi_indexer_$(corner).spef=$(SIGNOFF_BUILD)/indexer/parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),indexer/tsi_indexer_$(mode).sdc=$(ROOT)/constraints/indexer_$(mode).sdc) \
+	$(foreach file,$(handoff_flat_files),flat/$(file)=$(FLAT_BUILD)/$(file))
+handoff_views := $(foreach copy,$(handoff_copies),$(firstword $(subst =, ,$(copy)))) indexer/tsi_indexer.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),indexer/tsi_indexer_$(corner).lib)
+
+# Copy the views, write the indexer's own, then check them all and write the manifest
+# A missing source is only reported here, so that the check lists every missing view at once. The indexer's
+# timing model is written without input drivers, because write_timing_model adds the clock port's driver to every
+# arc and so hides hold at the attention core.
+define handoff_recipe
+	@echo "handoff: views into $(HANDOFF_BUILD)"
+	rm -rf $(HANDOFF_BUILD)
+	mkdir -p $(addprefix $(HANDOFF_BUILD)/,slice indexer flat work)
+	@for copy in $(handoff_copies); do \
+		source=$${copy#*=}; \
+		if [ -f $$source ]; then cp $$source $(HANDOFF_BUILD)/$${copy%%=*}; else echo "handoff: no $$source"; fi; \
+	done
+	grep -v '^ *set_driving_cell ' $(ROOT)/constraints/indexer_func.sdc > $(HANDOFF_BUILD)/work/indexer_func_undriven.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "handoff: indexer views at the $$corner corner"; \
+		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner INDEXER_RESULTS=$(INDEXER_BUILD) \
+			INDEXER_SDC=$(HANDOFF_BUILD)/work/indexer_func_undriven.sdc HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
+			SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef SLICE_LIB=$(SLICE_VIEWS)/tsi_slice_$$corner.lib \
+			$(PNR_RUN) $(ROOT)/flow/indexer/views.tcl > indexer_$$corner.log 2>&1 \
+			|| { tail -20 indexer_$$corner.log; exit 1; }; \
+	done
+	$(ROOT)/scripts/check_handoff.sh $(HANDOFF_BUILD) $(handoff_views)
+endef
+
+handoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/abstract/tsi_slice.lef $(INDEXER_BUILD)/final.gds \
+	$(call handoff_spef,slice) $(call handoff_spef,indexer) $(addprefix $(FLAT_BUILD)/,$(handoff_flat_files))
+	$(handoff_recipe)
+
+# The same views from the files as they stand, without rebuilding any
+handoff-views:
+	$(handoff_recipe)
+
+# Whole sign-off run of a level, for its extracted parasitics
+# The verdict is judged by make signoff, so a run that is not signed off still hands over its parasitics.
+define handoff_signoff
+	@echo "handoff: whole sign-off run of $(1)"
+	$(SIGNOFF) run signoff/$(1).toml > $(BUILD)/signoff_$(1).log 2>&1 || true
+	@tail -1 $(BUILD)/signoff_$(1).log
+endef
+$(call handoff_spef,slice) &: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/abstract/tsi_slice.lef
+	$(call handoff_signoff,slice)
+$(call handoff_spef,indexer) &: $(INDEXER_BUILD)/final.gds $(call handoff_spef,slice)
+	$(call handoff_signoff,indexer)
+
+# Flat timing of the signed-off layouts
+# Its verdict is judged by make signoff too. A run that stops leaves reports missing, which the view check fails.
+$(addprefix $(FLAT_BUILD)/,$(handoff_flat_files)) &: $(call handoff_spef,slice) $(call handoff_spef,indexer)
+	$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing not passed, see $(FLAT_BUILD)/summary.txt"
+
+.PHONY: handoff handoff-views
