@@ -27,7 +27,8 @@ $(eval $(call content_stamp,$(INDEXER_BUILD)/pdn.stamp,$(indexer_pdn_inputs)))
 $(eval $(call content_stamp,$(INDEXER_BUILD)/place.stamp,$(indexer_place_inputs)))
 
 # The slice's views come from its own flow unless SLICE_VIEWS names others
-$(BUILD)/slice/abstract/tsi_slice_slow.lib $(BUILD)/slice/abstract/tsi_slice_fast.lib: \
+$(BUILD)/slice/abstract/tsi_slice_slow.lib $(BUILD)/slice/abstract/tsi_slice_fast.lib \
+	$(BUILD)/slice/abstract/tsi_slice_slow_insertion.txt $(BUILD)/slice/abstract/tsi_slice_fast_insertion.txt: \
 	$(BUILD)/slice/abstract/tsi_slice.lef
 
 # Synthesis with the slice as a box
@@ -81,11 +82,13 @@ INDEXER_BACKEND_ENV = $(INDEXER_ENV) PNR_HOOKS=$(ROOT)/tools/indexer_backend_hoo
 	INDEXER_SHIFT_SDC=$(ROOT)/constraints/indexer_shift.sdc
 indexer_backend_inputs = $(indexer_flow_inputs) $(ROOT)/tools/indexer_backend_hooks.tcl
 indexer_scan_inputs = $(INDEXER_BUILD)/place.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/scan.tcl
-indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/cts.tcl
+indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/cts.tcl \
+	$(ROOT)/flow/indexer/clock_balance.tcl $(SLICE_VIEWS)/tsi_slice_slow_insertion.txt $(SLICE_VIEWS)/tsi_slice_fast_insertion.txt
 indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_inputs) \
-	$(ROOT)/flow/indexer/global_route.tcl
+	$(ROOT)/flow/indexer/global_route.tcl $(ROOT)/flow/indexer/clock_balance.tcl
 indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
-indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl
+indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl \
+	$(ROOT)/flow/indexer/clock_balance.tcl
 
 $(eval $(call content_stamp,$(INDEXER_BUILD)/scan.stamp,$(indexer_scan_inputs)))
 $(eval $(call content_stamp,$(INDEXER_BUILD)/cts.stamp,$(indexer_cts_inputs)))

@@ -7,28 +7,8 @@ source $here/design.tcl
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-# Read a slice's clock insertion delay from its timing view
-# The view gives the earliest and latest arrival at the slice's registers. The
-# tree aims at their midpoint, taken at the lowest input slew.
-proc slice_insertion {library} {
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "cts: no $kind in $library"
-    }
-    lappend times $value
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-set insertion [dict create]
-foreach corner $flow_corners {
-  dict set insertion $corner [slice_insertion $::env(SLICE_LIB_[string toupper $corner])]
-}
-puts "cts: slice insertion delay $insertion ps"
+# Read the slices' insertion tables
+source $here/clock_balance.tcl
 
 # Take the slice clock pins off the clock net
 # Left on the net, the slices pull every flop down to their own insertion
@@ -56,15 +36,6 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Return the slow-corner arrival of core_clk at a pin, midway between early and late
-proc clock_arrival {pin {corner slow}} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no core_clk arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
 
 # Place a new buffer, driving a new clock net from a given net
 proc clock_buffer {name master input x y} {
@@ -119,19 +90,11 @@ proc pad_pin {pin name} {
   $pin connect $padded
 }
 
-# Return a pin's core_clk arrival by its odb pin
-proc pin_arrival {pin {corner slow}} {
-  clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner
-}
-
 # Hang each slice on the tree
 # A slice's registers see the clock at its pin plus its own insertion delay,
-# so the pin wants the top flops' mean arrival less that delay. Each branch
-# leaves the root, and small buffers in front of the pin then make up what
-# the branch lacks, measured after each round.
-set mean [mean_clock_arrival core_clk slow]
-set wanted [expr {$mean - [dict get $insertion slow]}]
-puts [format "cts: top flops' mean arrival %.1f ps, slice pins wanted at %.1f ps" $mean $wanted]
+# which the slice's table gives against the pin's slew. Each branch leaves the
+# root, and small buffers in front of the pin then make up what the branch
+# lacks, measured after each round.
 set root [[$block findBTerm core_clk] getNet]
 set root [[[[lindex [$root getITerms] 0] getInst] findITerm Y] getNet]
 set strip_top Inf
@@ -143,19 +106,25 @@ set hung {}
 foreach pin $slice_pins {
   set name [string map {u_slice slice_clock} [[$pin getInst] getName]]
   clock_branch $pin $name $root $strip_middle $strip_top
-  lappend hung $pin $name $wanted
+  lappend hung $pin $name
+}
+
+# Return how far a slice's registers lie behind the top flops' mean
+proc slice_lateness {pin mean} {
+  expr {[slice_registers [[$pin getInst] getName]] - $mean}
 }
 
 # Hold the register tree back until every branch can meet its aim
-# The branches to the east slices reach their pins later than the slices'
+# The branches to the far slices reach their pins later than the slices'
 # insertion delay allows. A chain of buffers under the root delays every flop
 # alike, which costs no slack between flops, and the branches keep the
 # root's own edge.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
 set late 0
-foreach {pin name target} $hung {
-  set late [expr {max($late, [pin_arrival $pin] - $target)}]
+foreach {pin name} $hung {
+  set late [expr {max($late, [slice_lateness $pin $mean])}]
 }
 set tree_loads {}
 foreach iterm [$root getITerms] {
@@ -164,40 +133,43 @@ foreach iterm [$root getITerms] {
   }
 }
 set hold_back 0
-if {$late > 0} {
-  set hold_back [expr {int(ceil(($late + 10) / 22.0))}]
-  lassign [[$root getFirstOutput] getAvgXY] found x y
-  set net $root
-  for {set i 1} {$i <= $hold_back} {incr i} {
-    set net [clock_buffer clock_hold_back$i BUFx12f_ASAP7_75t_L $net $x $y]
+set net $root
+set step 16.0
+lassign [[$root getFirstOutput] getAvgXY] found x y
+foreach round {1 2 3} {
+  if {$late <= -2} break
+  set count [expr {int(ceil($late / $step))}]
+  set before_round [mean_clock_arrival core_clk slow]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [clock_buffer clock_hold_back[incr hold_back] BUFx12f_ASAP7_75t_L $net $x $y]
   }
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $net
   }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set step [expr {max(8.0, ($mean - $before_round) / $count)}]
+  set late -Inf
+  foreach {pin name} $hung {
+    set late [expr {max($late, [slice_lateness $pin $mean])}]
+  }
 }
-estimate_parasitics -placement
-set mean [mean_clock_arrival core_clk slow]
-set wanted [expr {$mean - [dict get $insertion slow]}]
-set aims {}
-foreach {pin name target} $hung {
-  lappend aims $pin $name $wanted
-}
-set hung $aims
-puts [format "cts: latest branch %.1f ps over its aim, %d buffers hold the tree back, mean now %.1f ps, slice pins wanted at %.1f ps" \
-  $late $hold_back $mean $wanted]
+puts [format "cts: %d buffers of %.1f ps hold the tree back, mean now %.1f ps, latest slice %+.1f ps from it" \
+  $hold_back $step $mean $late]
 
-# Pad each branch up to its wanted arrival
+# Pad each branch up to the mean
 # The first round adds one buffer, so that the next rounds know its delay.
 set_propagated_clock [all_clocks]
 set pads [dict create]
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
   set before [dict create]
-  foreach {pin name target} $hung {
-    set arrival [pin_arrival $pin]
-    dict set before $name $arrival
-    set short [expr {$target - $arrival}]
+  foreach {pin name} $hung {
+    set lateness [slice_lateness $pin $mean]
+    dict set before $name $lateness
+    set short [expr {-$lateness}]
     if {$round == 1} {
       set count [expr {$short > 12 ? 1 : 0}]
     } else {
@@ -208,38 +180,26 @@ foreach round {1 2 3} {
       dict incr pads $name
       pad_pin $pin ${name}_pad[dict get $pads $name]
     }
-    puts [format "cts: round %d, %s at %.1f ps, %+.1f ps from its aim, %d buffers added" \
-      $round $name $arrival [expr {-$short}] $count]
+    puts [format "cts: round %d, %s registers %+.1f ps from the mean, %d buffers added" \
+      $round $name $lateness $count]
   }
   if {$round == 1} {
     estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
     set pad_delay [dict create]
-    foreach {pin name target} $hung {
-      dict set pad_delay $name [expr {[pin_arrival $pin] - [dict get $before $name]}]
+    foreach {pin name} $hung {
+      dict set pad_delay $name [expr {[slice_lateness $pin $mean] - [dict get $before $name]}]
     }
   }
 }
+
+# Size each pin's last drivers for the remainder
+estimate_parasitics -placement
+set clock_balance_wires placement
+trim_slice_clocks
 global_connect
 detailed_placement
 
-# Report each slice's registers against the top's flops
-proc report_slice_clocks {file} {
-  global flow_corners insertion slice_pins
-  set channel [open $file w]
-  foreach corner $flow_corners {
-    set mean [mean_clock_arrival core_clk $corner]
-    puts $channel [format "%s: top flops' mean arrival %.1f ps, slice insertion %.1f ps" \
-      $corner $mean [dict get $insertion $corner]]
-    foreach pin $slice_pins {
-      set name [[$pin getInst] getName]
-      set arrival [clock_arrival [get_pins $name/core_clk] $corner]
-      set registers [expr {$arrival + [dict get $insertion $corner]}]
-      puts $channel [format "  %s: pin %.1f ps, registers %.1f ps, %+.1f ps from the top's mean" \
-        $name $arrival $registers [expr {$registers - $mean}]]
-    }
-  }
-  close $channel
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slice_clocks $results/reports/cts_slices_built.txt

@@ -18,3 +18,14 @@ write_timing_model -library_name tsi_slice_$corner $folder/abstract/tsi_slice_$c
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/abstract/tsi_slice.lef
 }
+
+# Write the mean register arrival against the clock pin's slew
+# The timing view gives only the earliest and latest register, and the
+# arrivals lean late, so the top balances its tree to this mean instead.
+set channel [open $folder/abstract/tsi_slice_${corner}_insertion.txt w]
+puts $channel "# slew_ps mean_arrival_ps, $corner corner"
+foreach slew {0 10 20 40 80} {
+    set_input_transition $slew [get_ports core_clk]
+    puts $channel [format "%d %.2f" $slew [mean_clock_arrival core_clk]]
+}
+close $channel
