@@ -35,14 +35,14 @@ test:
 
 # Every level to GDS, then sign-off and the project's own checks
 # Sign-off runs one level at a time, because a whole run of the top takes most
-# of the machine's memory. Every step runs, and the count of failed steps
-# decides the result.
+# of the machine's memory, and each run holds the release bars. Every step
+# runs, and the count of failed steps decides the result.
 SIGNOFF := signoff
 signoff: slice indexer-gds
 	@failed=0; \
 	for level in slice indexer; do \
 		echo "signoff: whole run of $$level"; \
-		$(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
+		$(SIGNOFF) run signoff/$$level.toml --release > $(BUILD)/signoff_$$level.log 2>&1; \
 		tail -1 $(BUILD)/signoff_$$level.log; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || failed=$$((failed + 1)); \
 	done; \

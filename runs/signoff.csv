@@ -13,16 +13,15 @@ indexer,setup_slack_ns,0.088151
 indexer,synth_cells,27054
 indexer,timed_endpoints,39848
 indexer,wire_length_um,655914
-slice,bench_query_cycles,908
-slice,cell_area_um2,3839.13
+slice,cell_area_um2,3883.06
 slice,core_area_um2,18259.4
 slice,die_area_um2,18848.4
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.009677
+slice,hold_slack_ns,0.009082
 slice,period_ns,0.889
-slice,power_mw,67.9703
-slice,setup_slack_ns,0.068565
-slice,synth_cells,18705
+slice,power_mw,69.0814
+slice,setup_slack_ns,0.058448
+slice,synth_cells,18447
 slice,timed_endpoints,17378
-slice,wire_length_um,195017
+slice,wire_length_um,195139
