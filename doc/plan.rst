@@ -712,12 +712,11 @@ synthesis may hold. The sample store alone takes 2,048 flops (128 samples of
 Budget record
 -------------
 
-The first column gives the initial budget of each slice port group as the
-external delay in the slice SDC (the share of the 889 ps period that the top
-uses). Each side gets half the period at first, because the port registers
-sit at the slice's south edge and the longest top wire, from a column register
-in the strip to the upper row, is only about 175 um. The early budget of every
-port is 0 ps.
+Each slice port group has a late budget, the share of the 889 ps period that
+the top uses outside the slice, given as the external delay in the slice SDC,
+and an early budget of 0 ps. Each side got half the period at first, because
+the port registers sit at the slice's south edge and the longest top wire,
+from a column register in the strip to the upper row, is only about 175 um.
 
 The slacks come from flat timing (``make flat-timing``). It links the final
 netlists of both levels, reads each slice's extracted parasitics at its own
@@ -725,92 +724,112 @@ instance, and times the indexer constraints of both modes with setup at SS and
 hold at SS and FF. The slack of a port group at an instance is that of the
 worst path through any of its pins. The budget range is the span of outside
 shares that every path of the group at all eight instances allows: at least
-what the top's wire takes, and at most what the slice's own path leaves.
+what the top's wire and logic take, and at most what the slice's own path
+leaves. ``runs/flat_003_ports.txt`` gives the same for every port at every
+instance, as the flat-timing script writes it.
 
-The first flat run (run flat_002) read both levels' files from their whole
-sign-off runs, the slice at commit ``b852365`` and the top at commit
-``bc23a7c``. Every slice port group meets at every instance in both modes. In
-the shift mode the functional ports keep more than 9.2 ns of setup slack and
-the same hold slack as below, and the scan links between the top's ports and
-the slices at least 4.9 ns of setup and 64.4 ps of hold.
+The first flat run (flat_002) read the slice at commit ``b852365`` and the top
+at commit ``bc23a7c``. Every group met at every instance, but the late range
+of ``result_*``, 605 to 642 ps, lay above its budget of 444.5 ps, so that
+budget did not describe the boundary that the slice was closed against. It was
+the only group whose budget lay outside its range. The budgets were revised
+once, after that run, and stay fixed since.
+
+The revised ``result_*`` budget of 610 ps is derived from the worst path, from
+``result_valid`` of u_slice2 to the pivot chooser's sample register in the
+strip:
+
+* The slice's own path, from its result register to the pin, ends about 85 ps
+  after that register's clock, and at most 220 ps after the slice's mean clock
+  arrival at any instance, which leaves 642 ps of the period.
+* The top's wire to the far row and the repeaters on it take about 150 ps,
+  and the top's logic behind the pin (two inverters and an AO32) about 70 ps.
+* The top's hold repair adds about 310 ps of delay buffers on the same path,
+  because the pin's early budget is 0 ps and the pivot register also takes
+  short paths at FF. With the setup time and the uncertainty, the top took
+  605 ps in flat_002, of which 24 ps was the late clock of u_slice2's
+  registers, which the balanced tree removes (runs/indexer_015.rst).
+
+A budget of 610 ps thus leaves the top about 30 ps over its balanced need
+and the slice 32 ps short of its own path's limit. The slice was rebuilt and
+signed off with the revised SDC (setup +58.4 ps), and the final flat run
+(flat_003) read it with the top of run indexer_015.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Direction
-     - Initial budget
-     - Worst flat slack, first run
-     - Late budget range, first run
-     - Revised budget
-     - Worst flat slack, final
+     - Budget before
+     - Budget after
+     - Late range, flat_002
+     - Late range, flat_003
+     - Worst slack, flat_003 (setup SS, hold SS, hold FF)
    * - ``key_write``, ``key_pair``
      - in
-     - 445 ps
-     - setup +385 ps (u_slice4), hold +64 ps (u_slice1)
+     - 444.5 ps
+     - 444.5 ps
      - 299 to 602 ps
-     - not revised
-     - not run
+     - 352 to 630 ps
+     - +332 (u_slice5), +151 (u_slice0), +61 (u_slice0)
    * - ``broadcast_data``
      - in
-     - 445 ps
-     - setup +351 ps (u_slice4), hold +50 ps (u_slice2)
+     - 444.5 ps
+     - 444.5 ps
      - 338 to 639 ps
-     - not revised
-     - not run
+     - 378 to 642 ps
+     - +305 (u_slice4), +150 (u_slice1), +59 (u_slice0)
    * - ``command_*``
      - in
-     - 445 ps
-     - setup +321 ps (u_slice7), hold +38 ps (u_slice3)
+     - 444.5 ps
+     - 444.5 ps
      - 336 to 641 ps
-     - not revised
-     - not run
+     - 380 to 617 ps
+     - +288 (u_slice7), +135 (u_slice1), +50 (u_slice1)
    * - ``drain_ready``
      - in
-     - 445 ps
-     - setup +283 ps (u_slice3), hold +74 ps (u_slice1)
+     - 444.5 ps
+     - 444.5 ps
      - 230 to 506 ps
-     - not revised
-     - not run
+     - 274 to 497 ps
+     - +235 (u_slice7), +176 (u_slice1), +73 (u_slice1)
    * - ``core_rst_n``
      - in
-     - 445 ps
-     - setup +387 ps (u_slice6), hold +53 ps (u_slice3)
+     - 444.5 ps
+     - 444.5 ps
      - 273 to 654 ps
-     - not revised
-     - not run
+     - 258 to 633 ps
+     - +383 (u_slice4), +162 (u_slice2), +68 (u_slice2)
    * - ``result_*``
      - out
-     - 445 ps
-     - setup +121 ps (u_slice2), hold +60 ps (u_slice1)
+     - 444.5 ps
+     - 610 ps
      - 605 to 642 ps
-     - not revised
-     - not run
+     - 575 to 688 ps
+     - +166 (u_slice2), +84 (u_slice6), +60 (u_slice3)
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
      - out
-     - 445 ps
-     - setup +286 ps (u_slice7), hold +61 ps (u_slice1)
+     - 444.5 ps
+     - 444.5 ps
      - 419 to 664 ps
-     - not revised
-     - not run
+     - 450 to 655 ps
+     - +247 (u_slice7), +140 (u_slice6), +74 (u_slice1)
    * - ``stall``
      - out
-     - 445 ps
-     - setup +363 ps (u_slice7), hold +93 ps (u_slice4)
+     - 444.5 ps
+     - 444.5 ps
      - 326 to 678 ps
-     - not revised
-     - not run
+     - 370 to 690 ps
+     - +339 (u_slice5), +167 (u_slice0), +85 (u_slice0)
 
-The late range of ``result_*`` (605 to 642 ps) lies above its budget of
-445 ps. The top's wire from the south edge of slices 1 and 2 to the pivot
-chooser's sample stage and the decision registers in the strip takes up to
-605 ps, and the flat paths meet only because the slices' own output paths use
-less than their half. The early ranges all contain 0, so the early budgets can
-stay. The budgets have not been revised. A revision would give ``result_*``
-about 623 ps and ``drain_*`` about 542 ps, and needs the slice to be closed
-again against them.
+Every group meets at every instance in both modes in the final run. In the
+shift mode the scan links between the top's ports and the slices keep at
+least 4.9 ns of setup and 58 ps of hold. Note that the top's share of
+``drain_*`` at u_slice7 is now 449.8 ps, 5.3 ps over its unrevised budget,
+while the slice leaves 655 ps there, so the flat paths meet with 247 ps. The
+early ranges all contain 0.
 
-.. list-table:: Worst flat slack by instance, first run, functional mode, setup at SS / hold at SS and FF, in ps
+.. list-table:: Worst flat slack by instance, first run (flat_002), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
 
    * - Port group
@@ -823,77 +842,162 @@ again against them.
      - u_slice6
      - u_slice7
    * - ``key_write``, ``key_pair``
-     - 402 / 80
-     - 454 / 64
-     - 457 / 69
-     - 400 / 74
-     - 385 / 115
-     - 396 / 101
-     - 435 / 95
-     - 409 / 85
+     - 402 / 156 / 80
+     - 454 / 130 / 64
+     - 457 / 146 / 69
+     - 400 / 161 / 74
+     - 385 / 216 / 115
+     - 396 / 203 / 101
+     - 435 / 192 / 95
+     - 409 / 191 / 85
    * - ``broadcast_data``
-     - 375 / 63
-     - 448 / 57
-     - 437 / 50
-     - 362 / 55
-     - 351 / 98
-     - 373 / 86
-     - 351 / 82
-     - 359 / 65
+     - 375 / 128 / 63
+     - 448 / 118 / 57
+     - 437 / 120 / 50
+     - 362 / 136 / 55
+     - 351 / 200 / 98
+     - 373 / 179 / 86
+     - 351 / 174 / 82
+     - 359 / 160 / 65
    * - ``command_*``
-     - 392 / 52
-     - 481 / 49
-     - 429 / 44
-     - 374 / 38
-     - 338 / 88
-     - 359 / 78
-     - 349 / 78
-     - 321 / 65
+     - 392 / 112 / 52
+     - 481 / 105 / 49
+     - 429 / 100 / 44
+     - 374 / 103 / 38
+     - 338 / 182 / 88
+     - 359 / 162 / 78
+     - 349 / 165 / 78
+     - 321 / 158 / 65
    * - ``drain_ready``
-     - 324 / 96
-     - 370 / 74
-     - 294 / 110
-     - 283 / 123
-     - 304 / 112
-     - 330 / 98
-     - 288 / 119
-     - 313 / 90
+     - 324 / 189 / 96
+     - 370 / 148 / 74
+     - 294 / 213 / 110
+     - 283 / 226 / 123
+     - 304 / 207 / 112
+     - 330 / 187 / 98
+     - 288 / 219 / 119
+     - 313 / 197 / 90
    * - ``core_rst_n``
-     - 551 / 55
-     - 532 / 69
-     - 542 / 58
-     - 539 / 53
-     - 463 / 95
-     - 450 / 106
-     - 387 / 130
-     - 445 / 88
+     - 551 / 124 / 55
+     - 532 / 145 / 69
+     - 542 / 130 / 58
+     - 539 / 134 / 53
+     - 463 / 205 / 95
+     - 450 / 214 / 106
+     - 387 / 260 / 130
+     - 445 / 211 / 88
    * - ``result_*``
-     - 291 / 76
-     - 172 / 60
-     - 121 / 68
-     - 272 / 71
-     - 281 / 114
-     - 300 / 79
-     - 284 / 78
-     - 257 / 113
+     - 291 / 146 / 76
+     - 172 / 129 / 60
+     - 121 / 130 / 68
+     - 272 / 136 / 71
+     - 281 / 184 / 114
+     - 300 / 133 / 79
+     - 284 / 128 / 78
+     - 257 / 183 / 113
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
-     - 335 / 68
-     - 323 / 61
-     - 306 / 107
-     - 295 / 128
-     - 332 / 98
-     - 364 / 102
-     - 310 / 130
-     - 286 / 141
+     - 335 / 141 / 68
+     - 323 / 137 / 61
+     - 306 / 202 / 107
+     - 295 / 228 / 128
+     - 332 / 174 / 98
+     - 364 / 184 / 102
+     - 310 / 219 / 130
+     - 286 / 225 / 141
    * - ``stall``
-     - 379 / 134
-     - 411 / 118
-     - 374 / 166
-     - 384 / 169
-     - 502 / 93
-     - 493 / 93
-     - 418 / 154
-     - 363 / 182
+     - 379 / 284 / 134
+     - 411 / 246 / 118
+     - 374 / 285 / 166
+     - 384 / 280 / 169
+     - 502 / 166 / 93
+     - 493 / 169 / 93
+     - 418 / 248 / 154
+     - 363 / 296 / 182
+
+.. list-table:: Worst flat slack by instance, final run (flat_003), functional mode, setup at SS / hold at SS / hold at FF, in ps
+   :header-rows: 1
+
+   * - Port group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+     - u_slice4
+     - u_slice5
+     - u_slice6
+     - u_slice7
+   * - ``key_write``, ``key_pair``
+     - 416 / 151 / 61
+     - 447 / 159 / 66
+     - 432 / 163 / 74
+     - 353 / 190 / 86
+     - 386 / 224 / 108
+     - 332 / 212 / 101
+     - 343 / 227 / 106
+     - 360 / 232 / 117
+   * - ``broadcast_data``
+     - 348 / 154 / 59
+     - 422 / 150 / 60
+     - 407 / 153 / 67
+     - 335 / 163 / 72
+     - 305 / 215 / 100
+     - 330 / 203 / 96
+     - 321 / 211 / 96
+     - 318 / 224 / 102
+   * - ``command_*``
+     - 341 / 170 / 65
+     - 396 / 135 / 50
+     - 408 / 139 / 56
+     - 317 / 165 / 71
+     - 291 / 240 / 113
+     - 344 / 219 / 104
+     - 306 / 224 / 97
+     - 288 / 211 / 98
+   * - ``drain_ready``
+     - 261 / 251 / 116
+     - 340 / 176 / 73
+     - 260 / 251 / 123
+     - 247 / 263 / 141
+     - 238 / 272 / 134
+     - 308 / 210 / 100
+     - 254 / 254 / 120
+     - 235 / 271 / 130
+   * - ``core_rst_n``
+     - 411 / 241 / 107
+     - 480 / 176 / 73
+     - 491 / 162 / 68
+     - 461 / 190 / 88
+     - 383 / 268 / 126
+     - 428 / 226 / 110
+     - 435 / 215 / 90
+     - 407 / 242 / 112
+   * - ``result_*``
+     - 293 / 131 / 81
+     - 253 / 119 / 70
+     - 166 / 119 / 61
+     - 290 / 101 / 60
+     - 224 / 134 / 98
+     - 178 / 135 / 93
+     - 192 / 84 / 61
+     - 332 / 115 / 81
+   * - ``drain_valid``, ``drain_mask``, ``drain_offset``
+     - 313 / 177 / 96
+     - 348 / 142 / 74
+     - 307 / 178 / 101
+     - 302 / 191 / 113
+     - 324 / 144 / 88
+     - 310 / 152 / 88
+     - 282 / 140 / 103
+     - 247 / 158 / 110
+   * - ``stall``
+     - 489 / 167 / 85
+     - 423 / 232 / 130
+     - 348 / 295 / 177
+     - 367 / 274 / 165
+     - 448 / 202 / 115
+     - 339 / 306 / 171
+     - 426 / 224 / 155
+     - 446 / 199 / 135
 
 Verification
 ------------
@@ -942,3 +1046,178 @@ The RTL asserts the 5-cycle query latency from the south-edge input register
 to every slice's input register, the 8-cycle turnaround from the last slice's
 count register to the decision registered in every slice, and one access per
 candidate bank per cycle.
+
+Sizes
+-----
+
+The requirements estimate about 24,000 cells for each slice and 12,000 for
+the top, about 204,000 placed cells in all with 96 SRAMs. Both levels came out
+larger, and the planned sizes below replace the estimate. The counts come from
+``make sizes`` at commit ``a03243b``, on the final layouts that its sources
+build. These are the layouts of runs slice_007 and indexer_014, which
+``make signoff`` rebuilt unchanged from a clean checkout (run
+make_signoff_001), and the design sources have not changed since. A placed
+cell is any standard cell except taps, fill and decap. Each cell is classed by
+its master, and otherwise by the name that synthesis, the tree builder, the
+flow's own clock steps or repair gave it.
+
+.. list-table:: Cells by class in the final layouts
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Top
+     - Whole design (top and eight slices)
+   * - logic
+     - 13,689
+     - 17,499
+     - 127,011
+   * - logic restructured by setup repair
+     - 891
+     - 671
+     - 7,799
+   * - flops
+     - 3,986
+     - 9,114
+     - 41,002
+   * - clock gates
+     - 28
+     - 76
+     - 300
+   * - tie cells
+     - 42
+     - 63
+     - 399
+   * - clock tree
+     - 228
+     - 508
+     - 2,332
+   * - repair buffers
+     - 1,869
+     - 11,661
+     - 26,613
+   * - hold buffers
+     - 5,945
+     - 13,856
+     - 61,416
+   * - placed cells
+     - 26,678
+     - 53,448
+     - 266,872
+   * - taps
+     - 3,024
+     - 2,722
+     - 26,914
+   * - fill
+     - 14,400
+     - 26,665
+     - 141,865
+   * - decap
+     - 31,543
+     - 84,613
+     - 336,957
+   * - SRAMs
+     - 12
+     -
+     - 96
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Level
+     - Estimate
+     - Planned now
+     - Cause
+   * - slice
+     - about 24,000
+     - about 26,700 placed cells and 12 SRAMs
+     - Synthesis gives about 18,500 cells, under the estimate. The clock
+       tree, 5,945 hold buffers and 1,869 repair buffers come on top.
+   * - top
+     - about 12,000
+     - about 27,000 cells after synthesis, 53,500 placed
+     - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
+       in the sample store (128 samples of 16 bits), and the decision unit
+       2,598 in the result stores of the eight slices and the pipelined count
+       sum and bucket choice. Repair and hold buffers then double the count.
+   * - whole design
+     - about 204,000
+     - about 267,000 placed cells (294,000 with taps) and 96 SRAMs
+     - 1.31 times the estimate, mostly from the top
+
+All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
+Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
+are in R0 and 48 in MY in the die. ``make sizes`` also lists each SRAM with
+its position.
+
+The top grows from 27,054 cells after synthesis (run indexer_014) to 53,448
+after global routing. Detailed routing adds no placed cell. The synthesis
+netlist of run indexer_014 has since been replaced in the build folder by a
+later synthesis, so the synthesis column below is that run's synthesis cell
+report, split by master.
+
+.. list-table:: Growth of the top from synthesis to global routing, run indexer_014
+   :header-rows: 1
+   :widths: 20 12 12 10 46
+
+   * - Class
+     - Synthesis
+     - Global route
+     - Change
+     - Reason
+   * - logic, with gates restructured by setup repair
+     - 17,863
+     - 18,170
+     - +307
+     - Setup repair restructures 671 gates and resizes or removes others.
+   * - flops
+     - 9,114
+     - 9,114
+     - 0
+     - Scan insertion swaps each flop for its scan twin one for one.
+   * - clock gates
+     - 76
+     - 76
+     - 0
+     -
+   * - tie cells
+     - 1
+     - 63
+     - +62
+     - Repair splits tie cells that held too many pins or too much wire, 62
+       of the new ones at the decision unit's prefix-sum registers.
+   * - clock tree
+     - 0
+     - 508
+     - +508
+     - The tree builder adds 427 buffers for both clocks. The flow adds 81 of
+       its own: 46 in the branches to the eight slice clock pins, 24 that
+       trim those branches and 11 that hold the register tree back.
+   * - repair buffers
+     - 0
+     - 11,661
+     - +11,661
+     - Repair adds 5,076 buffers for slew and load on the long nets of the
+       strip, whose buses run 560 um along it and up to the upper row, and
+       6,059 where it rebuffers nets for timing. The flow lets setup repair
+       spend area in the sparse strip. Every input and output port gets a
+       buffer (509), and 17 more serve long wires and the stitched scan
+       inputs.
+   * - hold buffers
+     - 0
+     - 13,856
+     - +13,856
+     - Hold repair runs at SS and FF after the tree and again on the global
+       routes, with ``scan_en`` left free. 5,839 pad the scan hops of
+       chains 16 and 17, which have no logic between neighbouring flops,
+       2,548 sit behind the input ports, whose minimum delay is 0 ps from
+       the mean clock arrival, and 5,469 pad other short paths.
+   * - placed cells
+     - 27,054
+     - 53,448
+     - +26,394
+     -
+
+The slice grows in the same way, and its 5,945 hold buffers split into 2,186
+on scan hops, 975 behind its input pins and 2,784 on other paths.

@@ -47,3 +47,8 @@ indexer,indexer_014,bc23a7c,cts,-79.1,-2215.2,1.5,,,7087.9
 indexer,indexer_014,bc23a7c,global_route,-1.2,-3.4,3.9,0,,7650.2
 indexer,indexer_014,bc23a7c,signoff_slack,88.2,0.0,8.5,0,0,7650.2
 indexer,indexer_014,4805df1,signoff,88.2,0.0,8.5,0,0,7650.2
+slice,slice_008,93fbc30,signoff,58.4,0.0,9.1,0,0,3883.1
+indexer,indexer_015,4400364,place,39.9,0.0,-9.2,,,5431.9
+indexer,indexer_015,4400364,cts,-3.1,-3.1,-14.5,,,7163.0
+indexer,indexer_015,4400364,global_route,-19.9,-37.5,1.6,0,,7609.4
+indexer,indexer_015,4400364,signoff_slack,88.1,0.0,8.4,0,0,7609.4
