@@ -1050,18 +1050,17 @@ candidate bank per cycle.
 Sizes
 -----
 
-The requirements estimate about 24,000 cells for each slice and 12,000 for
-the top, about 204,000 placed cells in all with 96 SRAMs. Both levels came out
-larger, and the planned sizes below replace the estimate. The counts come from
-``make sizes`` at commit ``a03243b``, on the final layouts that its sources
-build. These are the layouts of runs slice_007 and indexer_014, which
-``make signoff`` rebuilt unchanged from a clean checkout (run
-make_signoff_001), and the design sources have not changed since. A placed
-cell is any standard cell except taps, fill and decap. Each cell is classed by
-its master, and otherwise by the name that synthesis, the tree builder, the
-flow's own clock steps or repair gave it.
+The estimate is about 24,000 cells for each slice and 12,000 for the top,
+about 204,000 placed cells in all with 96 SRAMs. Both levels came out larger,
+and the planned sizes below replace the estimate. The counts come from
+``make sizes`` on the synthesis netlists and final layouts of runs slice_008
+(slice, commit ``93fbc30``) and indexer_015 (top, commit ``4400364``). A
+placed cell is any standard cell except taps, fill and decap. Each cell is
+classed by its master, and otherwise by the name that synthesis, the tree
+builder, the flow's own clock steps or repair gave it. No cell was left
+unclassified.
 
-.. list-table:: Cells by class in the final layouts
+.. list-table:: Cells by class in the final layouts, runs slice_008 and indexer_015
    :header-rows: 1
 
    * - Class
@@ -1069,13 +1068,13 @@ flow's own clock steps or repair gave it.
      - Top
      - Whole design (top and eight slices)
    * - logic
-     - 13,689
-     - 17,499
-     - 127,011
+     - 13,537
+     - 17,569
+     - 125,865
    * - logic restructured by setup repair
-     - 891
-     - 671
-     - 7,799
+     - 1,087
+     - 475
+     - 9,171
    * - flops
      - 3,986
      - 9,114
@@ -1089,33 +1088,33 @@ flow's own clock steps or repair gave it.
      - 63
      - 399
    * - clock tree
-     - 228
-     - 508
-     - 2,332
+     - 243
+     - 565
+     - 2,509
    * - repair buffers
-     - 1,869
-     - 11,661
-     - 26,613
+     - 2,243
+     - 12,286
+     - 30,230
    * - hold buffers
-     - 5,945
-     - 13,856
-     - 61,416
+     - 6,021
+     - 12,141
+     - 60,309
    * - placed cells
-     - 26,678
-     - 53,448
-     - 266,872
+     - 27,187
+     - 52,289
+     - 269,785
    * - taps
      - 3,024
      - 2,722
      - 26,914
    * - fill
-     - 14,400
-     - 26,665
-     - 141,865
+     - 15,842
+     - 27,993
+     - 154,729
    * - decap
-     - 31,543
-     - 84,613
-     - 336,957
+     - 32,186
+     - 85,490
+     - 342,978
    * - SRAMs
      - 12
      -
@@ -1131,33 +1130,32 @@ flow's own clock steps or repair gave it.
      - Cause
    * - slice
      - about 24,000
-     - about 26,700 placed cells and 12 SRAMs
-     - Synthesis gives about 18,500 cells, under the estimate. The clock
-       tree, 5,945 hold buffers and 1,869 repair buffers come on top.
+     - about 27,200 placed cells and 12 SRAMs
+     - Synthesis gives 18,447 cells, under the estimate. The clock tree,
+       6,021 hold buffers and 2,243 repair buffers come on top.
    * - top
      - about 12,000
-     - about 27,000 cells after synthesis, 53,500 placed
+     - about 27,000 cells after synthesis, 52,300 placed
      - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
-       in the sample store (128 samples of 16 bits), and the decision unit
-       2,598 in the result stores of the eight slices and the pipelined count
-       sum and bucket choice. Repair and hold buffers then double the count.
+       in the sample store (128 samples of 16 bits). The decision unit has
+       2,598: 1,032 in the result stores of the eight slices (33 count bits
+       and two 48-bit range beats for each) and 1,566 in the pipelined count
+       sum, bucket choice, range and refine stages. Repair and hold buffers
+       then double the count.
    * - whole design
      - about 204,000
-     - about 267,000 placed cells (294,000 with taps) and 96 SRAMs
-     - 1.31 times the estimate, mostly from the top
+     - about 270,000 placed cells (297,000 with taps) and 96 SRAMs
+     - 1.32 times the estimate, mostly from the top
 
 All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
 Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
-are in R0 and 48 in MY in the die. ``make sizes`` also lists each SRAM with
-its position.
+are in R0 (16 ``fakeram_256x64`` and 32 ``fakeram7_256x32``) and 48 in MY in
+the die. ``make sizes`` also lists each SRAM with its position.
 
-The top grows from 27,054 cells after synthesis (run indexer_014) to 53,448
-after global routing. Detailed routing adds no placed cell. The synthesis
-netlist of run indexer_014 has since been replaced in the build folder by a
-later synthesis, so the synthesis column below is that run's synthesis cell
-report, split by master.
+The top grows from 27,019 standard cells after synthesis to 52,289 after
+global routing (run indexer_015). Detailed routing adds no placed cell.
 
-.. list-table:: Growth of the top from synthesis to global routing, run indexer_014
+.. list-table:: Growth of the top from synthesis to global routing, run indexer_015
    :header-rows: 1
    :widths: 20 12 12 10 46
 
@@ -1167,10 +1165,10 @@ report, split by master.
      - Change
      - Reason
    * - logic, with gates restructured by setup repair
-     - 17,863
-     - 18,170
-     - +307
-     - Setup repair restructures 671 gates and resizes or removes others.
+     - 17,828
+     - 18,044
+     - +216
+     - Setup repair restructures 475 gates and resizes or removes others.
    * - flops
      - 9,114
      - 9,114
@@ -1185,39 +1183,42 @@ report, split by master.
      - 1
      - 63
      - +62
-     - Repair splits tie cells that held too many pins or too much wire, 62
-       of the new ones at the decision unit's prefix-sum registers.
+     - Repair splits tie cells that held too many pins or too much wire, all
+       62 new ones at the decision unit's prefix-sum registers.
    * - clock tree
      - 0
-     - 508
-     - +508
-     - The tree builder adds 427 buffers for both clocks. The flow adds 81 of
-       its own: 46 in the branches to the eight slice clock pins, 24 that
-       trim those branches and 11 that hold the register tree back.
+     - 565
+     - +565
+     - The tree builder adds 459 buffers for both clocks. The flow adds 106
+       of its own: 46 in the repeated branches to the eight slice clock pins,
+       46 small pads in front of those pins that bring each slice's registers
+       to the top's mean, and 14 that hold the register tree back.
    * - repair buffers
      - 0
-     - 11,661
-     - +11,661
-     - Repair adds 5,076 buffers for slew and load on the long nets of the
+     - 12,286
+     - +12,286
+     - Repair adds 4,975 buffers for slew and load on the long nets of the
        strip, whose buses run 560 um along it and up to the upper row, and
-       6,059 where it rebuffers nets for timing. The flow lets setup repair
-       spend area in the sparse strip. Every input and output port gets a
-       buffer (509), and 17 more serve long wires and the stitched scan
-       inputs.
+       6,771 where it rebuffers nets for timing. The flow lets setup repair
+       spend area in the sparse strip. Repair puts 518 buffers at the input
+       and output ports (354 and 164), and 22 more serve long wires and the
+       stitched scan inputs.
    * - hold buffers
      - 0
-     - 13,856
-     - +13,856
+     - 12,141
+     - +12,141
      - Hold repair runs at SS and FF after the tree and again on the global
-       routes, with ``scan_en`` left free. 5,839 pad the scan hops of
+       routes, with ``scan_en`` left free. 4,428 pad the scan hops of
        chains 16 and 17, which have no logic between neighbouring flops,
-       2,548 sit behind the input ports, whose minimum delay is 0 ps from
-       the mean clock arrival, and 5,469 pad other short paths.
+       2,213 sit behind the input ports, whose minimum delay is 0 ps from
+       the mean clock arrival, and 5,500 pad other short paths.
    * - placed cells
-     - 27,054
-     - 53,448
-     - +26,394
+     - 27,019
+     - 52,289
+     - +25,270
      -
 
-The slice grows in the same way, and its 5,945 hold buffers split into 2,186
-on scan hops, 975 behind its input pins and 2,784 on other paths.
+The slice grows in the same way, from 18,447 cells to 27,187. Its clock tree
+holds 231 buffers of the tree builder and 12 of the flow beside the SRAM clock
+pins, and its 6,021 hold buffers split into 2,141 on scan hops, 986 behind its
+input pins and 2,894 on other paths.

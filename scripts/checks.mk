@@ -97,3 +97,26 @@ reset-sim: reset-sim-rtl reset-sim-netlist
 checks: check-targets indexer-final-check reset-sim flat-timing
 
 .PHONY: flat-timing flat-timing-estimated check-targets indexer-final-check reset-sim reset-sim-rtl reset-sim-netlist checks
+
+# Cells of both levels by class, from synthesis to the final layouts
+# A column can point at a database, a DEF or a netlist.
+SIZES_BUILD := $(CHECKS_BUILD)/sizes
+SIZES_SLICE_SYNTH ?= $(BUILD)/slice/synth.v
+SIZES_SLICE_FINAL ?= $(BUILD)/slice/final.odb
+SIZES_TOP_SYNTH ?= $(INDEXER_BUILD)/synth.v
+SIZES_TOP_GLOBAL_ROUTE ?= $(INDEXER_BUILD)/global_route.odb
+SIZES_TOP_FINAL ?= $(INDEXER_BUILD)/final.odb
+sizes:
+	@echo "sizes: cells of both levels by class into $(SIZES_BUILD)"
+	mkdir -p $(SIZES_BUILD)
+	rm -f $(SIZES_BUILD)/sizes.txt
+	cd $(SIZES_BUILD) && ROOT=$(ROOT) SIZES_OUT=$(SIZES_BUILD)/sizes.txt SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef \
+		SIZES_SLICE_SYNTH=$(SIZES_SLICE_SYNTH) SIZES_SLICE_FINAL=$(SIZES_SLICE_FINAL) \
+		SIZES_TOP_SYNTH=$(SIZES_TOP_SYNTH) SIZES_TOP_GLOBAL_ROUTE=$(SIZES_TOP_GLOBAL_ROUTE) \
+		SIZES_TOP_FINAL=$(SIZES_TOP_FINAL) \
+		$(PNR_RUN) $(ROOT)/scripts/count_cells.tcl > $(SIZES_BUILD)/count.log 2>&1 \
+		|| { grep '^sizes:\|^Error' $(SIZES_BUILD)/count.log; exit 1; }
+	@grep '^sizes: counting' $(SIZES_BUILD)/count.log
+	@sed -n '/^class/,/^whole design/p' $(SIZES_BUILD)/sizes.txt
+
+.PHONY: sizes
