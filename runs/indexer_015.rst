@@ -159,9 +159,36 @@ port, and the slice's own tree adds 205 ps at SS, so the top's registers
 must be held back to about 515 ps. The branch is repeated every 60 um along
 the strip and crosses the lower slice on M7 in one hop.
 
+Second attempt: shorter branches and a wired hold-back chain
+------------------------------------------------------------
+
+A second layout (not kept) changed the branches and the aim. Each branch
+spaced its buffers evenly at most 65 um apart and ended an upper-row branch in
+the lowest row of the channel between the rows. The hold-back chain set its
+buffers 45 um apart, so that its wire moves the top's mean between the corners
+as the branches' wire moves the slices, and the aim was the midpoint of the SS
+and FF offsets. The column channels hold no rows once the taps are placed, so
+no repeater can stand beside a slice, and the crossing over the lower slice
+stays one unbuffered hop of about 145 um. On the placement estimate the slices
+came within 6.4 ps of the top's mean at both corners with 8 hold-back buffers
+in place of 14, and the top's mean fell from 534 to 517 ps at SS. On the
+global routes the timing was worse than run 015 (setup -30.8 ps, TNS
+-953 ps), and on the extracted routes the threshold trim left the slices at
+-7.5 to +5.7 ps at SS and +4.8 to +12.1 ps at FF in the flow's own figures,
+no better than run 015. The routed top's tree came out 30 ps faster than its
+global-route estimate there too, which the threshold trim has to make up.
+
+The global-route estimate and the routed extraction of run 015 were compared
+net by net at SS: the hold-back chain agrees within 3.3 ps, while the top's
+register tree below the chain is 26.5 ps faster routed (252 against 278 ps)
+and the branch to u_slice7 24 ps faster (275 against 299 ps). The long clock
+wires are thus priced about 10% high before routing, and the threshold swaps
+that make up for it part the corners.
+
 Not done
 --------
 
-No hold repair was made on the routed top, and none was needed. The branch
-structure was not changed to shorten the latency or to narrow the parting of
-the corners.
+No hold repair was made on the routed top, and none was needed. The remaining
+parting of the corners could be closed by an ECO on the routed database that
+resizes LVT clock buffers and routes the touched nets again, so that the last
+correction scales between the corners as the tree does. That was not tried.

@@ -52,3 +52,4 @@ indexer,indexer_015,4400364,place,39.9,0.0,-9.2,,,5431.9
 indexer,indexer_015,4400364,cts,-3.1,-3.1,-14.5,,,7163.0
 indexer,indexer_015,4400364,global_route,-19.9,-37.5,1.6,0,,7609.4
 indexer,indexer_015,4400364,signoff_slack,88.1,0.0,8.4,0,0,7609.4
+indexer,indexer_015,945f62c,signoff,88.1,0.0,8.4,0,0,7609.4

@@ -1,18 +1,18 @@
 name,figure,value
 indexer,bench_query_cycles,908
-indexer,cell_area_um2,7650.21
+indexer,cell_area_um2,7609.43
 indexer,core_area_um2,112334
 indexer,die_area_um2,196213
 indexer,excepted_endpoints,544
 indexer,exceptions,18
-indexer,hold_slack_ns,0.008538
+indexer,hold_slack_ns,0.008443
 indexer,max_delays_ns,0.889
 indexer,period_ns,0.889
-indexer,power_mw,562.503
-indexer,setup_slack_ns,0.088151
-indexer,synth_cells,27054
+indexer,power_mw,273.212
+indexer,setup_slack_ns,0.088119
+indexer,synth_cells,27019
 indexer,timed_endpoints,39848
-indexer,wire_length_um,655914
+indexer,wire_length_um,659660
 slice,cell_area_um2,3883.06
 slice,core_area_um2,18259.4
 slice,die_area_um2,18848.4
