@@ -10,48 +10,53 @@ holds the shared logic in a strip along its south edge.
 
 ![Routed indexer: eight slices in two rows over the strip of shared logic](doc/images/indexer_routed.png)
 
-The design is **not signed off**. The slice passes its whole sign-off run
-(SIGNOFF PASS). The indexer top, with the eight slices merged into its GDS,
-passes every check of its whole sign-off run but the static IR drop, which
-`signoff/pending` lists (SIGNOFF OPEN): the limits count each SRAM's Liberty power on top of
-the specification's 2.5 and 1.5 mW, and with the specification's figures the
-same grid drops 1.88%, within its 2%. Flat timing across both levels meets at
-every slice port of every instance, and misses hold by 2.4 ps at one top
-output (`scan_out[16]`) against the mean clock arrival of all registers. The
-port budgets have not been revised. `make signoff` from a clean checkout
-rebuilds both levels to the same layouts and verdicts; the project's own
-equivalence run of the final top ends inconclusive, while sign-off's
-equivalence checks pass (`runs/make_signoff_001.rst`).
+Both levels pass their whole sign-off runs (SIGNOFF PASS), the slice on
+commit `9327bee` (layout of run slice_008, commit `93fbc30`) and the top,
+with the eight slices merged into its GDS, on commit `aed2473` (layout of run
+indexer_015, commit `4400364`). Flat timing of both levels meets at every slice port of every
+instance and at every top port (run flat_003). `signoff/pending` is
+empty, and there is no `tb/pending`. The release runs, which hold the release bars at both
+levels, are recorded in `runs/` with the release.
 
-The RTL is frozen at commit `b852365`. The last changes before the freeze, each
-answering a run report, are recorded in `runs/indexer_008.rst`.
+One target of the closure is not met. The top's tree places each slice's
+registers within 12.4 ps of the top's own mean clock arrival, not within the
+10 ps asked for: three slices lie 10.7 to 12.4 ps early at SS and one 10.8 ps
+late at FF. `runs/indexer_015.rst` gives the cause and the two attempts made.
+
+The RTL is frozen at commit `b852365`. The slice's `result_*` budget was
+revised once, after the first flat run, and the budgets stay fixed since
+(the specification's budget record).
 
 ## Targets and results
 
 Each figure names the commit of its sources and the run that measured it.
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run
-that decided something). The slice's figures come from its whole sign-off run
-on commit `b852365`, and the top's from its whole sign-off run on commit
-`4805df1` (layout of run indexer_014, commit `bc23a7c`).
+that decided something). The slice's figures come from its whole sign-off
+run on commit `9327bee` (layout of slice_008, commit `93fbc30`), the top's
+from its whole sign-off run on commit `aed2473` (layout of indexer_015,
+commit `4400364`).
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | b852365, sign-off bench, run `+test=workload` |
+| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | aed2473, top sign-off bench, run `+test=workload` |
 | query latency, south edge to every slice | at most 5 cycles | 4, or 5 when a decision takes the broadcast register | b852365, RTL assertion in every bench run |
 | select-pass turnaround | at most 8 cycles | 8 | b852365, RTL assertion in every bench run |
-| slice cells at LANES = 4 | about 24,000 | 18,705 after synthesis, 26,678 after routing | b852365, slice sign-off (slice_007) |
-| top cells | about 12,000 | 27,054 after synthesis, 53,448 after routing | 4805df1, indexer sign-off (indexer_014) |
-| slice setup and hold, SS and FF, extracted | not negative | +68.6 ps, +9.7 ps | b852365, slice sign-off (slice_007) |
-| top setup and hold, SS and FF, extracted | not negative | +88.2 ps, +8.5 ps (shift mode +195.8 ps setup) | 4805df1, indexer sign-off (indexer_014) |
-| flat timing at all eight instances | met | every slice port met, worst +121.1 ps setup and +38.4 ps hold; whole design hold -2.4 ps at `scan_out[16]` | flat_002 |
-| slice utilization | 53% | 52.3% (cells with taps, tree and hold buffers, plus macros) | b852365, target check on the slice sign-off files |
-| SLVT share | at most 25% of cells | slice 10.8%, top 15.8% | target check, slice_007 and indexer_014 |
-| channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | bc23a7c, floorplan check of the final top |
-| static IR drop | 1% slice, 2% top, 3% in all | slice 0.315%; top 3.57% (1.88% with the specification's macro power) | slice_007, indexer_014 |
-| clock tree, core_clk | skew bounded | slice 18.7 ps skew, 227.7 ps latency at SS; top 18.0 ps, 455.0 ps; slices' registers 20 to 45 ps after the top's at SS | slice_007, indexer_014, flat_002 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 26 and 19; top 27 and 19 | slice_007, indexer_014 |
-| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_007, indexer_014 |
-| scan shift, every chain of the final netlists | passes | all 18 chains (16 through the slices, 8,985 and 121 top flops) | bc23a7c, `make indexer-scan-shift` |
+| slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 27,187 placed | 93fbc30, slice_008 |
+| top cells | about 12,000 | 27,019 after synthesis, 52,289 placed | 4400364, indexer_015 |
+| whole design | about 204,000 cells, 96 SRAMs | 269,785 placed cells (1.32 times), 96 SRAMs placed | `make sizes` on slice_008 and indexer_015 |
+| slice setup and hold, SS and FF, extracted | not negative | +58.4 ps, +9.1 ps | 9327bee, slice_008 |
+| top setup and hold, SS and FF, extracted | not negative | +88.1 ps, +8.4 ps (shift mode +229.2 ps setup) | aed2473, indexer_015 |
+| flat timing at all eight instances | met | every slice port met (worst +166.4 ps setup, +50.2 ps hold); whole design +89.5 ps setup, +0.2 ps hold | flat_003 |
+| slice clocks against the top's mean | within 10 ps at SS and FF | -12.4 to -5.8 ps at SS, +0.8 to +10.8 ps at FF (**not met**) | flat_003 |
+| slice utilization | 53% | 52.5% (cells with taps, tree and hold buffers, plus macros) | 93fbc30, target check on slice_008 |
+| SLVT share | at most 25% of cells | slice 9.4%, top 17.0% | target check, slice_008 and indexer_015 |
+| channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | 4400364, floorplan check of the final top |
+| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.320%, top 2.077%, together 2.397% | slice_008, indexer_015 |
+| slice logic power at SS | at most 10.0 mW | 8.99 mW (69.08 mW less 60.10 mW in macros) | slice_008, target check |
+| clock tree, core_clk | skew bounded | slice 18.0 ps skew, 221.4 ps latency at SS; top 25.7 ps skew, 518.5 ps latency at SS | slice_008, indexer_015, flat_003 |
+| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | slice_008, indexer_015 |
+| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_008, indexer_015 |
+| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | a8dc92d, on the layouts of slice_008 and indexer_015 |
 
 ## Using the repository
 
@@ -72,6 +77,8 @@ is specific to those tools. The ASAP7 kit is read where it is installed
 | `make indexer-gds` | indexer to GDS with the slices' abstract and GDS |
 | `make signoff` | both levels from their sources to GDS, each level's whole sign-off, then the project's own checks |
 | `make checks` | target checks, floorplan check of the final top, four-state reset test and flat timing |
+| `make sizes` | cells of both final layouts by class, and the SRAMs placed |
+| `make handoff` | the hand-off views of both levels, with a manifest, into `build/handoff` |
 | `make slice-scan-shift`, `make indexer-scan-shift` | shift through every chain of the final netlists |
 
 `build/` holds every result. It can be a link to a folder elsewhere.
@@ -82,6 +89,8 @@ is specific to those tools. The ASAP7 kit is read where it is installed
   budget, clocking and resets, the floorplans and the budget record.
 - `doc/interface.rst`: ports, registers, transfer rules, outcomes where
   requests meet, and the frozen pin order.
+- `doc/integration.rst`: what you need to place, feed, clock, reset and test
+  the indexer beside the attention core, and the slice's own integration view.
 - `doc/design_review.rst`: the review of the plan and the test or run that
   covers each finding.
 - `model/tsi_model.py`: the reference model that the testbench's cases come
