@@ -34,11 +34,16 @@ test:
 .PHONY: test slice-check
 
 # Every level to GDS, then sign-off and the project's own checks
-# Sign-off runs one level at a time, because a whole run of the top takes most
-# of the machine's memory, and each run holds the release bars. Every step
-# runs, and the count of failed steps decides the result.
+# The slice is built in a make call of its own, because the top's synthesis
+# takes the slice's timing view once it exists, and a stamp read before it
+# existed would build the top a second time. Sign-off runs one level at a time,
+# because a whole run of the top takes most of the machine's memory, and each
+# run holds the release bars. Every step runs, and the count of failed steps
+# decides the result.
 SIGNOFF := signoff
-signoff: slice indexer-gds
+signoff:
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory indexer-gds
 	@failed=0; \
 	for level in slice indexer; do \
 		echo "signoff: whole run of $$level"; \
