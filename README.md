@@ -15,8 +15,14 @@ commit `9327bee` (layout of run slice_008, commit `93fbc30`) and the top,
 with the eight slices merged into its GDS, on commit `aed2473` (layout of run
 indexer_015, commit `4400364`). Flat timing of both levels meets at every slice port of every
 instance and at every top port (run flat_003). `signoff/pending` is
-empty, and there is no `tb/pending`. The release runs, which hold the release bars at both
-levels, are recorded in `runs/` with the release.
+empty, and there is no `tb/pending`.
+
+Release 1.0 is commit `2cf4fc4`, tagged `v1.0`. On a clean checkout of it,
+`make signoff` rebuilt both levels to the same layouts, passed both levels'
+sign-off with the release bars (SIGNOFF PASS) and every project check in
+43 minutes, and `make handoff` built all 38 hand-off views
+(`runs/release_001.rst`, which also gives the DRC coverage that sign-off
+states and what was not checked).
 
 One target of the closure is not met. The top's tree places each slice's
 registers within 12.4 ps of the top's own mean clock arrival, not within the
@@ -75,7 +81,7 @@ is specific to those tools. The ASAP7 kit is read where it is installed
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make slice` | slice to GDS, and its abstract for the top |
 | `make indexer-gds` | indexer to GDS with the slices' abstract and GDS |
-| `make signoff` | both levels from their sources to GDS, each level's whole sign-off, then the project's own checks |
+| `make signoff` | both levels from their sources to GDS, each level's whole sign-off with the release bars, then the project's own checks |
 | `make checks` | target checks, floorplan check of the final top, four-state reset test and flat timing |
 | `make sizes` | cells of both final layouts by class, and the SRAMs placed |
 | `make handoff` | the hand-off views of both levels, with a manifest, into `build/handoff` |
