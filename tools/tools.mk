@@ -6,6 +6,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 VIEWER := openroad
+EXTRACTOR := openroad
 IMAGE_QUANTIZE := convert
 THREADS := 8
 
@@ -13,6 +14,7 @@ THREADS := 8
 SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 pnr_checked_run = $(PNR) -no_init -no_splash -threads $(THREADS) --run-record $(1) -exit
+EXTRACT_RUN = $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -no_settings -threads $(THREADS) -gui
 export PNR_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
 export SYNTH_THREADS := $(THREADS)
