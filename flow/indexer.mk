@@ -88,7 +88,8 @@ indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_input
 	$(ROOT)/flow/indexer/global_route.tcl $(ROOT)/flow/indexer/clock_balance.tcl
 indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
 indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl \
-	$(ROOT)/flow/indexer/clock_balance.tcl
+	$(ROOT)/flow/indexer/clock_balance.tcl $(ROOT)/flow/indexer/clock_trim.tcl \
+	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/indexer/report.tcl
 
 $(eval $(call content_stamp,$(INDEXER_BUILD)/scan.stamp,$(indexer_scan_inputs)))
 $(eval $(call content_stamp,$(INDEXER_BUILD)/cts.stamp,$(indexer_cts_inputs)))
@@ -123,11 +124,18 @@ $(INDEXER_BUILD)/route.odb: $(INDEXER_BUILD)/route.stamp $(INDEXER_BUILD)/global
 	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/route.tcl \
 		> route.log 2>&1 || { tail -20 route.log; exit 1; }
 
-# Fill, final database and netlist, extracted timing
+# Routes extracted with the vias priced, clock trim, fill, final database and
+# netlist, the final layout extracted the same way, extracted timing
 $(INDEXER_BUILD)/final.def: $(INDEXER_BUILD)/finish.stamp $(INDEXER_BUILD)/route.odb
 	@echo "indexer: finish"
+	cd $(INDEXER_BUILD) && EXTRACT_DEF=route.def EXTRACT_SPEF=route.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
+		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract_route.log 2>&1 || { tail -20 extract_route.log; exit 1; }
 	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/finish.tcl \
 		> finish.log 2>&1 || { tail -20 finish.log; exit 1; }
+	cd $(INDEXER_BUILD) && EXTRACT_DEF=final.def EXTRACT_SPEF=final.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
+		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/report.tcl \
+		> report.log 2>&1 || { tail -20 report.log; exit 1; }
 	@cat $(INDEXER_BUILD)/reports/final_summary.txt
 
 # GDS of the final layout, merged with the kit's cells and the slice's own GDS

@@ -22,7 +22,8 @@ slice_backend_inputs = $(slice_flow_inputs) $(ROOT)/tools/pnr_backend_hooks.tcl 
 slice_cts_inputs = $(SLICE_BUILD)/stitch.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/cts.tcl
 slice_global_route_inputs = $(SLICE_BUILD)/cts.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/global_route.tcl
 slice_route_inputs = $(SLICE_BUILD)/global_route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/route.tcl
-slice_finish_inputs = $(SLICE_BUILD)/route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/finish.tcl
+slice_finish_inputs = $(SLICE_BUILD)/route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/finish.tcl \
+	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/slice/report.tcl
 slice_abstract_inputs = $(SLICE_BUILD)/finish.stamp $(ROOT)/flow/slice/abstract.tcl $(ROOT)/constraints/slice_func.sdc
 
 # Stamp a stage by the content of its inputs and settings, so that a new date alone redoes nothing
@@ -89,11 +90,15 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.stamp $(SLICE_BUILD)/global_route
 	cd $(SLICE_BUILD) && $(SLICE_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/slice/route.tcl \
 		> route.log 2>&1 || { tail -20 route.log; exit 1; }
 
-# Fillers, final database and netlist, extracted timing
+# Fillers, final database and netlist, extraction with the vias priced, extracted timing
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/finish.stamp $(SLICE_BUILD)/route.odb
 	@echo "slice: finish"
-	cd $(SLICE_BUILD) && $(SLICE_BACKEND_ENV) $(call pnr_checked_run,final.json) $(ROOT)/flow/slice/finish.tcl \
+	cd $(SLICE_BUILD) && $(SLICE_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/slice/finish.tcl \
 		> finish.log 2>&1 || { tail -20 finish.log; exit 1; }
+	cd $(SLICE_BUILD) && EXTRACT_DEF=final.def EXTRACT_SPEF=final.spef EXTRACT_LEFS= \
+		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
+	cd $(SLICE_BUILD) && $(SLICE_BACKEND_ENV) $(call pnr_checked_run,final.json) $(ROOT)/flow/slice/report.tcl \
+		> report.log 2>&1 || { tail -20 report.log; exit 1; }
 	@cat $(SLICE_BUILD)/reports/final_summary.txt
 
 # GDS of the final layout, merged with the kit's cell layouts

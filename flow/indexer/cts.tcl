@@ -158,6 +158,31 @@ foreach round {1 2 3} {
 puts [format "cts: %d buffers of %.1f ps hold the tree back, mean now %.1f ps, latest slice %+.1f ps from it" \
   $hold_back $step $mean $late]
 
+# Part the top's mean between the corners as the slices' arrivals part
+# A slice's branch runs long wires, and its delay falls less from SS to FF than
+# the chain's cells do, so a top mean set at SS leaves the slices late at FF,
+# and the threshold trim after routing moves a slice about 3.3 ps at SS for each
+# 1 ps at FF, which cannot close that. Two more chain buffers, with chain
+# buffers moved to SLVT until the SS mean is back where it was, hold the top's
+# registers back at FF alone, by about 5 ps a buffer.
+set extra_chain 2
+set slow_before [mean_clock_arrival core_clk slow]
+set fast_before [mean_clock_arrival core_clk fast]
+for {set i 0} {$i < $extra_chain} {incr i} {
+  set net [clock_buffer clock_hold_back[incr hold_back] BUFx12f_ASAP7_75t_L $net $x $y]
+}
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $net
+}
+estimate_parasitics -placement
+set chain_slvt 0
+while {$chain_slvt < $hold_back && [mean_clock_arrival core_clk slow] > $slow_before + 1.0} {
+  replace_cell clock_hold_back[incr chain_slvt] BUFx12f_ASAP7_75t_SL
+}
+puts [format "cts: %d chain buffers, %d in SLVT, top mean %.1f ps at SS (was %.1f ps) and %.1f ps at FF (was %.1f ps)" \
+  $hold_back $chain_slvt [mean_clock_arrival core_clk slow] $slow_before [mean_clock_arrival core_clk fast] $fast_before]
+
 # Pad each branch up to the mean
 # The first round adds one buffer, so that the next rounds know its delay.
 set_propagated_clock [all_clocks]

@@ -9,12 +9,11 @@ set_propagated_clock [all_clocks]
 
 # Trim the slice clocks on the extracted routes
 # The global routes' estimate leaves the top's tree about 25 ps later than the
-# routed one, while the branches to the slices hardly move.
-# The extractor does not annotate the timer, so its SPEF is read back.
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $results/route.spef
+# routed one, while the branches to the slices hardly move. The routes are
+# extracted with the vias priced (see the extraction step) before this stage.
 read_spef $results/route.spef
 source $here/clock_balance.tcl
+source $here/clock_trim.tcl
 trim_slice_thresholds
 
 # Fill every gap in the rows, keeping the taps
@@ -31,22 +30,8 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Save the final database, layout and netlist before extraction
+# Save the final database, layout and netlist for extraction
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
-
-# Time the extracted layout at both corners, with scan_en held low
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-report_slice_clocks $results/reports/final_slices.txt
-puts [exec cat $results/reports/final_slices.txt]
-report_stage final $results/reports
-set clock_report $results/reports/final_clock.rpt
-file delete $clock_report
-foreach corner [sta::corners] {
-  report_clock_skew -corner [$corner name] -digits 1 >> $clock_report
-  report_clock_latency -corner [$corner name] -digits 1 >> $clock_report
-}
 puts "finish: done"

@@ -21,12 +21,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Save the final database, layout and netlist before extraction
+# Save the final database, layout and netlist for extraction
 write_db $folder/final.odb
 write_def $folder/final.def
 write_verilog $folder/final.v
-
-# Time the extracted layout at both corners
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $folder/final.spef
-report_stage final $folder/reports
