@@ -725,8 +725,9 @@ hold at SS and FF. The slack of a port group at an instance is that of the
 worst path through any of its pins. The budget range is the span of outside
 shares that every path of the group at all eight instances allows: at least
 what the top's wire and logic take, and at most what the slice's own path
-leaves. ``runs/flat_003_ports.txt`` gives the same for every port at every
-instance, as the flat-timing script writes it.
+leaves. ``runs/flat_005_ports.txt`` gives the same for every port at every
+instance of the final run, as the flat-timing script writes it
+(``runs/flat_003_ports.txt`` for the run before).
 
 The first flat run (flat_002) read the slice at commit ``b852365`` and the top
 at commit ``bc23a7c``. Every group met at every instance, but the late range
@@ -752,8 +753,9 @@ strip:
 
 A budget of 610 ps thus leaves the top about 30 ps over its balanced need
 and the slice 32 ps short of its own path's limit. The slice was rebuilt and
-signed off with the revised SDC (setup +58.4 ps), and the final flat run
-(flat_003) read it with the top of run indexer_015.
+signed off with the revised SDC (setup +58.4 ps). Flat run flat_003 read it
+with the top of run indexer_015, and the final flat run (flat_005) with the
+top of run indexer_016, whose clock tree balances the slices at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -763,71 +765,76 @@ signed off with the revised SDC (setup +58.4 ps), and the final flat run
      - Budget before
      - Budget after
      - Late range, flat_002
-     - Late range, flat_003
-     - Worst slack, flat_003 (setup SS, hold SS, hold FF)
+     - Late range, flat_005
+     - Worst slack, flat_005 (setup SS, hold SS, hold FF)
    * - ``key_write``, ``key_pair``
      - in
      - 444.5 ps
      - 444.5 ps
      - 299 to 602 ps
-     - 352 to 630 ps
-     - +332 (u_slice5), +151 (u_slice0), +61 (u_slice0)
+     - 326 to 636 ps
+     - +361 (u_slice6), +135 (u_slice1), +59 (u_slice1)
    * - ``broadcast_data``
      - in
      - 444.5 ps
      - 444.5 ps
      - 338 to 639 ps
-     - 378 to 642 ps
-     - +305 (u_slice4), +150 (u_slice1), +59 (u_slice0)
+     - 350 to 642 ps
+     - +327 (u_slice6), +129 (u_slice1), +56 (u_slice1)
    * - ``command_*``
      - in
      - 444.5 ps
      - 444.5 ps
      - 336 to 641 ps
-     - 380 to 617 ps
-     - +288 (u_slice7), +135 (u_slice1), +50 (u_slice1)
+     - 365 to 614 ps
+     - +286 (u_slice5), +126 (u_slice1), +51 (u_slice1)
    * - ``drain_ready``
      - in
      - 444.5 ps
      - 444.5 ps
      - 230 to 506 ps
-     - 274 to 497 ps
-     - +235 (u_slice7), +176 (u_slice1), +73 (u_slice1)
+     - 257 to 494 ps
+     - +252 (u_slice6), +167 (u_slice1), +79 (u_slice1)
    * - ``core_rst_n``
      - in
      - 444.5 ps
      - 444.5 ps
      - 273 to 654 ps
-     - 258 to 633 ps
-     - +383 (u_slice4), +162 (u_slice2), +68 (u_slice2)
+     - 197 to 640 ps
+     - +445 (u_slice7), +145 (u_slice2), +62 (u_slice3)
    * - ``result_*``
      - out
      - 444.5 ps
      - 610 ps
      - 605 to 642 ps
-     - 575 to 688 ps
-     - +166 (u_slice2), +84 (u_slice6), +60 (u_slice3)
+     - 614 to 690 ps
+     - +130 (u_slice0), +99 (u_slice6), +52 (u_slice2)
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
      - out
      - 444.5 ps
      - 444.5 ps
      - 419 to 664 ps
-     - 450 to 655 ps
-     - +247 (u_slice7), +140 (u_slice6), +74 (u_slice1)
+     - 466 to 651 ps
+     - +237 (u_slice0), +153 (u_slice4), +70 (u_slice1)
    * - ``stall``
      - out
      - 444.5 ps
      - 444.5 ps
      - 326 to 678 ps
-     - 370 to 690 ps
-     - +339 (u_slice5), +167 (u_slice0), +85 (u_slice0)
+     - 311 to 685 ps
+     - +388 (u_slice2), +181 (u_slice1), +78 (u_slice1)
 
 Every group meets at every instance in both modes in the final run. In the
 shift mode the scan links between the top's ports and the slices keep at
-least 4.9 ns of setup and 58 ps of hold. Note that the top's share of
-``drain_*`` at u_slice7 is now 449.8 ps, 5.3 ps over its unrevised budget,
-while the slice leaves 655 ps there, so the flat paths meet with 247 ps. The
-early ranges all contain 0.
+least 4.9 ns of setup and 51 ps of hold. Two groups' late ranges now begin
+above their budgets, because the top of run indexer_016 takes longer on
+those paths than the top of run indexer_015 did: the top's share of
+``result_*`` is up to 614.3 ps (u_slice0), 4.3 ps over its revised budget,
+and of ``drain_*`` up to 466.4 ps, 21.9 ps over its unrevised budget (449.8 ps
+in flat_003). The slice leaves 690 and 651 ps there, so the flat paths meet
+with +130 and +237 ps. The budgets stay as revised once; the top is not timed
+against them, since its sign-off reads the slice's own timing views. The early
+ranges all contain 0.
 
 .. list-table:: Worst flat slack by instance, first run (flat_002), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
@@ -914,7 +921,7 @@ early ranges all contain 0.
      - 418 / 248 / 154
      - 363 / 296 / 182
 
-.. list-table:: Worst flat slack by instance, final run (flat_003), functional mode, setup at SS / hold at SS / hold at FF, in ps
+.. list-table:: Worst flat slack by instance, final run (flat_005), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
 
    * - Port group
@@ -927,77 +934,77 @@ early ranges all contain 0.
      - u_slice6
      - u_slice7
    * - ``key_write``, ``key_pair``
-     - 416 / 151 / 61
-     - 447 / 159 / 66
-     - 432 / 163 / 74
-     - 353 / 190 / 86
-     - 386 / 224 / 108
-     - 332 / 212 / 101
-     - 343 / 227 / 106
-     - 360 / 232 / 117
+     - 417 / 168 / 75
+     - 468 / 135 / 59
+     - 446 / 165 / 79
+     - 421 / 183 / 80
+     - 393 / 202 / 96
+     - 376 / 195 / 91
+     - 361 / 223 / 116
+     - 365 / 231 / 115
    * - ``broadcast_data``
-     - 348 / 154 / 59
-     - 422 / 150 / 60
-     - 407 / 153 / 67
-     - 335 / 163 / 72
-     - 305 / 215 / 100
-     - 330 / 203 / 96
-     - 321 / 211 / 96
-     - 318 / 224 / 102
+     - 353 / 150 / 61
+     - 408 / 129 / 56
+     - 398 / 142 / 64
+     - 359 / 145 / 58
+     - 339 / 202 / 93
+     - 359 / 190 / 87
+     - 327 / 203 / 101
+     - 333 / 210 / 106
    * - ``command_*``
-     - 341 / 170 / 65
-     - 396 / 135 / 50
-     - 408 / 139 / 56
-     - 317 / 165 / 71
-     - 291 / 240 / 113
-     - 344 / 219 / 104
-     - 306 / 224 / 97
-     - 288 / 211 / 98
+     - 346 / 156 / 64
+     - 427 / 126 / 51
+     - 421 / 146 / 61
+     - 368 / 144 / 56
+     - 334 / 215 / 101
+     - 286 / 181 / 84
+     - 347 / 192 / 95
+     - 312 / 211 / 104
    * - ``drain_ready``
-     - 261 / 251 / 116
-     - 340 / 176 / 73
-     - 260 / 251 / 123
-     - 247 / 263 / 141
-     - 238 / 272 / 134
-     - 308 / 210 / 100
-     - 254 / 254 / 120
-     - 235 / 271 / 130
+     - 267 / 241 / 113
+     - 347 / 167 / 79
+     - 258 / 245 / 124
+     - 253 / 254 / 140
+     - 285 / 227 / 111
+     - 287 / 224 / 112
+     - 252 / 254 / 136
+     - 283 / 230 / 120
    * - ``core_rst_n``
-     - 411 / 241 / 107
-     - 480 / 176 / 73
-     - 491 / 162 / 68
-     - 461 / 190 / 88
-     - 383 / 268 / 126
-     - 428 / 226 / 110
-     - 435 / 215 / 90
-     - 407 / 242 / 112
+     - 498 / 153 / 63
+     - 482 / 171 / 81
+     - 505 / 145 / 63
+     - 501 / 150 / 62
+     - 448 / 201 / 91
+     - 454 / 198 / 95
+     - 450 / 199 / 94
+     - 445 / 205 / 100
    * - ``result_*``
-     - 293 / 131 / 81
-     - 253 / 119 / 70
-     - 166 / 119 / 61
-     - 290 / 101 / 60
-     - 224 / 134 / 98
-     - 178 / 135 / 93
-     - 192 / 84 / 61
-     - 332 / 115 / 81
+     - 130 / 172 / 95
+     - 152 / 157 / 71
+     - 303 / 108 / 52
+     - 232 / 141 / 79
+     - 318 / 139 / 95
+     - 143 / 138 / 82
+     - 166 / 99 / 60
+     - 310 / 117 / 78
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
-     - 313 / 177 / 96
-     - 348 / 142 / 74
-     - 307 / 178 / 101
-     - 302 / 191 / 113
-     - 324 / 144 / 88
-     - 310 / 152 / 88
-     - 282 / 140 / 103
-     - 247 / 158 / 110
+     - 237 / 175 / 96
+     - 260 / 165 / 70
+     - 275 / 176 / 84
+     - 265 / 177 / 99
+     - 344 / 153 / 96
+     - 281 / 153 / 82
+     - 321 / 169 / 97
+     - 289 / 160 / 102
    * - ``stall``
-     - 489 / 167 / 85
-     - 423 / 232 / 130
-     - 348 / 295 / 177
-     - 367 / 274 / 165
-     - 448 / 202 / 115
-     - 339 / 306 / 171
-     - 426 / 224 / 155
-     - 446 / 199 / 135
+     - 397 / 238 / 122
+     - 474 / 181 / 78
+     - 388 / 233 / 116
+     - 401 / 235 / 125
+     - 436 / 207 / 120
+     - 439 / 208 / 110
+     - 413 / 221 / 123
+     - 410 / 229 / 144
 
 Verification
 ------------
@@ -1054,13 +1061,13 @@ The estimate is about 24,000 cells for each slice and 12,000 for the top,
 about 204,000 placed cells in all with 96 SRAMs. Both levels came out larger,
 and the planned sizes below replace the estimate. The counts come from
 ``make sizes`` on the synthesis netlists and final layouts of runs slice_008
-(slice, commit ``93fbc30``) and indexer_015 (top, commit ``4400364``). A
+(slice, commit ``93fbc30``) and indexer_016 (top, commit ``0298e19``). A
 placed cell is any standard cell except taps, fill and decap. Each cell is
 classed by its master, and otherwise by the name that synthesis, the tree
 builder, the flow's own clock steps or repair gave it. No cell was left
 unclassified.
 
-.. list-table:: Cells by class in the final layouts, runs slice_008 and indexer_015
+.. list-table:: Cells by class in the final layouts, runs slice_008 and indexer_016
    :header-rows: 1
 
    * - Class
@@ -1069,12 +1076,12 @@ unclassified.
      - Whole design (top and eight slices)
    * - logic
      - 13,537
-     - 17,569
-     - 125,865
+     - 17,376
+     - 125,672
    * - logic restructured by setup repair
      - 1,087
-     - 475
-     - 9,171
+     - 952
+     - 9,648
    * - flops
      - 3,986
      - 9,114
@@ -1089,32 +1096,32 @@ unclassified.
      - 399
    * - clock tree
      - 243
-     - 565
-     - 2,509
+     - 579
+     - 2,523
    * - repair buffers
      - 2,243
-     - 12,286
-     - 30,230
+     - 11,666
+     - 29,610
    * - hold buffers
      - 6,021
-     - 12,141
-     - 60,309
+     - 14,845
+     - 63,013
    * - placed cells
      - 27,187
-     - 52,289
-     - 269,785
+     - 54,671
+     - 272,167
    * - taps
      - 3,024
      - 2,722
      - 26,914
    * - fill
      - 15,842
-     - 27,993
-     - 154,729
+     - 26,068
+     - 152,804
    * - decap
      - 32,186
-     - 85,490
-     - 342,978
+     - 83,567
+     - 341,055
    * - SRAMs
      - 12
      -
@@ -1135,7 +1142,7 @@ unclassified.
        6,021 hold buffers and 2,243 repair buffers come on top.
    * - top
      - about 12,000
-     - about 27,000 cells after synthesis, 52,300 placed
+     - about 27,000 cells after synthesis, 54,700 placed
      - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
        in the sample store (128 samples of 16 bits). The decision unit has
        2,598: 1,032 in the result stores of the eight slices (33 count bits
@@ -1144,18 +1151,18 @@ unclassified.
        then double the count.
    * - whole design
      - about 204,000
-     - about 270,000 placed cells (297,000 with taps) and 96 SRAMs
-     - 1.32 times the estimate, mostly from the top
+     - about 272,000 placed cells (299,000 with taps) and 96 SRAMs
+     - 1.33 times the estimate, mostly from the top
 
 All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
 Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
 are in R0 (16 ``fakeram_256x64`` and 32 ``fakeram7_256x32``) and 48 in MY in
 the die. ``make sizes`` also lists each SRAM with its position.
 
-The top grows from 27,019 standard cells after synthesis to 52,289 after
-global routing (run indexer_015). Detailed routing adds no placed cell.
+The top grows from 27,034 standard cells after synthesis to 54,671 after
+global routing (run indexer_016). Detailed routing adds no placed cell.
 
-.. list-table:: Growth of the top from synthesis to global routing, run indexer_015
+.. list-table:: Growth of the top from synthesis to global routing, run indexer_016
    :header-rows: 1
    :widths: 20 12 12 10 46
 
@@ -1165,10 +1172,10 @@ global routing (run indexer_015). Detailed routing adds no placed cell.
      - Change
      - Reason
    * - logic, with gates restructured by setup repair
-     - 17,828
-     - 18,044
-     - +216
-     - Setup repair restructures 475 gates and resizes or removes others.
+     - 17,843
+     - 18,328
+     - +485
+     - Setup repair restructures 952 gates and resizes or removes others.
    * - flops
      - 9,114
      - 9,114
@@ -1183,39 +1190,37 @@ global routing (run indexer_015). Detailed routing adds no placed cell.
      - 1
      - 63
      - +62
-     - Repair splits tie cells that held too many pins or too much wire, all
-       62 new ones at the decision unit's prefix-sum registers.
+     - Repair splits tie cells that held too many pins or too much wire.
    * - clock tree
      - 0
-     - 565
-     - +565
-     - The tree builder adds 459 buffers for both clocks. The flow adds 106
+     - 579
+     - +579
+     - The tree builder adds 464 buffers for both clocks. The flow adds 115
        of its own: 46 in the repeated branches to the eight slice clock pins,
-       46 small pads in front of those pins that bring each slice's registers
-       to the top's mean, and 14 that hold the register tree back.
+       53 small pads in front of those pins that bring each slice's registers
+       to the top's mean, and 16 in the chain that holds the register tree
+       back.
    * - repair buffers
      - 0
-     - 12,286
-     - +12,286
-     - Repair adds 4,975 buffers for slew and load on the long nets of the
-       strip, whose buses run 560 um along it and up to the upper row, and
-       6,771 where it rebuffers nets for timing. The flow lets setup repair
-       spend area in the sparse strip. Repair puts 518 buffers at the input
-       and output ports (354 and 164), and 22 more serve long wires and the
-       stitched scan inputs.
+     - 11,666
+     - +11,666
+     - Repair adds buffers for slew and load on the long nets of the strip,
+       whose buses run 560 um along it and up to the upper row, at the input
+       and output ports, and where it rebuffers nets for timing. The flow
+       lets setup repair spend area in the sparse strip.
    * - hold buffers
      - 0
-     - 12,141
-     - +12,141
+     - 14,845
+     - +14,845
      - Hold repair runs at SS and FF after the tree and again on the global
-       routes, with ``scan_en`` left free. 4,428 pad the scan hops of
+       routes, with ``scan_en`` left free. 5,326 pad the scan hops of
        chains 16 and 17, which have no logic between neighbouring flops,
-       2,213 sit behind the input ports, whose minimum delay is 0 ps from
-       the mean clock arrival, and 5,500 pad other short paths.
+       2,349 sit behind the input ports, whose minimum delay is 0 ps from
+       the mean clock arrival, and 7,170 pad other short paths.
    * - placed cells
-     - 27,019
-     - 52,289
-     - +25,270
+     - 27,034
+     - 54,671
+     - +27,637
      -
 
 The slice grows in the same way, from 18,447 cells to 27,187. Its clock tree

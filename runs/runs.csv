@@ -53,3 +53,10 @@ indexer,indexer_015,4400364,cts,-3.1,-3.1,-14.5,,,7163.0
 indexer,indexer_015,4400364,global_route,-19.9,-37.5,1.6,0,,7609.4
 indexer,indexer_015,4400364,signoff_slack,88.1,0.0,8.4,0,0,7609.4
 indexer,indexer_015,945f62c,signoff,88.1,0.0,8.4,0,0,7609.4
+indexer,indexer_016,0298e19,place,-6.7,-11.4,-9.3,,,5426.3
+indexer,indexer_016,0298e19,cts,1.2,0.0,-13.6,,,7081.3
+indexer,indexer_016,0298e19,global_route,-45.1,-587.7,3.7,0,,7832.3
+indexer,indexer_016,0298e19,route,,,,0,0,7832.3
+indexer,indexer_016,0298e19,final,28.8,0.0,4.0,0,0,7832.3
+indexer,indexer_016,0298e19,signoff,97.0,0.0,9.1,0,0,7832.3
+slice,slice_008,0298e19,signoff,58.4,0.0,9.1,0,0,3883.1

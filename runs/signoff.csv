@@ -1,18 +1,18 @@
 name,figure,value
 indexer,bench_query_cycles,908
-indexer,cell_area_um2,7609.43
+indexer,cell_area_um2,7832.29
 indexer,core_area_um2,112334
 indexer,die_area_um2,196213
 indexer,excepted_endpoints,544
 indexer,exceptions,18
-indexer,hold_slack_ns,0.008443
+indexer,hold_slack_ns,0.00906
 indexer,max_delays_ns,0.889
 indexer,period_ns,0.889
-indexer,power_mw,273.212
-indexer,setup_slack_ns,0.088119
-indexer,synth_cells,27019
+indexer,power_mw,273.169
+indexer,setup_slack_ns,0.096977
+indexer,synth_cells,27034
 indexer,timed_endpoints,39848
-indexer,wire_length_um,659660
+indexer,wire_length_um,661412
 slice,cell_area_um2,3883.06
 slice,core_area_um2,18259.4
 slice,die_area_um2,18848.4

@@ -11,23 +11,22 @@ holds the shared logic in a strip along its south edge.
 ![Routed indexer: eight slices in two rows over the strip of shared logic](doc/images/indexer_routed.png)
 
 Both levels pass their whole sign-off runs (SIGNOFF PASS), the slice on
-commit `9327bee` (layout of run slice_008, commit `93fbc30`) and the top,
-with the eight slices merged into its GDS, on commit `aed2473` (layout of run
-indexer_015, commit `4400364`). Flat timing of both levels meets at every slice port of every
-instance and at every top port (run flat_003). `signoff/pending` is
-empty, and there is no `tb/pending`.
+commit `0298e19` (layout of run slice_008, commit `93fbc30`) and the top,
+with the eight slices merged into its GDS, on the same commit (layout of run
+indexer_016, every check passed; `levels` passed once the slice's rebuilt GDS
+had its own run, and the release run gives both verdicts in one pass). Flat
+timing of both levels meets at every slice port of every instance and at every
+top port (run flat_005). `signoff/pending` is empty, and there is no
+`tb/pending`.
 
-Release 1.0 is commit `2cf4fc4`, tagged `v1.0`. On a clean checkout of it,
-`make signoff` rebuilt both levels to the same layouts, passed both levels'
-sign-off with the release bars (SIGNOFF PASS) and every project check in
-43 minutes, and `make handoff` built all 38 hand-off views
-(`runs/release_001.rst`, which also gives the DRC coverage that sign-off
-states and what was not checked).
+Every target of the closure is met. The top's tree now places each slice's
+registers within 6.6 ps of the top's own mean clock arrival at SS and at FF,
+against the 10 ps asked for (`runs/indexer_016.rst`, with the three earlier
+attempts in `runs/indexer_015.rst`).
 
-One target of the closure is not met. The top's tree places each slice's
-registers within 12.4 ps of the top's own mean clock arrival, not within the
-10 ps asked for: three slices lie 10.7 to 12.4 ps early at SS and one 10.8 ps
-late at FF. `runs/indexer_015.rst` gives the cause and the two attempts made.
+Release 1.0 is commit `2cf4fc4`, tagged `v1.0` (`runs/release_001.rst`).
+Release 1.1 is the commit that carries the balanced top; its release run is
+recorded in `runs/` once it has been made.
 
 The RTL is frozen at commit `b852365`. The slice's `result_*` budget was
 revised once, after the first flat run, and the budgets stay fixed since
@@ -38,31 +37,31 @@ revised once, after the first flat run, and the budgets stay fixed since
 Each figure names the commit of its sources and the run that measured it.
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run
 that decided something). The slice's figures come from its whole sign-off
-run on commit `9327bee` (layout of slice_008, commit `93fbc30`), the top's
-from its whole sign-off run on commit `aed2473` (layout of indexer_015,
-commit `4400364`).
+run on commit `0298e19` (layout of slice_008, commit `93fbc30`, the same
+figures as its run on `9327bee`), the top's from its whole sign-off run on
+commit `0298e19` (layout of indexer_016).
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | aed2473, top sign-off bench, run `+test=workload` |
+| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | 0298e19, top sign-off bench, run `+test=workload` |
 | query latency, south edge to every slice | at most 5 cycles | 4, or 5 when a decision takes the broadcast register | b852365, RTL assertion in every bench run |
 | select-pass turnaround | at most 8 cycles | 8 | b852365, RTL assertion in every bench run |
 | slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 27,187 placed | 93fbc30, slice_008 |
-| top cells | about 12,000 | 27,019 after synthesis, 52,289 placed | 4400364, indexer_015 |
-| whole design | about 204,000 cells, 96 SRAMs | 269,785 placed cells (1.32 times), 96 SRAMs placed | `make sizes` on slice_008 and indexer_015 |
-| slice setup and hold, SS and FF, extracted | not negative | +58.4 ps, +9.1 ps | 9327bee, slice_008 |
-| top setup and hold, SS and FF, extracted | not negative | +88.1 ps, +8.4 ps (shift mode +229.2 ps setup) | aed2473, indexer_015 |
-| flat timing at all eight instances | met | every slice port met (worst +166.4 ps setup, +50.2 ps hold); whole design +89.5 ps setup, +0.2 ps hold | flat_003 |
-| slice clocks against the top's mean | within 10 ps at SS and FF | -12.4 to -5.8 ps at SS, +0.8 to +10.8 ps at FF (**not met**) | flat_003 |
+| top cells | about 12,000 | 27,034 after synthesis, 54,671 placed | 0298e19, indexer_016 |
+| whole design | about 204,000 cells, 96 SRAMs | 272,167 placed cells (1.33 times), 96 SRAMs placed | `make sizes` on slice_008 and indexer_016 |
+| slice setup and hold, SS and FF, extracted | not negative | +58.4 ps, +9.1 ps | 0298e19, slice_008 |
+| top setup and hold, SS and FF, extracted | not negative | +97.0 ps, +9.1 ps (shift mode +209.1 ps setup) | 0298e19, indexer_016 |
+| flat timing at all eight instances | met | every slice port met (worst +130.0 ps setup, `result_*` at u_slice0; +50.7 ps hold, `scan_in` at u_slice0, FF); whole design +89.5 ps setup, +9.1 ps hold | flat_005 |
+| slice clocks against the top's mean | within 10 ps at SS and FF | -6.1 to +1.6 ps at SS, -3.1 to +6.6 ps at FF | flat_005 |
 | slice utilization | 53% | 52.5% (cells with taps, tree and hold buffers, plus macros) | 93fbc30, target check on slice_008 |
-| SLVT share | at most 25% of cells | slice 9.4%, top 17.0% | target check, slice_008 and indexer_015 |
+| SLVT share | at most 25% of cells | slice 9.4%, top 14.4% | target check, slice_008 and indexer_016 |
 | channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | 4400364, floorplan check of the final top |
-| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.320%, top 2.077%, together 2.397% | slice_008, indexer_015 |
+| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.320%, top 2.077%, together 2.397% | slice_008, indexer_016 |
 | slice logic power at SS | at most 10.0 mW | 8.99 mW (69.08 mW less 60.10 mW in macros) | slice_008, target check |
-| clock tree, core_clk | skew bounded | slice 18.0 ps skew, 221.4 ps latency at SS; top 25.7 ps skew, 518.5 ps latency at SS | slice_008, indexer_015, flat_003 |
-| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | slice_008, indexer_015 |
-| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_008, indexer_015 |
-| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | a8dc92d, on the layouts of slice_008 and indexer_015 |
+| clock tree, core_clk | skew bounded | slice 18.0 ps skew, 221.4 ps latency at SS; top: port registers within 13.0 ps of the mean (sign-off limit 44.5 ps), mean latency 522.0 ps at SS | slice_008, indexer_016, flat_005 |
+| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | slice_008, indexer_016 |
+| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_008, indexer_016 |
+| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | a8dc92d (slice, on slice_008) and 0298e19 (top, on indexer_016) |
 
 ## Using the repository
 
