@@ -231,48 +231,66 @@ flow's files.
    :header-rows: 1
 
    * - Slice
+     - SS, flat_002
      - SS, flat_003
      - SS, flat_005
+     - FF, flat_002
      - FF, flat_003
      - FF, flat_005
    * - u_slice0
+     - +38.6
      - -10.7
      - -0.5
+     - +16.6
      - +2.1
      - +4.1
    * - u_slice1
+     - +20.6
      - -8.6
      - +1.5
+     - +5.7
      - +2.7
      - -3.1
    * - u_slice2
+     - +24.1
      - -5.8
      - +1.6
+     - +13.0
      - +1.1
      - -0.2
    * - u_slice3
+     - +30.2
      - -9.4
      - -0.1
+     - +21.0
      - +0.8
      - +6.5
    * - u_slice4
+     - +26.0
      - -12.4
      - -2.3
+     - +20.0
      - +3.3
      - +6.6
    * - u_slice5
+     - +24.6
      - -8.3
      - -0.2
+     - +16.6
      - +4.3
      - +2.9
    * - u_slice6
+     - +23.8
      - -8.6
      - -1.3
+     - +19.7
      - +10.8
      - +2.4
    * - u_slice7
+     - +44.6
      - -12.2
      - -6.1
+     - +40.8
      - +7.7
      - +1.1
 
