@@ -10,11 +10,10 @@ holds the shared logic in a strip along its south edge.
 
 ![Routed indexer: eight slices in two rows over the strip of shared logic](doc/images/indexer_routed.png)
 
-Both levels pass their whole sign-off runs (SIGNOFF PASS), the slice on
-commit `0298e19` (layout of run slice_008, commit `93fbc30`) and the top,
-with the eight slices merged into its GDS, on the same commit (layout of run
-indexer_016, every check passed; `levels` passed once the slice's rebuilt GDS
-had its own run, and the release run gives both verdicts in one pass). Flat
+Both levels pass their whole sign-off runs with the release bars (SIGNOFF
+PASS, release 1.1 below): the slice with the layout of run slice_008 (commit
+`93fbc30`) and the top, with the eight slices merged into its GDS, with the
+layout of run indexer_016 (commit `0298e19`). Flat
 timing of both levels meets at every slice port of every instance and at every
 top port (run flat_005). `signoff/pending` is empty, and there is no
 `tb/pending`.
@@ -24,9 +23,19 @@ registers within 6.6 ps of the top's own mean clock arrival at SS and at FF,
 against the 10 ps asked for (`runs/indexer_016.rst`, with the three earlier
 attempts in `runs/indexer_015.rst`).
 
-Release 1.0 is commit `2cf4fc4`, tagged `v1.0` (`runs/release_001.rst`).
-Release 1.1 is the commit that carries the balanced top; its release run is
-recorded in `runs/` once it has been made.
+Two weaknesses remain, listed with the others in `runs/release_002.rst`. The
+top's shares of the `result_*` and `drain_*` paths (614.3 and 466.4 ps) now
+exceed those groups' fixed budgets (610 and 444.5 ps), while the flat paths
+meet with +130 and +237 ps. The trim aims 2.2 ps (SS) and 2.6 ps (FF) after
+the top's mean, an offset measured by flat timing rather than derived.
+
+Release 1.1 is commit `6bd92f7`, tagged `v1.1`. On a clean checkout of it,
+`make signoff` rebuilt both levels to the same layouts, passed both levels'
+sign-off with the release bars (SIGNOFF PASS) and every project check in
+62 minutes, and `make handoff` built all 38 hand-off views
+(`runs/release_002.rst`, which also gives the DRC coverage that sign-off
+states and what was not checked). Release 1.0 is commit `2cf4fc4`, tagged
+`v1.0` (`runs/release_001.rst`).
 
 The RTL is frozen at commit `b852365`. The slice's `result_*` budget was
 revised once, after the first flat run, and the budgets stay fixed since
