@@ -98,7 +98,8 @@ checks: check-targets indexer-final-check reset-sim flat-timing
 
 .PHONY: flat-timing flat-timing-estimated check-targets indexer-final-check reset-sim reset-sim-rtl reset-sim-netlist checks
 
-# Cells of both levels by class, from synthesis to the final layouts
+# Cells of both levels by class, from synthesis to the final layouts, and the
+# hold buffers of the layouts by the endpoint that each protects
 # A column can point at a database, a DEF or a netlist.
 SIZES_BUILD := $(CHECKS_BUILD)/sizes
 SIZES_SLICE_SYNTH ?= $(BUILD)/slice/synth.v
@@ -109,8 +110,9 @@ SIZES_TOP_FINAL ?= $(INDEXER_BUILD)/final.odb
 sizes:
 	@echo "sizes: cells of both levels by class into $(SIZES_BUILD)"
 	mkdir -p $(SIZES_BUILD)
-	rm -f $(SIZES_BUILD)/sizes.txt
-	cd $(SIZES_BUILD) && ROOT=$(ROOT) SIZES_OUT=$(SIZES_BUILD)/sizes.txt SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef \
+	rm -f $(SIZES_BUILD)/sizes.txt $(SIZES_BUILD)/hold_classes.txt
+	cd $(SIZES_BUILD) && ROOT=$(ROOT) SIZES_OUT=$(SIZES_BUILD)/sizes.txt SIZES_HOLD_OUT=$(SIZES_BUILD)/hold_classes.txt \
+		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef \
 		SIZES_SLICE_SYNTH=$(SIZES_SLICE_SYNTH) SIZES_SLICE_FINAL=$(SIZES_SLICE_FINAL) \
 		SIZES_TOP_SYNTH=$(SIZES_TOP_SYNTH) SIZES_TOP_GLOBAL_ROUTE=$(SIZES_TOP_GLOBAL_ROUTE) \
 		SIZES_TOP_FINAL=$(SIZES_TOP_FINAL) \
@@ -118,5 +120,7 @@ sizes:
 		|| { grep '^sizes:\|^Error' $(SIZES_BUILD)/count.log; exit 1; }
 	@grep '^sizes: counting' $(SIZES_BUILD)/count.log
 	@sed -n '/^class/,/^whole design/p' $(SIZES_BUILD)/sizes.txt
+	@echo
+	@sed -n '/^class/,$$p' $(SIZES_BUILD)/hold_classes.txt
 
 .PHONY: sizes

@@ -23,7 +23,7 @@ foreach column $columns {
     error "sizes: no $level $stage layout at $::env($variable)"
   }
 }
-foreach variable {SIZES_OUT TECH_LEF CELL_LEFS MACRO_LEFS SLICE_LEF} {
+foreach variable {SIZES_OUT SIZES_HOLD_OUT TECH_LEF CELL_LEFS MACRO_LEFS SLICE_LEF} {
   if {![info exists ::env($variable)]} {
     error "sizes: $variable is not set"
   }
@@ -184,9 +184,14 @@ proc count_hold_paths {block} {
   return $paths
 }
 
+# Load the hold buffer classes
+source $::env(ROOT)/scripts/hold_classes.tcl
+
 # Read every column
+set hold_columns {"slice final" "indexer global_route" "indexer final"}
 set counts [dict create]
 set hold_paths [dict create]
+set hold_counts [dict create]
 set unclassified {}
 foreach column $columns {
   lassign $column level stage variable
@@ -196,6 +201,10 @@ foreach column $columns {
   set block [load_design $path $top]
   set column_counts [count_classes $block]
   dict set counts "$level $stage" $column_counts
+  if {"$level $stage" in $hold_columns} {
+    dict set hold_counts "$level $stage" \
+      [count_hold_classes $block [expr {$level eq "slice" ? "slice" : "top"}] "$level $stage"]
+  }
   dict set hold_paths "$level $stage" [count_hold_paths $block]
   foreach class [dict keys $column_counts] {
     if {[string match unclassified* $class] && $class ni $unclassified} {
@@ -366,3 +375,49 @@ puts $channel [join $lines "\n"]
 close $channel
 puts [join [lrange $lines 0 [expr {[lsearch $lines "SRAMs placed*"] + [dict size $kinds]}]] "\n"]
 puts "sizes: written to $::env(SIZES_OUT)"
+
+# Add the whole design's hold buffers
+set whole_hold [dict create]
+foreach class [dict keys $hold_classes] {
+  lassign [dict get $hold_counts "indexer final" $class] top_assigned top_shared
+  lassign [dict get $hold_counts "slice final" $class] slice_assigned slice_shared
+  dict set whole_hold $class [list [expr {$top_assigned + $slice_count * $slice_assigned}] \
+    [expr {$top_shared + $slice_count * $slice_shared}]]
+}
+dict set hold_counts whole $whole_hold
+
+# Write the hold table
+set hold_keys [concat $hold_columns whole]
+set lines {}
+lappend lines "# Hold buffers by the endpoint they protect, written by scripts/count_cells.tcl at commit $commit"
+foreach column $columns {
+  lassign $column level stage variable
+  if {"$level $stage" in $hold_columns} {
+    lappend lines "# $level $stage: $::env($variable)"
+  }
+}
+lappend lines "# whole design: indexer final plus $slice_count times slice final"
+lappend lines "# A buffer is traced forward to its endpoints and back to its startpoints through"
+lappend lines "# combinational cells and other buffers. It is counted once, in the first class"
+lappend lines "# of the rows below that its cone touches, and under shared if it touches a later"
+lappend lines "# one too. A class is touched where the cone holds:"
+dict for {class meaning} $hold_classes {
+  lappend lines "#   $class: $meaning"
+}
+lappend lines ""
+set heading_format "%-32s [join [lrepeat [llength $hold_keys] %20s] { }]"
+set format "%-32s [join [lrepeat [llength $hold_keys] {%12s %7s}] { }]"
+lappend lines [format $heading_format class {*}[lreplace $hold_keys end end "whole design"]]
+lappend lines [format $format "" {*}[concat {*}[lrepeat [llength $hold_keys] {buffers shared}]]]
+set totals [lrepeat [expr {2 * [llength $hold_keys]}] 0]
+foreach class [dict keys $hold_classes] {
+  set cells [concat {*}[lmap key $hold_keys {dict get $hold_counts $key $class}]]
+  set totals [lmap total $totals cell $cells {expr {$total + $cell}}]
+  lappend lines [format $format $class {*}$cells]
+}
+lappend lines [format $format "hold buffers" {*}$totals]
+set channel [open $::env(SIZES_HOLD_OUT) w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+puts "sizes: hold classes written to $::env(SIZES_HOLD_OUT)"
