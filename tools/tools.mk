@@ -53,6 +53,9 @@ export KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
 	ICGx*_ASAP7_75t_L ICGx*_ASAP7_75t_SL *_ASAP7_75t_R
 export SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# Delay cells, freed for hold repair alone
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Equivalence of a netlist and its RTL
