@@ -19,11 +19,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $bank_pins] bank clock pins taken off the tree"
 
-# Build the register tree from strong buffers, priced on M5
-# The kit's clock wire value is M2-like. Clock nets go on M5, which has about 40% of that resistance.
+# Swap the clock gates for the SLVT cell of twice the drive
+# Half the flops sit behind a gate, and the tree is balanced to the gated branches, so the gate's own delay
+# sets the depth of the whole tree. The RVT cell of the wrapper took 38 ps at SS and held the tree at seven
+# levels.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    }
+}
+
+# Build the register tree from strong SLVT buffers, priced on M5
+# The kit's clock wire value is M2-like. Clock nets go on M5, which has about 40% of that resistance. Sink
+# clusters up to 90 um across let a leaf take up to 64 flops, which the block's 3,986 flops and 131 x 144 um
+# outline fill with about 120 leaves.
 set_wire_rc -clock -layer M5
-set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers {*}[flow_hook tree_limits]
+set tree_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers {*}[flow_hook tree_limits] \
+    -sink_clustering_max_diameter 90
 
 # Find the depth of every net of the tree, counted in buffers from the clock port
 set clock_port_net [[$block findBTerm core_clk] getNet]
@@ -48,19 +61,18 @@ while {[llength $frontier]} {
     set frontier $next
 }
 
-# Give each bank a buffer of its own, fed from the nearest net four levels above the leaves
-# The candidate banks then take their clock 20 to 40 ps before the mean of the flops, which pays part of the
-# 50 ps of hold that bank inputs need at every corner. The key banks lie 50 to 100 um from their taps and come
-# out near the mean. Hung straight on a net of the tree, four banks overloaded one driver and slowed its
-# leaves by 60 ps.
-set bank_depth [expr {max($leaf_depth - 4, 1)}]
+# Give each bank a strong buffer of its own, fed from the nearest net two levels below the port
+# Bank inputs need 50 ps of hold at every corner, and the bank pins have over 90 ps of setup slack at SS, so the
+# banks take their clock ahead of the flops. Hung on the root's own net, the twelve bank wires slowed every
+# leaf by 7 ps. A buffer of its own at each pin keeps the long wire on the strong side.
+set bank_depth 2
 set taps {}
 dict for {net depth} $depths {
     if {$depth != $bank_depth} continue
     lassign [[$net getFirstOutput] getAvgXY] found x y
     lappend taps [list $net $x $y]
 }
-set bank_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set bank_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach pin $bank_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -98,6 +110,11 @@ foreach pin $bank_pins {
 global_connect
 detailed_placement
 
+# Order the scan chains by clock leaf
+source $::env(ROOT)/flow/common/scan_order.tcl
+order_chain_by_leaf {scan_in[0]} {scan_out[0]}
+order_chain_by_leaf {scan_in[1]} {scan_out[1]}
+
 # Read the constraints again against the built tree
 # Port budgets now count from the mean arrival at the registers, so the file is read once more with the tree
 # built. Reading it again clears the propagated clock, and the kit's wire values, so both are set again.
@@ -110,7 +127,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_vt_swap
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 optimize_mirroring
 check_placement

@@ -17,7 +17,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_vt_swap
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 global_route -end_incremental
