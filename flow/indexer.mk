@@ -83,12 +83,13 @@ INDEXER_BACKEND_ENV = $(INDEXER_ENV) PNR_HOOKS=$(ROOT)/tools/indexer_backend_hoo
 indexer_backend_inputs = $(indexer_flow_inputs) $(ROOT)/tools/indexer_backend_hooks.tcl
 indexer_scan_inputs = $(INDEXER_BUILD)/place.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/scan.tcl
 indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/cts.tcl \
+	$(ROOT)/flow/common/scan_order.tcl \
 	$(ROOT)/flow/indexer/clock_balance.tcl $(SLICE_VIEWS)/tsi_slice_slow_insertion.txt $(SLICE_VIEWS)/tsi_slice_fast_insertion.txt
 indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_inputs) \
 	$(ROOT)/flow/indexer/global_route.tcl $(ROOT)/flow/indexer/clock_balance.tcl
 indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
 indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl \
-	$(ROOT)/flow/indexer/clock_balance.tcl $(ROOT)/flow/indexer/clock_trim.tcl \
+	$(ROOT)/flow/indexer/clock_balance.tcl $(ROOT)/flow/indexer/clock_trim.tcl $(ROOT)/flow/indexer/clock_eco.tcl \
 	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/indexer/report.tcl
 
 $(eval $(call content_stamp,$(INDEXER_BUILD)/scan.stamp,$(indexer_scan_inputs)))
@@ -124,12 +125,18 @@ $(INDEXER_BUILD)/route.odb: $(INDEXER_BUILD)/route.stamp $(INDEXER_BUILD)/global
 	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/route.tcl \
 		> route.log 2>&1 || { tail -20 route.log; exit 1; }
 
-# Routes extracted with the vias priced, clock trim, fill, final database and
-# netlist, the final layout extracted the same way, extracted timing
+# Routes extracted with the vias priced, the clock parting edit routed and
+# extracted again, clock trim, fill, final database and netlist, the final
+# layout extracted the same way, extracted timing
 $(INDEXER_BUILD)/final.def: $(INDEXER_BUILD)/finish.stamp $(INDEXER_BUILD)/route.odb
 	@echo "indexer: finish"
 	cd $(INDEXER_BUILD) && EXTRACT_DEF=route.def EXTRACT_SPEF=route.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
 		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract_route.log 2>&1 || { tail -20 extract_route.log; exit 1; }
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/clock_eco.tcl \
+		> clock_eco.log 2>&1 || { tail -20 clock_eco.log; exit 1; }
+	@grep '^clock parting' $(INDEXER_BUILD)/clock_eco.log
+	cd $(INDEXER_BUILD) && EXTRACT_DEF=route_eco.def EXTRACT_SPEF=route_eco.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
+		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract_route_eco.log 2>&1 || { tail -20 extract_route_eco.log; exit 1; }
 	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/finish.tcl \
 		> finish.log 2>&1 || { tail -20 finish.log; exit 1; }
 	cd $(INDEXER_BUILD) && EXTRACT_DEF=final.def EXTRACT_SPEF=final.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \

@@ -23,11 +23,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $slice_pins] slice clock pins taken off the tree"
 
-# Build both register trees from strong buffers, priced on M5
+# Build both register trees from strong SLVT buffers, priced on M5
 # The kit's clock wire value is M2-like, and clock nets go on M5 to M7.
 set_wire_rc -clock -layer M5
-set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers {*}[flow_hook tree_limits]
+set tree_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers {*}[flow_hook tree_limits]
 
 # Time the tree as built
 set ::clock_tree_built 1
@@ -36,6 +36,11 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Order the top's own scan chains by clock leaf
+source $::env(ROOT)/flow/common/scan_order.tcl
+order_chain_by_leaf {scan_in[16]} {scan_out[16]}
+order_chain_by_leaf {scan_in[17]} {scan_out[17]}
 
 # Place a new buffer, driving a new clock net from a given net
 proc clock_buffer {name master input x y} {
@@ -54,7 +59,9 @@ proc clock_buffer {name master input x y} {
 # The branch runs along the middle of the strip in steps of 60 um, turns north
 # under the pin and ends two rows under it. A pin of the upper row is reached
 # over the lower slice on M7, from a strong buffer at the top of the strip to a
-# last buffer in the channel between the rows.
+# last buffer in the channel between the rows. The branch takes SLVT cells, as
+# the slice's own tree and the top's register tree do, so that all three part
+# alike between SS and FF.
 proc clock_branch {pin name root strip_middle strip_top} {
   set row [[lindex [[ord::get_db_block] getRows] 0] getBBox]
   set row_height [expr {[$row yMax] - [$row yMin]}]
@@ -63,15 +70,15 @@ proc clock_branch {pin name root strip_middle strip_top} {
   set step [ord::microns_to_dbu 60]
   set net $root
   set count 0
-  set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $x $y]
+  set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_SL $net $x $y]
   set steps [expr {max(1, int(ceil(abs($pin_x - $x) / double($step))))}]
   for {set i 1} {$i <= $steps} {incr i} {
     set x_next [expr {$x + ($pin_x - $x) * $i / double($steps)}]
-    set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $x_next $strip_middle]
+    set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_SL $net $x_next $strip_middle]
   }
   set landing [expr {$strip_top - 2 * $row_height}]
   if {$pin_y - $strip_top > [ord::microns_to_dbu 20]} {
-    set net [clock_buffer ${name}_[incr count] BUFx16f_ASAP7_75t_L $net $pin_x $landing]
+    set net [clock_buffer ${name}_[incr count] BUFx16f_ASAP7_75t_SL $net $pin_x $landing]
     set landing [expr {$pin_y - 2 * $row_height}]
   }
   set net [clock_buffer ${name}_[incr count] BUFx12f_ASAP7_75t_L $net $pin_x $landing]
@@ -234,7 +241,9 @@ puts [exec cat $results/reports/cts_slices_built.txt]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 optimize_mirroring
 check_placement

@@ -2,16 +2,17 @@
 
 set here [file dirname [info script]]
 source $here/setup.tcl
-read_db $results/route.odb
+read_db $results/route_eco.odb
 set ::clock_tree_built 1
 source $here/design.tcl
 set_propagated_clock [all_clocks]
 
 # Trim the slice clocks on the extracted routes
-# The global routes' estimate leaves the top's tree about 25 ps later than the
-# routed one, while the branches to the slices hardly move. The routes are
-# extracted with the vias priced (see the extraction step) before this stage.
-read_spef $results/route.spef
+# The global routes' estimate leaves the top's tree about 30 ps later than the
+# routed one, and the branches move by their own amounts. The routes, with the
+# parting edit, are extracted with the vias priced (see the extraction step)
+# before this stage.
+read_spef $results/route_eco.spef
 source $here/clock_balance.tcl
 source $here/clock_trim.tcl
 trim_slice_thresholds

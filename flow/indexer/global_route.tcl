@@ -21,7 +21,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+set_dont_use $::env(HOLD_CELLS)
 
 # Size the slice clock drivers again on the global routes
 # The placement estimate prices every clock wire as M5, while the long branches
