@@ -90,6 +90,7 @@ indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_input
 indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
 indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl \
 	$(ROOT)/flow/indexer/clock_balance.tcl $(ROOT)/flow/indexer/clock_trim.tcl $(ROOT)/flow/indexer/clock_eco.tcl \
+	$(ROOT)/tools/indexer_edit_hooks.tcl \
 	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/indexer/report.tcl
 
 $(eval $(call content_stamp,$(INDEXER_BUILD)/scan.stamp,$(indexer_scan_inputs)))
@@ -132,7 +133,8 @@ $(INDEXER_BUILD)/final.def: $(INDEXER_BUILD)/finish.stamp $(INDEXER_BUILD)/route
 	@echo "indexer: finish"
 	cd $(INDEXER_BUILD) && EXTRACT_DEF=route.def EXTRACT_SPEF=route.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
 		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract_route.log 2>&1 || { tail -20 extract_route.log; exit 1; }
-	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/clock_eco.tcl \
+	cd $(INDEXER_BUILD) && $(INDEXER_BACKEND_ENV) PNR_EDIT_HOOKS=$(ROOT)/tools/indexer_edit_hooks.tcl \
+		$(PNR_RUN) $(ROOT)/flow/indexer/clock_eco.tcl \
 		> clock_eco.log 2>&1 || { tail -20 clock_eco.log; exit 1; }
 	@grep '^clock parting' $(INDEXER_BUILD)/clock_eco.log
 	cd $(INDEXER_BUILD) && EXTRACT_DEF=route_eco.def EXTRACT_SPEF=route_eco.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \

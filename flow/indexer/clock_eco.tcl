@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 read_spef $results/route.spef
 source $here/clock_balance.tcl
 source $here/clock_trim.tcl
+if {[info exists ::env(PNR_EDIT_HOOKS)]} {
+  source $::env(PNR_EDIT_HOOKS)
+}
 
 # Measure each slice's parting between the corners
 # The threshold trim moves a slice about 3.3 ps at SS for each 1 ps at FF, so
@@ -107,7 +110,9 @@ foreach added {0 1 2 3} {
 lassign $best added worst removals
 
 # Open the edit, then add the chain buffers and take out the pads
-follow_edits
+if {[flow_hook edit_open] eq ""} {
+  global_route -start_incremental
+}
 set block [ord::get_db_block]
 set last [lindex $chain end]
 lassign [$last getLocation] x y
@@ -148,10 +153,109 @@ dict for {name taken} $removals {
 }
 puts [format "clock parting: %d chain buffers added, worst slice expected at %.1f ps" $added $worst]
 
+# Take out the hold buffers that the clock steps since hold repair left idle
+# Hold repair runs after the tree step and on the global routes, before the
+# trims and this edit move the slices' clocks by tens of picoseconds, and a
+# buffer stays where its path no longer needs it. One whose paths now meet hold
+# by 15 ps more than its own delay at both corners goes, and so gives the
+# setup paths through it that time back. The 15 ps cover the threshold trim
+# that follows and the extraction after this edit. Its loads move to the
+# driver of its input, so a buffer stays where that driver is itself a delay
+# cell or a small buffer, or would then drive more than four pins: a delay
+# cell left with nine loads made a 127 ps stage.
+proc early_delay {name} {
+  set delay 0.0
+  foreach corner $::flow_corners {
+    foreach side {A Y} {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name/$side]}
+      if {![regexp {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+        error "clock parting: no arrival at $name/$side"
+      }
+      set early($side) [expr {min($rise, $fall)}]
+    }
+    set delay [expr {max($delay, $early(Y) - $early(A))}]
+  }
+  return $delay
+}
+
+# Tell whether a buffer's logic reaches a slice pin, back or forth
+# The top times a slice by its views, which give the slice's own clock to
+# output and hold at its pins, while the slice was closed against a minimum
+# outside share of 0 ps at every pin. A buffer on such a path stays, so that
+# the top keeps to that share. A cone too wide to follow counts as reaching.
+proc reaches_slice {inst} {
+  foreach {pin direction} {A back Y forth} {
+    set frontier [list [[$inst findITerm $pin] getNet]]
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[dict size $seen] > 400} {
+          return 1
+        }
+        foreach iterm [$net getITerms] {
+          set cell [$iterm getInst]
+          set master [$cell getMaster]
+          if {$direction eq "back" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          if {[$master isBlock]} {
+            return 1
+          }
+          if {[regexp {^(DFF|SDF|ICG)} [$master getName]]} continue
+          foreach other [$cell getITerms] {
+            if {$direction eq "back" ? [$other isInputSignal] : [$other isOutputSignal]} {
+              set other_net [$other getNet]
+              if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}} {
+                lappend next $other_net
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return 0
+}
+
+set idle 0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold\d+$} [$inst getName]]} continue
+  incr hold_count
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {![string is double -strict $slack] || $slack > 1e6} continue
+  if {$slack - [early_delay $name] < 15.0} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] || [llength [$input getBTerms]]} continue
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(HB|BUFx2_|BUFx3_)} [[[$driver getInst] getMaster] getName]]} continue
+  if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > 4} continue
+  if {[reaches_slice $inst]} continue
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr idle
+}
+puts "clock parting: $idle of $hold_count hold buffers taken out"
+
 # Place and route the edit, then report the slices on its wires
-set result [follow_edits -detailed]
+set result [flow_hook edit_route]
+if {$result eq ""} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+  set result "by the detailed router"
+}
 puts "clock parting: edit routed, $result"
-global_route -end_incremental
 set offsets [slice_offsets [aimed_means]]
 dict for {name corners} $offsets {
   puts [format "clock parting: %s now at SS %+.1f ps, FF %+.1f ps, parting %+.1f ps" $name \
