@@ -389,6 +389,50 @@ Multi-bit values cross between the domains only as held data qualified by a
 toggle that passes a two-flop synchronizer (``tsi_sync_bit``). Crossings and
 the reset inputs are bounded by ``set_max_delay`` of one ``core_clk`` period.
 
+Clock trees
+~~~~~~~~~~~
+
+The slice's ``core_clk`` reaches 3,986 flops, 28 clock gates and 12 SRAMs in a
+131 x 144 um outline. Its depth follows from these counts:
+
+* A leaf buffer (``BUFx12`` SLVT) can take up to 64 flop clock pins within a
+  cluster of up to 90 um and keep the sink slew under 50 ps, so the flops fill
+  about 120 leaves, 33 flops each on average.
+* A ``BUFx12f`` or ``BUFx16f`` drives six to eight leaves over a quarter of the
+  outline, and the root (``BUFx24``) four to sixteen of those. The free flops
+  therefore need the root and one or two levels above the leaves, four buffers
+  in all.
+* Half the flops sit behind a clock gate, and the tree builder balances the
+  free flops to the gated ones. The gate is swapped for the SLVT ``ICGx2``
+  before the tree is built, and its subtree takes one or two levels, so the
+  gated flops see four or five stages.
+* Each stage takes 25 to 30 ps at SS with its wire, so the mean arrival comes
+  to about 15 ps at the port plus five stages, 150 to 165 ps.
+
+Built so, the tree has four or five levels and a mean latency of 161.3 ps at
+SS and 106.1 ps at FF, with 24.2 ps of skew (run slice_009), against seven
+levels and 221.4 ps with the RVT ``ICGx1`` gates and LVT buffers of release
+1.1. A tighter skew bound (14 or 10 ps in place of 20) built a 179.1 ps tree.
+
+The SRAMs need 50 ps of hold at every corner, and their input pins have at
+least 98 ps of setup slack at SS. Each bank therefore takes its clock from a
+``BUFx12f`` SLVT beside its pin, fed two levels below the port, about 25 to
+40 ps ahead of the flops. Scan chains are stitched by location after
+placement and ordered again leaf by leaf once the tree stands, so that a hop
+between two flops of one leaf meets hold on the flop's own clock-to-output.
+Hold repair may use the kit's delay cells.
+
+At the top, the register trees and the branches to the eight slice clock pins
+take SLVT buffers, like the slice's own tree, so that both sides of each
+slice's balance part alike between SS and FF. The branches run in 60 um
+steps. The farthest pin, u_slice7's, lies 545 um from the clock port and is
+reached about 285 ps after it at SS. With the slice's own 146 to 161 ps, that
+sets the top's mean at about 437 ps at SS (288 ps at FF). A chain of buffers
+under the root holds the top's own registers back to it, and pads in front of
+the nearer pins bring those slices to it. On the routed top, the parting edit
+and the threshold trim bring every slice's mean within 10 ps of the top's at
+both corners (runs/indexer_017.rst).
+
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -584,16 +628,18 @@ the interface specification lists.
      - 129.06 x 141.48 um
      - 18,259.4
    * - cells after routing, with taps, tree and hold buffers
-     - 26,678 cells
-     - 3,927.3
+     - 26,498 cells
+     - 3,600.2
 
 Both macro rows are 66.9 um wide without channels. Utilization is the area of
 the standard cells (taps, tree and repair buffers included) and the macros over
 the core area, and its target is 53 %. The first outline (126 x 138 um) was
 sized for 53 % from the placed netlist and read 56.9 % after routing, because
 the clock tree and hold repair add about three points. The final outline
-holds 49.2 % when placed and 52.3 % after routing ((3,927.3 + 5,617.9) /
-18,259.4).
+holds 49.2 % when placed. After routing it read 52.3 % in run slice_007, and
+reads 50.5 % ((3,600.2 + 5,617.9) / 18,259.4) since run slice_009, whose
+shorter clock tree, delay cells and leaf-ordered scan chains need 3,600 fewer
+hold buffers. The outline is frozen, so the utilization falls with them.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,9 +771,10 @@ hold at SS and FF. The slack of a port group at an instance is that of the
 worst path through any of its pins. The budget range is the span of outside
 shares that every path of the group at all eight instances allows: at least
 what the top's wire and logic take, and at most what the slice's own path
-leaves. ``runs/flat_005_ports.txt`` gives the same for every port at every
+leaves. ``runs/flat_006_ports.txt`` gives the same for every port at every
 instance of the final run, as the flat-timing script writes it
-(``runs/flat_003_ports.txt`` for the run before).
+(``runs/flat_005_ports.txt`` and ``runs/flat_003_ports.txt`` for the runs
+before).
 
 The first flat run (flat_002) read the slice at commit ``b852365`` and the top
 at commit ``bc23a7c``. Every group met at every instance, but the late range
@@ -754,8 +801,9 @@ strip:
 A budget of 610 ps thus leaves the top about 30 ps over its balanced need
 and the slice 32 ps short of its own path's limit. The slice was rebuilt and
 signed off with the revised SDC (setup +58.4 ps). Flat run flat_003 read it
-with the top of run indexer_015, and the final flat run (flat_005) with the
-top of run indexer_016, whose clock tree balances the slices at both corners.
+with the top of run indexer_015, flat_005 with the top of run indexer_016,
+whose clock tree balances the slices at both corners, and the final flat run
+(flat_006) the slice of run slice_009 with the top of run indexer_017.
 
 .. list-table::
    :header-rows: 1
@@ -765,76 +813,79 @@ top of run indexer_016, whose clock tree balances the slices at both corners.
      - Budget before
      - Budget after
      - Late range, flat_002
-     - Late range, flat_005
-     - Worst slack, flat_005 (setup SS, hold SS, hold FF)
+     - Late range, flat_006
+     - Worst slack, flat_006 (setup SS, hold SS, hold FF)
    * - ``key_write``, ``key_pair``
      - in
      - 444.5 ps
      - 444.5 ps
      - 299 to 602 ps
-     - 326 to 636 ps
-     - +361 (u_slice6), +135 (u_slice1), +59 (u_slice1)
+     - 291 to 649 ps
+     - +409 (u_slice1), +142 (u_slice3), +71 (u_slice3)
    * - ``broadcast_data``
      - in
      - 444.5 ps
      - 444.5 ps
      - 338 to 639 ps
-     - 350 to 642 ps
-     - +327 (u_slice6), +129 (u_slice1), +56 (u_slice1)
+     - 375 to 688 ps
+     - +323 (u_slice4), +101 (u_slice1), +48 (u_slice2)
    * - ``command_*``
      - in
      - 444.5 ps
      - 444.5 ps
      - 336 to 641 ps
-     - 365 to 614 ps
-     - +286 (u_slice5), +126 (u_slice1), +51 (u_slice1)
+     - 386 to 671 ps
+     - +345 (u_slice7), +82 (u_slice1), +37 (u_slice2)
    * - ``drain_ready``
      - in
      - 444.5 ps
      - 444.5 ps
      - 230 to 506 ps
-     - 257 to 494 ps
-     - +252 (u_slice6), +167 (u_slice1), +79 (u_slice1)
+     - 316 to 521 ps
+     - +232 (u_slice6), +131 (u_slice1), +65 (u_slice1)
    * - ``core_rst_n``
      - in
      - 444.5 ps
      - 444.5 ps
      - 273 to 654 ps
-     - 197 to 640 ps
-     - +445 (u_slice7), +145 (u_slice2), +62 (u_slice3)
+     - 240 to 695 ps
+     - +471 (u_slice7), +116 (u_slice1), +56 (u_slice0)
    * - ``result_*``
      - out
      - 444.5 ps
      - 610 ps
      - 605 to 642 ps
-     - 614 to 690 ps
-     - +130 (u_slice0), +99 (u_slice6), +52 (u_slice2)
+     - 510 to 641 ps
+     - +162 (u_slice2), +115 (u_slice6), +56 (u_slice6)
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
      - out
      - 444.5 ps
      - 444.5 ps
      - 419 to 664 ps
-     - 466 to 651 ps
-     - +237 (u_slice0), +153 (u_slice4), +70 (u_slice1)
+     - 422 to 633 ps
+     - +239 (u_slice6), +153 (u_slice5), +71 (u_slice0)
    * - ``stall``
      - out
      - 444.5 ps
      - 444.5 ps
      - 326 to 678 ps
-     - 311 to 685 ps
-     - +388 (u_slice2), +181 (u_slice1), +78 (u_slice1)
+     - 368 to 652 ps
+     - +298 (u_slice3), +225 (u_slice5), +109 (u_slice1)
 
 Every group meets at every instance in both modes in the final run. In the
 shift mode the scan links between the top's ports and the slices keep at
-least 4.9 ns of setup and 51 ps of hold. Two groups' late ranges now begin
-above their budgets, because the top of run indexer_016 takes longer on
-those paths than the top of run indexer_015 did: the top's share of
-``result_*`` is up to 614.3 ps (u_slice0), 4.3 ps over its revised budget,
-and of ``drain_*`` up to 466.4 ps, 21.9 ps over its unrevised budget (449.8 ps
-in flat_003). The slice leaves 690 and 651 ps there, so the flat paths meet
-with +130 and +237 ps. The budgets stay as revised once; the top is not timed
-against them, since its sign-off reads the slice's own timing views. The early
-ranges all contain 0.
+least 5.0 ns of setup and 64 ps of hold. Every late range now begins within
+its budget: the top's share of ``result_*`` is at most 510.4 ps (610 ps
+budget) and of ``drain_*`` 422.2 ps (444.5 ps). In flat_005, with the top of
+run indexer_016, these were 614.3 and 466.4 ps, over both budgets, because
+hold repair had put about 310 ps of buffers on the segment that the long
+``result_*`` paths share with the sample register's short paths. The top of
+run indexer_017 pays hold with delay cells, and its clock reaches both ends
+over shorter paths that carry less derate, so fewer buffers are needed. Four delay cells (193 ps at SS)
+still stand on that segment at u_slice1, because the top keeps every hold
+buffer on a path from a slice pin: the slice was closed against an early
+budget of 0 ps there. The early ranges all contain 0. The budgets stay as
+revised once.
 
 .. list-table:: Worst flat slack by instance, first run (flat_002), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
@@ -921,7 +972,7 @@ ranges all contain 0.
      - 418 / 248 / 154
      - 363 / 296 / 182
 
-.. list-table:: Worst flat slack by instance, final run (flat_005), functional mode, setup at SS / hold at SS / hold at FF, in ps
+.. list-table:: Worst flat slack by instance, final run (flat_006), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
 
    * - Port group
@@ -934,77 +985,77 @@ ranges all contain 0.
      - u_slice6
      - u_slice7
    * - ``key_write``, ``key_pair``
-     - 417 / 168 / 75
-     - 468 / 135 / 59
-     - 446 / 165 / 79
-     - 421 / 183 / 80
-     - 393 / 202 / 96
-     - 376 / 195 / 91
-     - 361 / 223 / 116
-     - 365 / 231 / 115
+     - 448 / 187 / 90
+     - 409 / 154 / 81
+     - 485 / 158 / 74
+     - 411 / 142 / 71
+     - 424 / 226 / 124
+     - 472 / 180 / 95
+     - 413 / 199 / 103
+     - 420 / 211 / 100
    * - ``broadcast_data``
-     - 353 / 150 / 61
-     - 408 / 129 / 56
-     - 398 / 142 / 64
-     - 359 / 145 / 58
-     - 339 / 202 / 93
-     - 359 / 190 / 87
-     - 327 / 203 / 101
-     - 333 / 210 / 106
+     - 363 / 135 / 69
+     - 459 / 101 / 51
+     - 460 / 102 / 48
+     - 382 / 126 / 62
+     - 323 / 185 / 107
+     - 389 / 171 / 90
+     - 380 / 179 / 96
+     - 330 / 188 / 91
    * - ``command_*``
-     - 346 / 156 / 64
-     - 427 / 126 / 51
-     - 421 / 146 / 61
-     - 368 / 144 / 56
-     - 334 / 215 / 101
-     - 286 / 181 / 84
-     - 347 / 192 / 95
-     - 312 / 211 / 104
+     - 367 / 107 / 52
+     - 488 / 82 / 42
+     - 475 / 85 / 37
+     - 422 / 115 / 56
+     - 384 / 162 / 96
+     - 390 / 152 / 81
+     - 411 / 155 / 90
+     - 345 / 171 / 89
    * - ``drain_ready``
-     - 267 / 241 / 113
-     - 347 / 167 / 79
-     - 258 / 245 / 124
-     - 253 / 254 / 140
-     - 285 / 227 / 111
-     - 287 / 224 / 112
-     - 252 / 254 / 136
-     - 283 / 230 / 120
+     - 300 / 201 / 102
+     - 379 / 131 / 65
+     - 271 / 230 / 126
+     - 274 / 225 / 134
+     - 258 / 236 / 140
+     - 310 / 192 / 99
+     - 232 / 260 / 164
+     - 258 / 242 / 132
    * - ``core_rst_n``
-     - 498 / 153 / 63
-     - 482 / 171 / 81
-     - 505 / 145 / 63
-     - 501 / 150 / 62
-     - 448 / 201 / 91
-     - 454 / 198 / 95
-     - 450 / 199 / 94
-     - 445 / 205 / 100
+     - 561 / 125 / 56
+     - 571 / 116 / 61
+     - 553 / 129 / 61
+     - 525 / 156 / 72
+     - 500 / 179 / 96
+     - 516 / 164 / 86
+     - 497 / 176 / 101
+     - 471 / 206 / 95
    * - ``result_*``
-     - 130 / 172 / 95
-     - 152 / 157 / 71
-     - 303 / 108 / 52
-     - 232 / 141 / 79
-     - 318 / 139 / 95
-     - 143 / 138 / 82
-     - 166 / 99 / 60
-     - 310 / 117 / 78
+     - 233 / 132 / 66
+     - 180 / 141 / 64
+     - 162 / 131 / 60
+     - 260 / 136 / 57
+     - 247 / 207 / 108
+     - 321 / 163 / 93
+     - 225 / 115 / 56
+     - 316 / 170 / 104
    * - ``drain_valid``, ``drain_mask``, ``drain_offset``
-     - 237 / 175 / 96
-     - 260 / 165 / 70
-     - 275 / 176 / 84
-     - 265 / 177 / 99
-     - 344 / 153 / 96
-     - 281 / 153 / 82
-     - 321 / 169 / 97
-     - 289 / 160 / 102
+     - 283 / 167 / 71
+     - 259 / 179 / 73
+     - 296 / 198 / 94
+     - 249 / 232 / 113
+     - 282 / 175 / 87
+     - 279 / 153 / 77
+     - 239 / 177 / 94
+     - 292 / 205 / 130
    * - ``stall``
-     - 397 / 238 / 122
-     - 474 / 181 / 78
-     - 388 / 233 / 116
-     - 401 / 235 / 125
-     - 436 / 207 / 120
-     - 439 / 208 / 110
-     - 413 / 221 / 123
-     - 410 / 229 / 144
+     - 365 / 275 / 128
+     - 415 / 254 / 109
+     - 304 / 357 / 184
+     - 298 / 361 / 191
+     - 448 / 228 / 113
+     - 445 / 225 / 116
+     - 408 / 262 / 138
+     - 383 / 279 / 166
 
 Verification
 ------------
@@ -1060,14 +1111,14 @@ Sizes
 The estimate is about 24,000 cells for each slice and 12,000 for the top,
 about 204,000 placed cells in all with 96 SRAMs. Both levels came out larger,
 and the planned sizes below replace the estimate. The counts come from
-``make sizes`` on the synthesis netlists and final layouts of runs slice_008
-(slice, commit ``93fbc30``) and indexer_016 (top, commit ``0298e19``). A
+``make sizes`` on the synthesis netlists and final layouts of runs slice_009
+(slice, commit ``f9b1095``) and indexer_017 (top, commit ``5aef3cb``). A
 placed cell is any standard cell except taps, fill and decap. Each cell is
 classed by its master, and otherwise by the name that synthesis, the tree
 builder, the flow's own clock steps or repair gave it. No cell was left
 unclassified.
 
-.. list-table:: Cells by class in the final layouts, runs slice_008 and indexer_016
+.. list-table:: Cells by class in the final layouts, runs slice_009 and indexer_017
    :header-rows: 1
 
    * - Class
@@ -1075,13 +1126,13 @@ unclassified.
      - Top
      - Whole design (top and eight slices)
    * - logic
-     - 13,537
-     - 17,376
-     - 125,672
+     - 13,479
+     - 17,436
+     - 125,268
    * - logic restructured by setup repair
-     - 1,087
-     - 952
-     - 9,648
+     - 1,312
+     - 910
+     - 11,406
    * - flops
      - 3,986
      - 9,114
@@ -1095,33 +1146,33 @@ unclassified.
      - 63
      - 399
    * - clock tree
-     - 243
-     - 579
-     - 2,523
+     - 148
+     - 566
+     - 1,750
    * - repair buffers
-     - 2,243
-     - 11,666
-     - 29,610
+     - 2,062
+     - 12,343
+     - 28,839
    * - hold buffers
-     - 6,021
-     - 14,845
-     - 63,013
+     - 2,417
+     - 4,860
+     - 24,196
    * - placed cells
-     - 27,187
-     - 54,671
-     - 272,167
+     - 23,474
+     - 45,368
+     - 233,160
    * - taps
      - 3,024
      - 2,722
      - 26,914
    * - fill
-     - 15,842
-     - 26,068
-     - 152,804
+     - 14,187
+     - 26,147
+     - 139,643
    * - decap
-     - 32,186
-     - 83,567
-     - 341,055
+     - 32,953
+     - 87,481
+     - 351,105
    * - SRAMs
      - 12
      -
@@ -1137,45 +1188,46 @@ unclassified.
      - Cause
    * - slice
      - about 24,000
-     - about 27,200 placed cells and 12 SRAMs
+     - about 23,500 placed cells and 12 SRAMs
      - Synthesis gives 18,447 cells, under the estimate. The clock tree,
-       6,021 hold buffers and 2,243 repair buffers come on top.
+       2,417 hold buffers and 2,062 repair buffers come on top.
    * - top
      - about 12,000
-     - about 27,000 cells after synthesis, 54,700 placed
+     - about 27,000 cells after synthesis, 45,400 placed
      - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
        in the sample store (128 samples of 16 bits). The decision unit has
        2,598: 1,032 in the result stores of the eight slices (33 count bits
        and two 48-bit range beats for each) and 1,566 in the pipelined count
-       sum, bucket choice, range and refine stages. Repair and hold buffers
-       then double the count.
+       sum, bucket choice, range and refine stages. Repair buffers then add
+       12,343 cells and hold buffers 4,860.
    * - whole design
      - about 204,000
-     - about 272,000 placed cells (299,000 with taps) and 96 SRAMs
-     - 1.33 times the estimate, mostly from the top
+     - about 233,000 placed cells (260,000 with taps) and 96 SRAMs
+     - 1.14 times the estimate, mostly from the top
 
 All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
 Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
 are in R0 (16 ``fakeram_256x64`` and 32 ``fakeram7_256x32``) and 48 in MY in
 the die. ``make sizes`` also lists each SRAM with its position.
 
-The top grows from 27,034 standard cells after synthesis to 54,671 after
-global routing (run indexer_016). Detailed routing adds no placed cell.
+The top grows from 27,061 standard cells after synthesis to 45,723 after
+global routing (run indexer_017). The clock edit on the routed top then takes
+out 349 idle hold buffers and 6 pads and leaves 45,368.
 
-.. list-table:: Growth of the top from synthesis to global routing, run indexer_016
+.. list-table:: Growth of the top from synthesis to the final layout, run indexer_017
    :header-rows: 1
    :widths: 20 12 12 10 46
 
    * - Class
      - Synthesis
-     - Global route
+     - Final
      - Change
      - Reason
    * - logic, with gates restructured by setup repair
-     - 17,843
-     - 18,328
-     - +485
-     - Setup repair restructures 952 gates and resizes or removes others.
+     - 17,870
+     - 18,346
+     - +476
+     - Setup repair restructures 910 gates and resizes or removes others.
    * - flops
      - 9,114
      - 9,114
@@ -1193,37 +1245,41 @@ global routing (run indexer_016). Detailed routing adds no placed cell.
      - Repair splits tie cells that held too many pins or too much wire.
    * - clock tree
      - 0
-     - 579
-     - +579
-     - The tree builder adds 464 buffers for both clocks. The flow adds 115
+     - 566
+     - +566
+     - The tree builder adds 468 buffers for both clocks. The flow adds 98
        of its own: 46 in the repeated branches to the eight slice clock pins,
-       53 small pads in front of those pins that bring each slice's registers
-       to the top's mean, and 16 in the chain that holds the register tree
+       40 small pads in front of those pins that bring each slice's registers
+       to the top's mean, and 12 in the chain that holds the register tree
        back.
    * - repair buffers
      - 0
-     - 11,666
-     - +11,666
+     - 12,343
+     - +12,343
      - Repair adds buffers for slew and load on the long nets of the strip,
        whose buses run 560 um along it and up to the upper row, at the input
        and output ports, and where it rebuffers nets for timing. The flow
        lets setup repair spend area in the sparse strip.
    * - hold buffers
      - 0
-     - 14,845
-     - +14,845
+     - 4,860
+     - +4,860
      - Hold repair runs at SS and FF after the tree and again on the global
-       routes, with ``scan_en`` left free. 5,326 pad the scan hops of
-       chains 16 and 17, which have no logic between neighbouring flops,
-       2,349 sit behind the input ports, whose minimum delay is 0 ps from
-       the mean clock arrival, and 7,170 pad other short paths.
+       routes, with ``scan_en`` left free, and may use the kit's delay cells.
+       Chains 16 and 17 are ordered by clock leaf, so only 269 pad scan hops.
+       1,574 sit behind the top's ports, whose minimum delay is 0 ps from
+       the mean clock arrival, 1,154 behind slice outputs and 1,809 between
+       the top's own flops. The clock edit takes out 349 that the later clock
+       steps left idle.
    * - placed cells
-     - 27,034
-     - 54,671
-     - +27,637
+     - 27,061
+     - 45,368
+     - +18,307
      -
 
-The slice grows in the same way, from 18,447 cells to 27,187. Its clock tree
-holds 231 buffers of the tree builder and 12 of the flow beside the SRAM clock
-pins, and its 6,021 hold buffers split into 2,141 on scan hops, 986 behind its
-input pins and 2,894 on other paths.
+The slice grows in the same way, from 18,447 cells to 23,474. Its clock tree
+holds 136 buffers of the tree builder and 12 of the flow beside the SRAM clock
+pins. Its 2,417 hold buffers split into 707 ahead of bank inputs, 194 on scan
+hops, 551 behind its input ports, 123 at its output ports, 56 on reset paths
+and 786 between flops (``runs/hold_classes_r12.txt``, with release 1.1 in
+``runs/hold_classes_r11.txt``).

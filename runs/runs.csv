@@ -60,3 +60,21 @@ indexer,indexer_016,0298e19,route,,,,0,0,7832.3
 indexer,indexer_016,0298e19,final,28.8,0.0,4.0,0,0,7832.3
 indexer,indexer_016,0298e19,signoff,97.0,0.0,9.1,0,0,7832.3
 slice,slice_008,0298e19,signoff,58.4,0.0,9.1,0,0,3883.1
+slice,slice_009,f9b1095,place,43.3,0.0,-8.4,,,3284.3
+slice,slice_009,f9b1095,cts,-7.9,-7.9,3.5,,,3468.6
+slice,slice_009,f9b1095,global_route,3.2,0.0,3.8,,,3512.0
+slice,slice_009,f9b1095,final,6.9,0.0,-0.5,,0,3512.0
+slice,slice_009,f9b1095,signoff,44.2,0.0,8.8,0,0,3512.0
+indexer,indexer_017_try1,f9b1095-dirty,final,24.1,0.0,2.6,,0,
+indexer,indexer_017_try2,f9b1095-dirty,final,29.3,0.0,-2.8,,0,
+indexer,indexer_017_try3,bc6334d-dirty,global_route,1.6,0.0,3.3,,,6867.8
+indexer,indexer_017_try4,bc6334d-dirty,final,24.0,0.0,3.2,,0,
+indexer,indexer_017_try5,f9b1095-dirty,global_route,-58.1,-4965.0,3.4,,,7099.7
+indexer,indexer_017_try6,f9b1095-dirty,final,16.3,0.0,2.8,,0,
+indexer,indexer_017_try7,eb1ef55-dirty,final,25.0,0.0,3.7,,0,
+indexer,indexer_017_try8,eb1ef55-dirty,final,40.4,0.0,3.0,,0,
+indexer,indexer_017,eb1ef55,signoff,73.7,0.0,7.4,0,0,6957.1
+indexer,indexer_017,5aef3cb,cts,1.6,0.0,-3.3,,,6475.1
+indexer,indexer_017,5aef3cb,global_route,-14.2,-58.9,3.2,,,6957.7
+indexer,indexer_017,5aef3cb,final,21.8,0.0,2.8,,0,
+indexer,indexer_017,5aef3cb,signoff,78.0,0.0,7.4,0,0,6934.0
