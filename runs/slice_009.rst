@@ -148,6 +148,15 @@ From ``make sizes`` on the final layouts (the release 1.1 column is
      - 6,021
      - 2,417
 
+The class script stops on a hold buffer that fits no class. It was run on two
+bad copies of the release 1.1 slice. With ``hold4917``'s input moved to a
+tie cell's net, ``make sizes`` ended with exit code 2 and wrote no table::
+
+   Error: count_cells.tcl, 249 sizes: 5 hold buffers of slice final fit no class, first hold4917 (starts: constant; ends: register)
+
+With the DEF's ``NETS`` section deleted, it ended with ``sizes: hold buffer
+hold10000 of slice final has nothing on pin A``.
+
 Of the 2,417, 2,334 are delay cells. The output ports gained hold buffers
 because the shorter tree now launches them earlier against their zero minimum
 budget.
