@@ -36,6 +36,10 @@ corners (eight attempts). The slice's clock skew is 24.2 ps against the
 aim (2.2 ps at SS, 2.6 ps at FF) is still an offset measured by flat
 timing, not derived.
 
+Release 1.2 is commit `9226a0d`, tagged `v1.2`. On a clean checkout of it,
+`make signoff` rebuilt both levels to the same layouts, passed both levels'
+sign-off with the release bars (SIGNOFF PASS) and every project check in
+42 minutes, and `make handoff` built all 38 views (`runs/release_003.rst`).
 Release 1.1 is commit `6bd92f7`, tagged `v1.1` (`runs/release_002.rst`), and
 release 1.0 is commit `2cf4fc4`, tagged `v1.0` (`runs/release_001.rst`).
 
