@@ -22,9 +22,9 @@ help:
 .PHONY: help
 
 # Floorplan and scan targets of the placed slice
-slice-check: $(BUILD)/slice/place.odb
+slice-check: $(SLICE_BUILD)/place.odb
 	@echo "slice: floorplan check"
-	cd $(BUILD)/slice && ROOT=$(ROOT) CHECK_DEF=$(BUILD)/slice/place.def CHECK_LEVEL=slice \
+	cd $(SLICE_BUILD) && ROOT=$(ROOT) CHECK_DEF=$(SLICE_BUILD)/place.def CHECK_LEVEL=slice \
 		$(PNR_RUN) $(ROOT)/scripts/check_floorplan.tcl
 
 # Checks of every landing

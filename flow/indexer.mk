@@ -19,7 +19,7 @@ indexer_floorplan_inputs = $(INDEXER_BUILD)/synth.stamp $(indexer_flow_inputs) \
 	$(ROOT)/flow/indexer/floorplan.tcl $(ROOT)/flow/indexer/pins.tcl $(ROOT)/flow/indexer/pin_order.tcl \
 	$(ROOT)/doc/interface.rst
 indexer_pdn_inputs = $(INDEXER_BUILD)/floorplan.stamp $(ROOT)/flow/indexer/pdn.tcl
-indexer_place_inputs = $(INDEXER_BUILD)/pdn.stamp $(ROOT)/flow/indexer/place.tcl
+indexer_place_inputs = $(INDEXER_BUILD)/pdn.stamp $(ROOT)/flow/indexer/place.tcl $(ROOT)/flow/common/spares.tcl
 
 $(eval $(call content_stamp,$(INDEXER_BUILD)/synth.stamp,$(indexer_synth_inputs)))
 $(eval $(call content_stamp,$(INDEXER_BUILD)/floorplan.stamp,$(indexer_floorplan_inputs)))
@@ -83,7 +83,7 @@ INDEXER_BACKEND_ENV = $(INDEXER_ENV) PNR_HOOKS=$(ROOT)/tools/indexer_backend_hoo
 indexer_backend_inputs = $(indexer_flow_inputs) $(ROOT)/tools/indexer_backend_hooks.tcl
 indexer_scan_inputs = $(INDEXER_BUILD)/place.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/scan.tcl
 indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/cts.tcl \
-	$(ROOT)/flow/common/scan_order.tcl \
+	$(ROOT)/flow/common/scan_order.tcl $(ROOT)/flow/common/spares.tcl \
 	$(ROOT)/flow/indexer/clock_balance.tcl $(SLICE_VIEWS)/tsi_slice_slow_insertion.txt $(SLICE_VIEWS)/tsi_slice_fast_insertion.txt
 indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_inputs) \
 	$(ROOT)/flow/indexer/global_route.tcl $(ROOT)/flow/indexer/clock_balance.tcl

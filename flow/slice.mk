@@ -16,11 +16,12 @@ slice_kit_words = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(MACRO_LIBS) $(TECH
 slice_flow_inputs = $(ROOT)/flow/common/setup.tcl $(ROOT)/flow/common/constraints.tcl $(ROOT)/tools/pnr_hooks.tcl
 slice_floorplan_inputs = $(SLICE_BUILD)/synth.stamp $(slice_flow_inputs) $(ROOT)/flow/slice/floorplan.tcl \
 	$(ROOT)/flow/slice/pdn.tcl $(ROOT)/flow/common/scan_swap.tcl
-slice_place_inputs = $(SLICE_BUILD)/floorplan.stamp $(ROOT)/flow/slice/place.tcl $(ROOT)/constraints/slice_func.sdc
+slice_place_inputs = $(SLICE_BUILD)/floorplan.stamp $(ROOT)/flow/slice/place.tcl $(ROOT)/constraints/slice_func.sdc \
+	$(ROOT)/flow/common/spares.tcl
 slice_stitch_inputs = $(SLICE_BUILD)/place.stamp $(ROOT)/flow/slice/stitch.tcl
 slice_backend_inputs = $(slice_flow_inputs) $(ROOT)/tools/pnr_backend_hooks.tcl $(ROOT)/constraints/slice_func.sdc
 slice_cts_inputs = $(SLICE_BUILD)/stitch.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/cts.tcl \
-	$(ROOT)/flow/common/scan_order.tcl
+	$(ROOT)/flow/common/scan_order.tcl $(ROOT)/flow/common/spares.tcl
 slice_global_route_inputs = $(SLICE_BUILD)/cts.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/global_route.tcl
 slice_route_inputs = $(SLICE_BUILD)/global_route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/route.tcl
 slice_finish_inputs = $(SLICE_BUILD)/route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/finish.tcl \

@@ -321,7 +321,9 @@ proc next_link {net depth} {
   return {none {}}
 }
 
-set scan_flops [lmap inst $cells {expr {[$inst findITerm SI] eq "NULL" ? [continue] : $inst}}]
+set scan_flops [lmap inst $cells {
+  expr {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]] ? [continue] : $inst}
+}]
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} {
@@ -370,6 +372,12 @@ if {!$stitched && [info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) eq "
   set loose [expr {[llength $scan_flops] - [dict size $visited]}]
   verdict chains [expr {$chains > 0 && $loose == 0}] "$chains chains, [dict size $visited] flops on them, $loose off every chain"
 }
+
+# Check the spare pool
+# Spare flops stay off the chains, so they are left out of the chain check above.
+source $root/scripts/spare_pool.tcl
+set targets [dict get $spare_targets $level]
+spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach]] $level verdict
 
 if {$failures} {
   error "check: $failures failed"

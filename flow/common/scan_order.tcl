@@ -1,7 +1,8 @@
 # Scan chain order by clock leaf
 
-# Return the scan flop whose scan input a net reaches, through buffers
-# The walk is bounded, because a flop output also feeds logic and its buffers.
+# Return the scan flop whose scan input a net reaches, through buffers and inverters
+# The walk is bounded, because a flop output also feeds logic and its buffers. Setup repair can rebuffer a
+# hop with an inverter pair.
 proc scan_next {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -16,7 +17,7 @@ proc scan_next {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set found [scan_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     if {[llength $found]} {
       return [list [lindex $found 0] $iterm]
@@ -30,7 +31,7 @@ proc port_path_pin {net port_net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq $port_net || ($depth < 4 && [port_path_pin $output $port_net [expr {$depth + 1}]] ne "")} {
       return $iterm
@@ -39,7 +40,7 @@ proc port_path_pin {net port_net {depth 0}} {
   return ""
 }
 
-# Remove buffers that drive nothing, walking back along their inputs
+# Remove buffers and inverters that drive nothing, walking back along their inputs
 proc remove_idle_buffers {nets} {
   set removed 0
   while {[llength $nets]} {
@@ -54,7 +55,7 @@ proc remove_idle_buffers {nets} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
       set input [[$inst findITerm A] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net

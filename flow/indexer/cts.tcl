@@ -37,6 +37,10 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep the spare flops out of repair, now that the tree stands
+source $::env(ROOT)/flow/common/spares.tcl
+hold_spares 1
+
 # Order the top's own scan chains by clock leaf
 source $::env(ROOT)/flow/common/scan_order.tcl
 order_chain_by_leaf {scan_in[16]} {scan_out[16]}

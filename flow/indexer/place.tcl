@@ -60,6 +60,13 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Add the spare modules beside the logic, and keep repair off them
+# Squares of 36 um in the strip hold about 1,000 cells each and take a module of their own. The channel
+# between the slice rows holds about 100 cells a square, and its modules only cover its cells within 44 um.
+source $::env(ROOT)/flow/common/spares.tcl
+add_spares 36 300 44 [[$block findBTerm core_clk] getNet]
+hold_spares 0
+
 # Repair slew, load and long wires
 estimate_parasitics -placement
 repair_design

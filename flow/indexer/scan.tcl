@@ -9,12 +9,13 @@ set block [ord::get_db_block]
 # Sort the top's flops by clock
 # The reset synchronizers' own flops stay plain and off the chains, because
 # their first stage would otherwise take scan data in place of the raw reset.
+# Spare flops stay off the chains too.
 set domain [dict create]
 foreach clock {core_clk apb_clk} {
   foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
     set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [string match {u_reset.*.stage_*} $name]} continue
+    if {[[$inst getMaster] isBlock] || [string match {u_reset.*.stage_*} $name] || [string match spare_* $name]} continue
     dict set domain $name $clock
   }
 }

@@ -110,6 +110,10 @@ foreach pin $bank_pins {
 global_connect
 detailed_placement
 
+# Keep the spare flops out of repair, now that the tree stands
+source $::env(ROOT)/flow/common/spares.tcl
+hold_spares 1
+
 # Order the scan chains by clock leaf
 source $::env(ROOT)/flow/common/scan_order.tcl
 order_chain_by_leaf {scan_in[0]} {scan_out[0]}
