@@ -22,17 +22,32 @@ sdc = ["constraints/slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
+# Results: the top's decision logic behind result_valid takes a larger share
+# Sign-off binds the first entry that a port matches, so this one stands first.
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.610]
+
+# Driver and load that the constraints state for every port
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.4445]
-output_ns = [0.0, 0.4445]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Results: the top's decision logic behind result_valid takes a larger share
+# Functional ports: half the core period
 [[timing.port]]
-name = "result_*"
-output_ns = [0.0, 0.610]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+output_ns = [0.0, 0.4445]
+
+# Scan shift: half the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
