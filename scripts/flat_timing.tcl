@@ -551,6 +551,54 @@ foreach slice $slices {
   puts "flat: $slice ports timed"
 }
 
+# Time every port of the top
+# Inputs are timed from the port and outputs to it, setup and hold at both
+# corners, so that the hand-off views can be compared port by port. A port
+# can start paths in several groups, so the worst of all is kept, with its
+# clock reconvergence credit. The file begins with each clock's mean register
+# arrival and the early and late arrival at the register that the port
+# budgets count from.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set top_rows [open $out/${tag}_top_ports.tsv w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set reference [lindex [at_mean_arrival $clock] end]
+  with_output_to_variable text {report_arrival -digits 3 $reference}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flat: no arrival of $clock at its reference [get_full_name $reference]"
+  }
+  puts $top_rows [join [list arrival $clock [format %.2f [mean_clock_arrival $clock]] $early $late \
+    [get_full_name $reference]] "\t"]
+}
+foreach port [lsort -dictionary [lmap object [get_ports *] {get_full_name $object}]] {
+  if {$port in $clock_ports} {
+    continue
+  }
+  set object [get_ports $port]
+  set direction [get_property $object direction]
+  set option [dict get {input -from output -to} $direction]
+  foreach side {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $side $option $object -group_path_count 1 -endpoint_path_count 1 -format json
+    }
+    set worst [list none - - -]
+    foreach block [lrange [split [string map [list "\"type\": " \x01] $text] \x01] 1 end] {
+      regexp {"startpoint": "([^"]*)"} $block -> start
+      regexp {"endpoint": "([^"]*)"} $block -> end
+      regexp {"slack": ([-+0-9.eE]+)} $block -> slack
+      set credit [expr {[regexp {"crpr": ([-+0-9.eE]+)} $block -> crpr] ? abs($crpr) * 1e12 : 0.0}]
+      if {[lindex $worst 0] eq "none" || $slack * 1e12 < [lindex $worst 0]} {
+        set worst [list [format %.2f [expr {$slack * 1e12}]] [format %.2f $credit] $start $end]
+      }
+    }
+    puts $top_rows [join [concat port $port $direction [dict get {max setup min hold} $side] $worst] "\t"]
+  }
+}
+close $top_rows
+puts "flat: top ports timed"
+
 # Time the whole flat design
 foreach side {max min} {
   set check [dict get {max setup min hold} $side]

@@ -6,9 +6,10 @@ HANDOFF_MODES := func shift
 
 # Flat timing reports at every instance, and the port budgets
 handoff_flat_files := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS_setup_paths.rpt $(mode)_SS_setup_endpoints.rpt \
-	$(foreach corner,SS FF,$(mode)_$(corner)_hold_paths.rpt $(mode)_$(corner)_hold_endpoints.rpt $(mode)_$(corner).tsv)) \
+	$(foreach corner,SS FF,$(mode)_$(corner)_hold_paths.rpt $(mode)_$(corner)_hold_endpoints.rpt $(mode)_$(corner).tsv \
+	$(mode)_$(corner)_top_ports.tsv)) \
 	summary.txt ports.txt
-handoff_spef = $(foreach corner,SS FF,$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef)
+handoff_spef = $(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef)
 
 # Views copied as built, each as view=source
 handoff_copies := slice/tsi_slice.gds=$(SLICE_BUILD)/final.gds \
@@ -21,6 +22,7 @@ handoff_copies := slice/tsi_slice.gds=$(SLICE_BUILD)/final.gds \
 	indexer/tsi_indexer.v=$(INDEXER_BUILD)/final.v \
 	$(foreach corner,SS FF,indexer/tsi_indexer_$(corner).spef=$(SIGNOFF_BUILD)/indexer/parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),indexer/tsi_indexer_$(mode).sdc=$(ROOT)/constraints/indexer_$(mode).sdc) \
+	$(foreach mode,$(HANDOFF_MODES),indexer/tsi_indexer_context_$(mode).sdc=$(ROOT)/constraints/indexer_context_$(mode).sdc) \
 	$(foreach file,$(handoff_flat_files),flat/$(file)=$(FLAT_BUILD)/$(file))
 handoff_views := $(foreach copy,$(handoff_copies),$(firstword $(subst =, ,$(copy)))) indexer/tsi_indexer.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),indexer/tsi_indexer_$(corner).lib)
@@ -40,12 +42,17 @@ define handoff_recipe
 	grep -v '^ *set_driving_cell ' $(ROOT)/constraints/indexer_func.sdc > $(HANDOFF_BUILD)/work/indexer_func_undriven.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "handoff: indexer views at the $$corner corner"; \
+		spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner INDEXER_RESULTS=$(INDEXER_BUILD) \
 			INDEXER_SDC=$(HANDOFF_BUILD)/work/indexer_func_undriven.sdc HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
-			SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef SLICE_LIB=$(SLICE_VIEWS)/tsi_slice_$$corner.lib \
+			SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SIGNOFF_BUILD)/slice/parasitics/$$spef.spef \
+			TOP_SPEF=$(SIGNOFF_BUILD)/indexer/parasitics/$$spef.spef \
 			$(PNR_RUN) $(ROOT)/flow/indexer/views.tcl > indexer_$$corner.log 2>&1 \
 			|| { tail -20 indexer_$$corner.log; exit 1; }; \
 	done
+	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_RESULTS=$(INDEXER_BUILD) HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
+		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef $(PNR_RUN) $(ROOT)/flow/indexer/views_lef.tcl > indexer_lef.log 2>&1 \
+		|| { tail -20 indexer_lef.log; exit 1; }
 	$(ROOT)/scripts/check_handoff.sh $(HANDOFF_BUILD) $(handoff_views)
 endef
 
@@ -75,3 +82,35 @@ $(addprefix $(FLAT_BUILD)/,$(handoff_flat_files)) &: $(call handoff_spef,slice) 
 	$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing not passed, see $(FLAT_BUILD)/summary.txt"
 
 .PHONY: handoff handoff-views
+
+# Indexer views with their context constraints against flat timing
+# A wrapper holds the indexer's timing view and takes the indexer's own port
+# budgets, drivers and loads, then the context constraints. Every top port is
+# compared with the flat run, one session a mode and corner. A session that
+# stops leaves no results, which the comparison fails.
+CONTEXT_BUILD ?= $(CHECKS_BUILD)/context
+CONTEXT_VIEWS ?= $(HANDOFF_BUILD)/indexer
+CONTEXT_SDC_DIR ?= $(CONTEXT_VIEWS)
+CONTEXT_FLAT ?= $(HANDOFF_BUILD)/flat
+CONTEXT_DIFFERENCES ?= $(ROOT)/constraints/indexer_context_differences.txt
+context-check:
+	@echo "context: indexer views against flat timing into $(CONTEXT_BUILD)"
+	rm -rf $(CONTEXT_BUILD)
+	mkdir -p $(CONTEXT_BUILD)
+	@for mode in $(HANDOFF_MODES); do \
+		for corner in SS FF; do \
+			echo "context: $$mode mode at $$corner"; \
+			view=$(CONTEXT_VIEWS)/tsi_indexer_$$(case $$corner in SS) echo slow;; FF) echo fast;; esac).lib; \
+			(cd $(CONTEXT_BUILD) && ROOT=$(ROOT) CONTEXT_MODE=$$mode CONTEXT_CORNER=$$corner CONTEXT_OUT=$(CONTEXT_BUILD) \
+				CONTEXT_VIEW=$$view CONTEXT_LEF=$(CONTEXT_VIEWS)/tsi_indexer.lef \
+				CONTEXT_NETLIST=$(CONTEXT_VIEWS)/tsi_indexer.v CONTEXT_BUDGETS=$(CONTEXT_VIEWS)/tsi_indexer_$$mode.sdc \
+				CONTEXT_SDC=$(CONTEXT_SDC_DIR)/tsi_indexer_context_$$mode.sdc \
+				CONTEXT_ARRIVALS=$(CONTEXT_FLAT)/$${mode}_$${corner}_top_ports.tsv \
+				$(PNR_RUN) $(ROOT)/scripts/context_check.tcl > $(CONTEXT_BUILD)/$${mode}_$$corner.log 2>&1) \
+				|| { echo "context: $$mode mode at $$corner stopped"; tail -3 $(CONTEXT_BUILD)/$${mode}_$$corner.log; }; \
+		done; \
+	done
+	CONTEXT_STEP=compare CONTEXT_OUT=$(CONTEXT_BUILD) FLAT_OUT=$(CONTEXT_FLAT) \
+		CONTEXT_DIFFERENCES=$(CONTEXT_DIFFERENCES) tclsh $(ROOT)/scripts/context_check.tcl
+
+.PHONY: context-check

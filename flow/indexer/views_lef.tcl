@@ -1,0 +1,6 @@
+# Indexer outline for the attention core
+
+source $::env(ROOT)/flow/common/setup.tcl
+read_lef $::env(SLICE_LEF)
+read_db $::env(INDEXER_RESULTS)/final.odb
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_INDEXER)/tsi_indexer.lef
