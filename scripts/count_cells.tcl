@@ -8,7 +8,7 @@ set columns {
   {indexer final SIZES_TOP_FINAL}
 }
 set placed_classes {logic "repair logic" flops "clock gates" ties "clock tree" "repair buffers" "hold buffers"}
-set other_classes {taps fill decap macros}
+set other_classes {spares taps fill decap macros}
 
 # Estimate of the requirements, eight slices of 24,000 and a top of 12,000
 set estimate [expr {8 * 24000 + 12000}]
@@ -78,6 +78,9 @@ proc cell_class {inst} {
   set source [$inst getSourceType]
   if {[$master isBlock]} {
     return macros
+  }
+  if {[string match spare_* $name]} {
+    return spares
   }
   if {$type eq "CORE_WELLTAP"} {
     return taps
@@ -187,6 +190,19 @@ proc count_hold_paths {block} {
 # Load the hold buffer classes
 source $::env(ROOT)/scripts/hold_classes.tcl
 
+# Load the spare pool measures, and keep their verdicts for the table
+source $::env(ROOT)/scripts/spare_pool.tcl
+set spare_lines {}
+set spare_failures 0
+proc spare_line {name passed detail} {
+  set line "spares, $::spare_level: [expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  puts "sizes: $line"
+  lappend ::spare_lines $line
+  if {!$passed} {
+    incr ::spare_failures
+  }
+}
+
 # Read every column
 set hold_columns {"slice final" "indexer global_route" "indexer final"}
 set counts [dict create]
@@ -212,6 +228,13 @@ foreach column $columns {
     }
   }
   puts "sizes: $level $stage has [llength [$block getInsts]] instances"
+
+  # Measure the spare pool of each final layout
+  if {$stage eq "final"} {
+    set targets [dict get $spare_targets $level]
+    set spare_level "$level $stage"
+    spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach]] $level spare_line
+  }
 
   # Keep the slice's SRAMs in its own frame
   if {$level eq "slice" && $stage eq "final"} {
@@ -303,6 +326,23 @@ foreach class [concat $placed_classes $other_classes $unclassified] {
 }
 dict set counts whole $whole
 
+# Name a file from the repository's root, or from build/ for a build folder kept elsewhere
+proc repo_path {path} {
+  set path [file normalize $path]
+  set root [file normalize $::env(ROOT)]
+  set build [file normalize [file join $root build]]
+  set bases [list $root ""]
+  if {[file exists $build] && [file type $build] eq "link"} {
+    lappend bases [file normalize [file readlink $build]] build/
+  }
+  foreach {base name} $bases {
+    if {[string first $base/ $path] == 0} {
+      return $name[string range $path [expr {[string length $base] + 1}] end]
+    }
+  }
+  return $path
+}
+
 # Write the table
 set commit [string trim [exec git -C $::env(ROOT) describe --always --dirty --abbrev=7]]
 set headings [concat [lmap column $columns {lrange $column 0 1}] [list whole]]
@@ -311,7 +351,7 @@ set lines {}
 lappend lines "# Cell counts by class, written by scripts/count_cells.tcl at commit $commit"
 foreach column $columns {
   lassign $column level stage variable
-  lappend lines "# $level $stage: $::env($variable)"
+  lappend lines "# $level $stage: [repo_path $::env($variable)]"
 }
 lappend lines "# whole: indexer final plus $slice_count times slice final (macros: the slices' SRAMs)"
 lappend lines ""
@@ -346,6 +386,10 @@ foreach column $columns {
   lappend lines [format "hold buffers, %s: %d on scan hops, %d behind input ports, %d on other paths" \
     $key [dict get $paths "scan hops"] [dict get $paths "input ports"] [dict get $paths "other paths"]]
 }
+
+# List the spare pool verdicts
+lappend lines ""
+lappend lines {*}$spare_lines
 
 # Compare the whole design with the estimate
 set whole_placed [class_sum $whole $placed_classes]
@@ -393,7 +437,7 @@ lappend lines "# Hold buffers by the endpoint they protect, written by scripts/c
 foreach column $columns {
   lassign $column level stage variable
   if {"$level $stage" in $hold_columns} {
-    lappend lines "# $level $stage: $::env($variable)"
+    lappend lines "# $level $stage: [repo_path $::env($variable)]"
   }
 }
 lappend lines "# whole design: indexer final plus $slice_count times slice final"
@@ -421,3 +465,8 @@ puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 puts "sizes: hold classes written to $::env(SIZES_HOLD_OUT)"
+
+# Fail on a pool that misses its targets, once both tables are written
+if {$spare_failures} {
+  error "sizes: $spare_failures spare pool items failed"
+}
