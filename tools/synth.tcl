@@ -11,26 +11,27 @@ foreach word [lrange $argv 2 end] {
     }
 }
 set root [file normalize [file join [file dirname [info script]] ..]]
+set rtl [expr {[info exists ::env(SYNTH_RTL_DIR)] ? [file normalize $::env(SYNTH_RTL_DIR)] : "$root/rtl"}]
 file mkdir $out_dir
 
 # Pick the level
 switch $level {
     slice {
         set top tsi_slice
-        set sources [concat [glob $root/rtl/common/*.v] [glob $root/rtl/slice/*.v]]
+        set sources [concat [glob $rtl/common/*.v] [glob $rtl/slice/*.v]]
         set sdc $root/constraints/slice_func.sdc
     }
     indexer {
         set top tsi_indexer
-        set sources [concat [glob $root/rtl/common/*.v] [glob $root/rtl/top/*.v] \
-            $root/rtl/slice/tsi_slice.v]
+        set sources [concat [glob $rtl/common/*.v] [glob $rtl/top/*.v] \
+            $rtl/slice/tsi_slice.v]
         set sdc $root/constraints/indexer_func.sdc
     }
     default {
         error "synth.tcl: unknown level '$level', expected slice or indexer"
     }
 }
-puts "synth: $level ($top) into $out_dir [join $parameters]"
+puts "synth: $level ($top) from $rtl into $out_dir [join $parameters]"
 
 # Read the slow corner, macros last
 foreach library [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS)] {

@@ -12,11 +12,13 @@ THREADS := 8
 
 # Command lines
 SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
+ECO_SYNTH_RUN = $(SYNTH) $(ROOT)/tools/eco_synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 pnr_checked_run = $(PNR) -no_init -no_splash -threads $(THREADS) --run-record $(1) -exit
 EXTRACT_RUN = $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -no_settings -threads $(THREADS) -gui
 export PNR_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
+ECO_EDIT_HOOKS := $(ROOT)/tools/eco_edit_hooks.tcl
 export SYNTH_THREADS := $(THREADS)
 
 # ASAP7 kit
