@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 include tools/tools.mk
 include flow/slice.mk
 include flow/indexer.mk
+include flow/eco.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk

@@ -1,0 +1,367 @@
+# ECO cones of a changed netlist
+
+source $::env(ROOT)/flow/common/setup.tcl
+foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(ECO_NETLIST)
+link_design $::env(ECO_TOP)
+set block [ord::get_db_block]
+
+# Read the changed endpoints and the cut points
+set register_patterns {}
+set endpoints {}
+set cuts [dict create]
+set channel [open $::env(ECO_CONFIG)]
+while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $line]
+    switch [lindex $words 0] {
+        register {
+            lappend register_patterns [lindex $words 1]
+        }
+        endpoint {
+            lappend endpoints [lindex $words 1]
+        }
+        cut {
+            dict set cuts [lindex $words 1] [lindex $words 2]
+        }
+        default {
+            error "eco_cone: unknown line '$line' in $::env(ECO_CONFIG)"
+        }
+    }
+}
+close $channel
+
+# Name a register by its source name, without the suffix for its kind or escapes
+proc register_name {inst} {
+    regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+    return $name
+}
+proc is_register {inst} {
+    regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+proc is_boundary {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]}
+}
+
+# Find the new registers and the registers whose next state changes
+set new_registers [dict create]
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    dict set registers [register_name $inst] $inst
+    foreach pattern $register_patterns {
+        if {[string match $pattern [register_name $inst]]} {
+            dict set new_registers $inst 1
+        }
+    }
+}
+foreach pattern $register_patterns {
+    if {![llength [dict filter $registers key $pattern]]} {
+        error "eco_cone: no register of the netlist matches '$pattern'"
+    }
+}
+foreach endpoint $endpoints {
+    if {![dict exists $registers $endpoint]} {
+        error "eco_cone: endpoint $endpoint is no register of the netlist"
+    }
+}
+
+# Give the cone's signal for a net
+# A cut net, a port, a register's output or a macro's output of the base becomes an input of the cone, and a
+# constant stays a constant. Any other net is the cone's own, and its driver joins the cone.
+set cells [dict create]
+set pending {}
+set inputs [dict create]
+set input_names [dict create]
+set used_cuts [dict create]
+proc cone_input {reference} {
+    global inputs input_names
+    if {![dict exists $input_names $reference]} {
+        set name in_[dict size $inputs]
+        dict set inputs $name $reference
+        dict set input_names $reference $name
+    }
+    return [dict get $input_names $reference]
+}
+proc cone_net {name} {
+    return n_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+}
+proc net_signal {net} {
+    global cuts used_cuts new_registers cells pending
+    set name [string map {\\ {}} [$net getName]]
+    if {[dict exists $cuts $name]} {
+        dict set used_cuts $name 1
+        return [cone_input [list pin [dict get $cuts $name]]]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [cone_input [list port [$bterm getName]]]
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "eco_cone: net $name has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+        return 1'b0
+    }
+    if {[string match TIEHI* $master]} {
+        return 1'b1
+    }
+    if {![dict exists $new_registers $inst] && [is_boundary $inst]} {
+        return [cone_input [list output [register_name $inst]/[[$driver getMTerm] getName]]]
+    }
+    if {![dict exists $cells $inst]} {
+        dict set cells $inst {}
+        lappend pending $inst
+    }
+    return [cone_net $name]
+}
+
+# Walk back from each endpoint and new register to the cut points
+set outputs [dict create]
+foreach endpoint $endpoints {
+    set inst [dict get $registers $endpoint]
+    dict set outputs out_[dict size $outputs] [list $endpoint D [net_signal [[$inst findITerm D] getNet]]]
+}
+dict for {inst flag} $new_registers {
+    dict set cells $inst {}
+    lappend pending $inst
+}
+set clock_net ""
+while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[is_register $inst] && $pin eq "CLK"} {
+            if {$clock_net eq ""} {
+                set clock_net [$net getName]
+            } elseif {[$net getName] ne $clock_net} {
+                error "eco_cone: new registers on two clocks, $clock_net and [$net getName]"
+            }
+            lappend pins $pin clock
+        } elseif {[$iterm isOutputSignal]} {
+            lappend pins $pin [cone_net [$net getName]]
+        } else {
+            lappend pins $pin [net_signal $net]
+        }
+    }
+    dict set cells $inst $pins
+}
+dict for {name pin} $cuts {
+    if {![dict exists $used_cuts $name]} {
+        error "eco_cone: cut $name is not reached from any endpoint"
+    }
+}
+
+# Take the new registers' clock at a port, as the spare flops get theirs
+set clock_port ""
+if {$clock_net ne ""} {
+    foreach bterm [[$block findNet $clock_net] getBTerms] {
+        set clock_port [$bterm getName]
+    }
+    if {$clock_port eq ""} {
+        error "eco_cone: the new registers' clock $clock_net comes from no port, which no spare flop has"
+    }
+}
+
+# Give a cell's output as a Tcl expression of its input signals, from the cell's Liberty function
+proc cell_expression {master pin signals} {
+    set pins [get_lib_pins */$master/$pin]
+    if {![llength $pins]} {
+        error "eco_cone: no Liberty pin $master/$pin"
+    }
+    set function [get_property [lindex $pins 0] function]
+    set operators {* && + || ! ! ^ ^ ( ( ) )}
+    set expression {}
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|\S} $function] {
+        if {[dict exists $signals $token]} {
+            lappend expression [list signal [dict get $signals $token]]
+        } elseif {[dict exists $operators $token]} {
+            lappend expression [list operator [dict get $operators $token]]
+        } else {
+            error "eco_cone: unknown term '$token' in the function '$function' of $master/$pin"
+        }
+    }
+    return $expression
+}
+
+# Gather the driver of each cone net, and the values that the cone computes
+# Register outputs and cone inputs are the leaves; register inputs and endpoints are the targets.
+set drivers [dict create]
+set targets [dict create]
+set registers_out [dict create]
+dict for {inst pins} $cells {
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst]} {
+        set register [register_name $inst]
+        dict set registers_out $register 1
+        foreach {pin signal} $pins {
+            switch $pin {
+                CLK {}
+                D {
+                    dict set targets $register $signal
+                }
+                Q {
+                    dict set drivers $signal [list [list signal $register]]
+                }
+                QN {
+                    dict set drivers $signal [list {operator !} [list signal $register]]
+                }
+                default {
+                    error "eco_cone: register [$inst getName] ($master) has a pin $pin"
+                }
+            }
+        }
+        continue
+    }
+    set signals [dict create]
+    foreach {pin signal} $pins {
+        dict set signals $pin $signal
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [[$iterm getMTerm] getName]
+            dict set drivers [dict get $signals $pin] [cell_expression $master $pin $signals]
+        }
+    }
+}
+dict for {name endpoint} $outputs {
+    dict set targets $name [lindex $endpoint 2]
+}
+
+# Find the leaves below a signal
+proc leaves {signal} {
+    global drivers
+    if {$signal in {1'b0 1'b1}} {
+        return {}
+    }
+    if {![dict exists $drivers $signal]} {
+        return [list $signal]
+    }
+    set found {}
+    foreach term [dict get $drivers $signal] {
+        if {[lindex $term 0] eq "signal"} {
+            set found [concat $found [leaves [lindex $term 1]]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Evaluate a signal for one value of each leaf
+proc signal_value {signal values} {
+    global drivers
+    switch -- $signal {
+        1'b0 {
+            return 0
+        }
+        1'b1 {
+            return 1
+        }
+    }
+    if {[dict exists $values $signal]} {
+        return [dict get $values $signal]
+    }
+    set expression ""
+    foreach term [dict get $drivers $signal] {
+        lassign $term kind text
+        if {$kind eq "signal"} {
+            append expression [signal_value $text $values]
+        } else {
+            append expression " $text "
+        }
+    }
+    return [expr ($expression) ? 1 : 0]
+}
+
+# Write each target as the list of leaf values that set it, so that synthesis builds the cone from its function
+# and not from the shape that the full netlist gave it
+set leaf_limit 12
+proc port_name {signal} {
+    if {[string match in_* $signal]} {
+        return $signal
+    }
+    return "\\$signal "
+}
+set channel [open $::env(ECO_CONE) w]
+set ports [concat clock [dict keys $inputs] [dict keys $outputs]]
+puts $channel "module eco_cone ([join $ports {, }]);"
+puts $channel "  input clock;"
+foreach name [dict keys $inputs] {
+    puts $channel "  input $name;"
+}
+foreach name [dict keys $outputs] {
+    puts $channel "  output $name;"
+}
+dict for {register flag} $registers_out {
+    puts $channel "  reg [port_name $register];"
+}
+set index 0
+dict for {target signal} $targets {
+    set support [leaves $signal]
+    if {[llength $support] > $leaf_limit} {
+        error "eco_cone: $target depends on [llength $support] leaves, more than $leaf_limit"
+    }
+    set width [llength $support]
+    set terms {}
+    for {set row 0} {$row < (1 << $width)} {incr row} {
+        set values [dict create]
+        for {set bit 0} {$bit < $width} {incr bit} {
+            dict set values [lindex $support $bit] [expr {($row >> ($width - 1 - $bit)) & 1}]
+        }
+        if {[signal_value $signal $values]} {
+            lappend terms $row
+        }
+    }
+    set name [expr {[dict exists $outputs $target] ? $target : "next_$index"}]
+    if {![dict exists $outputs $target]} {
+        puts $channel "  wire $name;"
+        puts $channel "  always @(posedge clock) [port_name $target] <= $name;"
+    }
+    if {![llength $terms]} {
+        puts $channel "  assign $name = 1'b0;"
+    } else {
+        set select "{[join [lmap leaf $support {port_name $leaf}] {, }]}"
+        set compares [lmap row $terms {format "(%s == %d'd%d)" $select $width $row}]
+        puts $channel "  assign $name = [join $compares { | }];"
+    }
+    incr index
+}
+puts $channel "endmodule"
+close $channel
+
+# Write constraints that make the cut points late, so that synthesis puts them next to the endpoints
+# A cut net is the released logic's own next state, which may be the design's slowest path, while the new logic
+# starts at registers. The figures only rank the inputs.
+set channel [open $::env(ECO_CONE_SDC) w]
+puts $channel "create_clock -name clock -period 1000 \[get_ports clock\]"
+dict for {name reference} $inputs {
+    set delay [expr {[lindex $reference 0] eq "pin" ? 900 : 0}]
+    puts $channel "set_input_delay -clock clock $delay \[get_ports $name\]"
+}
+dict for {name endpoint} $outputs {
+    puts $channel "set_output_delay -clock clock 0 \[get_ports $name\]"
+}
+close $channel
+set channel [open $::env(ECO_CONE_PORTS) w]
+if {$clock_port ne ""} {
+    puts $channel [list clock clock $clock_port]
+}
+dict for {name reference} $inputs {
+    puts $channel [list input $name $reference]
+}
+dict for {name endpoint} $outputs {
+    puts $channel [list output $name [lrange $endpoint 0 1]]
+}
+close $channel
+puts "eco_cone: [dict size $cells] cells, [dict size $inputs] inputs, [dict size $outputs] endpoints, clock $clock_net"
