@@ -53,7 +53,7 @@ signoff:
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || failed=$$((failed + 1)); \
 	done; \
 	for step in slice-scan-shift indexer-scan-shift slice-equiv-final indexer-equiv check-targets \
-		indexer-final-check reset-sim flat-timing; do \
+		indexer-final-check reset-sim flat-timing slice-trial-eco indexer-trial-eco; do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step > $(BUILD)/signoff_$$step.log 2>&1 \
 			&& echo "signoff: $$step passed" \

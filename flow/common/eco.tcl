@@ -276,8 +276,8 @@ if {[flow_hook eco_open] eq ""} {
 
 # Take a register's output from the nearest buffer of its tree
 # A patch gate on the register's own net would lengthen that net for every load of a wide tree, such as a reset
-# register's, and slow the released paths through it. A buffer's output carries the same value, so the gate takes
-# the copy whose driver lies nearest to it. Delay cells and inverters end the search.
+# register's, and slow the released paths through it. A buffer's output, or an inverter pair's, carries the same
+# value, so the gate takes the copy whose driver lies nearest to it. Delay cells end the search.
 proc nearest_copy {net spare_iterm} {
     if {$spare_iterm eq "NULL"} {
         return $net
@@ -285,25 +285,30 @@ proc nearest_copy {net spare_iterm} {
     lassign [[$spare_iterm getInst] getLocation] x y
     set best $net
     set best_distance ""
-    set frontier [list $net]
+    set frontier [list [list $net 0]]
+    set visited [dict create $net 1]
     set seen 0
     while {[llength $frontier] && $seen < 400} {
         set next {}
-        foreach copy $frontier {
+        foreach entry $frontier {
+            lassign $entry copy inverted
             incr seen
-            lassign [[[$copy getFirstOutput] getInst] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $copy
-                set best_distance $distance
+            if {!$inverted} {
+                lassign [[[$copy getFirstOutput] getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $copy
+                    set best_distance $distance
+                }
             }
             foreach iterm [$copy getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} continue
+                if {[string match spare_* [$inst getName]]} continue
                 set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL" && ![llength [$output getBTerms]]} {
-                    lappend next $output
-                }
+                if {$output eq "NULL" || [llength [$output getBTerms]] || [dict exists $visited $output]} continue
+                dict set visited $output 1
+                lappend next [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
             }
         }
         set frontier $next
