@@ -1,8 +1,8 @@
 # Scan chain order by clock leaf
 
 # Return the scan flop whose scan input a net reaches, through buffers and inverters
-# The walk is bounded, because a flop output also feeds logic and its buffers. Setup repair can rebuffer a
-# hop with an inverter pair.
+# The walk is bounded at 16 levels, because a flop output also feeds logic and its buffers. Setup repair can
+# string several buffers on a long hop, or rebuffer it with an inverter pair.
 proc scan_next {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -11,7 +11,7 @@ proc scan_next {net {depth 0}} {
       return [list $inst $iterm]
     }
   }
-  if {$depth >= 4} {
+  if {$depth >= 16} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -33,7 +33,7 @@ proc port_path_pin {net port_net {depth 0}} {
     set inst [$iterm getInst]
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    if {$output eq $port_net || ($depth < 4 && [port_path_pin $output $port_net [expr {$depth + 1}]] ne "")} {
+    if {$output eq $port_net || ($depth < 16 && [port_path_pin $output $port_net [expr {$depth + 1}]] ne "")} {
       return $iterm
     }
   }
