@@ -1057,6 +1057,148 @@ revised once.
      - 408 / 262 / 138
      - 383 / 279 / 166
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry a pool of spare cells in their base layers, so that a
+functional fix found after the base layers are fixed can be made in the metal
+and via layers alone. The pool is sized for the largest change that each
+level must absorb without new base layers.
+
+Classes of change
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Change
+     - Cells, by function
+   * - slice
+     - a fix in the pass control or the select unit, up to an 8-bit register
+       with a compare
+     - 8 flops, 8 multiplexers for the load enable, 8 XOR for the compare,
+       5 NOR2 and 2 NAND2 to reduce the compare to one bit, 2 inverters,
+       2 AOI or OAI gates to join the fix, 1 buffer (36 cells)
+   * - top
+     - register-map additions and control fixes in the strip's control logic
+       (register block, register bridge, sequencer, drain arbiter), up to a
+       16-bit counter with a capture register and one more leg of the APB
+       read path
+     - 32 flops, 16 XOR and 15 NAND2 with 15 inverters for the increment,
+       16 NOR2 for its clear, 16 multiplexers for the capture, 16 more for the
+       read leg (a multiplexer with both data inputs on the old leg serves as
+       its OR), 3 NAND2 or NOR2 and one inverter for the address decode,
+       2 buffers (148 cells)
+
+The kit has no multiplexer cell. ``AO22x1`` with an inverter on the select
+serves as one.
+
+Module
+~~~~~~
+
+Both levels use one module of 21 spares and a tie cell, all LVT at the
+smallest drive that the flow uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``SDFHx1``
+     - 2
+     - ``CLK`` on ``core_clk`` ahead of the tree, ``D``, ``SI`` and ``SE``
+       tied low, ``QN`` open
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 3 each
+     - inputs tied low, output open
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``XOR2x1``
+     - 2
+     - inputs tied low, output open
+   * - ``XNOR2x1``
+     - 1
+     - inputs tied low, output open
+   * - ``AO22x1``
+     - 2
+     - inputs tied low, output open
+   * - ``BUFx2``
+     - 1
+     - input tied low, output open
+   * - ``TIELOx1``
+     - 1
+     - drives the module's net ``spare_M_low``
+
+The spare flops are scan flops, the kind that the design uses, and they sit on
+the functional clock from the start. The tree builder balances them with the
+other registers of their leaf, so a used spare flop needs no clock change and
+meets the same skew as its neighbours. Their clock pins cost about 1% more
+clock load at either level. They stay off the scan chains: chains and their
+order are fixed with the base layers, and a spare flop stitched in would
+change the chain lengths that the test program uses. A flop that an ECO
+uses is therefore not scanned, and the patch's own logic is not covered by
+the scan test. The ECO record lists such flops.
+
+Spares are created after global placement and kept out of setup repair, hold
+repair and resizing (``dont_touch`` on the cells and tie nets). The flops are
+held only once the tree stands, since the tree builder stops on a sink that
+may not be touched. ``make sizes`` counts them as their own class, apart from
+the placed cells that the size estimates count.
+
+Placement rule and count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is cut into squares of 36 um. A square that holds at least 100 placed
+cells (slice) or 300 (top) takes a module at the centre of its cells. Any
+cell then farther than 44 um from every module takes one more module at the
+centre of the cells near it, until none is left. The 6 um left to the 50 um
+limit covers legalization and the cells that the tree and repair add later.
+At the top, the strip's squares hold about 1,000 cells each, and the channel
+between the slice rows about 100, so the channel gets its modules from the
+coverage pass only.
+
+A class must be built from spares within 60 um of the logic that it joins.
+Squares of 36 um put at least four modules within that reach of any cell of a
+busy region. The slice's class needs four modules (8 flops and 8 multiplexers
+at two a module). The top's needs sixteen (32 flops and 32 multiplexers),
+which its control logic finds along the western 440 um of the strip.
+
+.. list-table:: Pool in the layouts of runs slice_010 and indexer_018 (make sizes)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice
+     - Top
+   * - modules
+     - 14
+     - 48
+   * - spares (without ties)
+     - 294
+     - 1,008
+   * - share of the placed cells (at least 1%)
+     - 1.25% of 23,610
+     - 2.08% of 48,492
+   * - spare flops (at least 16 and 48)
+     - 28
+     - 96
+   * - farthest placed cell from a module (at most 50 um)
+     - 35.9 um
+     - 41.8 um
+   * - spares within 60 um of the class's logic
+     - all 294 (the pass control and the select unit reach the whole slice)
+     - 756, with 72 flops and 72 multiplexers
+
+The floorplan check measures these figures on the placed slice, the placed
+top and the final top, and ``make sizes`` on both final layouts. Either fails
+when a target is missed; on release 1.2's placed slice, which has no pool,
+the check failed all four items.
+
 Verification
 ------------
 

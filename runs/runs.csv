@@ -78,3 +78,9 @@ indexer,indexer_017,5aef3cb,cts,1.6,0.0,-3.3,,,6475.1
 indexer,indexer_017,5aef3cb,global_route,-14.2,-58.9,3.2,,,6957.7
 indexer,indexer_017,5aef3cb,final,21.8,0.0,2.8,,0,
 indexer,indexer_017,5aef3cb,signoff,78.0,0.0,7.4,0,0,6934.0
+slice,slice_010,452aa37,place,45.3,0.0,-8.4,,,3327.7
+slice,slice_010,452aa37,final,44.6,0.0,3.5,,0,
+slice,slice_010,452aa37,signoff,76.8,0.0,8.3,0,0,3591.0
+indexer,indexer_018,5fb2d06,final,-10.4,-14.2,-4.6,,0,
+indexer,indexer_018,5fb2d06,signoff,72.2,0.0,7.3,0,0,7488.1
+slice,eco_slice_001,452aa37,signoff,76.8,0.0,8.3,0,0,3591.0
