@@ -32,8 +32,13 @@ Sign-off
 
 The first whole run failed only ``record`` (cell area 7,488.1 um2 against
 6,934). After ``runs/signoff.csv`` took that run's figures, a second whole
-run with the release bars was started on the same layout; its verdict is in
-``runs/release_004.rst`` if it ended.
+run with the release bars was started on the same layout. It was stopped
+after 26 minutes, before its DRC, mutants, levels and record checks, to leave
+the machine to the trial ECO's sign-off and to CI; the 20 checks that it had
+finished passed (rebuilt, lock, size, structure, placement, design, equiv,
+bench, crossings, coverage, grid, parasitics, electrical, slack, corners,
+macros, gatesim, power, rtl, routing). So the top has no SIGNOFF PASS with
+the pool yet.
 
 ::
 

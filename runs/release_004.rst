@@ -11,9 +11,11 @@ top's clock tree step:
 
 The working tree that built runs slice_010 and indexer_018 held the chain
 walk's deeper bound, and the commit did not. Commit ``5fb2d06`` adds it. A
-second clean clone of ``5fb2d06`` started its build at 17:43 and had not
-finished within this session, so release 1.3 is not recorded, not signed off
-on a clean checkout and not tagged. ``make handoff`` was not run on it.
+second clean clone of ``5fb2d06`` built the slice to the same ``final.def``
+as run slice_010 (``cmp`` found no difference). Its top build was stopped in
+global route to leave the machine to the sign-off runs, so release 1.3 is not
+recorded, not signed off on a clean checkout and not tagged. ``make
+handoff`` was not run on it.
 
 DRC draws
 ---------

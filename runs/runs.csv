@@ -84,3 +84,4 @@ slice,slice_010,452aa37,signoff,76.8,0.0,8.3,0,0,3591.0
 indexer,indexer_018,5fb2d06,final,-10.4,-14.2,-4.6,,0,
 indexer,indexer_018,5fb2d06,signoff,72.2,0.0,7.3,0,0,7488.1
 slice,eco_slice_001,452aa37,signoff,76.8,0.0,8.3,0,0,3591.0
+indexer,eco_indexer_001,5fb2d06,eco,-10.4,-14.2,-4.5,0,,

@@ -21,9 +21,10 @@ layers, equivalence with the trial's RTL, timing, DRC and LVS included
 (`runs/eco_slice_001.rst`, `runs/eco_indexer_001.rst`).
 
 With the pool, the slice passes its whole sign-off run with the release bars
-(SIGNOFF PASS, layout of run slice_010) and the top its whole run but for the
-record of figures, which was updated after it (run indexer_018,
-`runs/indexer_018.rst`). Flat timing of both levels meets at every slice port
+(SIGNOFF PASS, layout of run slice_010). The top's whole run failed only the
+record of figures, which was updated after it; a second run was stopped
+before its DRC with every finished check passed, so the top has no SIGNOFF
+PASS with the pool yet (run indexer_018, `runs/indexer_018.rst`). Flat timing of both levels meets at every slice port
 of every instance and every top port (FLAT PASS, run flat_007). The
 indexer's timing views are now written from flat timing and shipped with a
 context SDC of the indexer's boundary; every top port's slack through them
@@ -85,7 +86,7 @@ and were not measured again.
 | slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.54 mW (68.63 mW less 60.09 mW in macros); clock tree 1.79 mW | 452aa37, slice_010 |
 | top logic power at SS | under release 1.1's 17.17 mW | 17.90 mW (273.90 mW less the slices' 256 mW), over release 1.1's figure | 5fb2d06, indexer_018 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.25%), 28 flops, farthest cell 35.9 um; top 1,008 (2.08%), 96 flops, 41.8 um | `make sizes` on slice_010 and indexer_018 |
-| metal-only ECO trials | signoff passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, moved or resized, 26 nets rerouted; top: see `runs/eco_indexer_001.rst` | eco_slice_001, eco_indexer_001 |
+| metal-only ECO trials | signoff passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted; top: 21 checks passed, DRC unfinished in this session (passed on the development base), 30 nets rerouted | eco_slice_001, eco_indexer_001 |
 | indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.2 layouts, within 3.0 ps, 42 rows listed with cause | context_001 |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | slice_009, indexer_017 |
 | code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_009, indexer_017 |
