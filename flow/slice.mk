@@ -20,9 +20,9 @@ slice_place_inputs = $(SLICE_BUILD)/floorplan.stamp $(ROOT)/flow/slice/place.tcl
 	$(ROOT)/flow/common/spares.tcl
 slice_stitch_inputs = $(SLICE_BUILD)/place.stamp $(ROOT)/flow/slice/stitch.tcl
 slice_backend_inputs = $(slice_flow_inputs) $(ROOT)/tools/pnr_backend_hooks.tcl $(ROOT)/constraints/slice_func.sdc
-slice_cts_inputs = $(SLICE_BUILD)/stitch.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/cts.tcl \
+slice_cts_inputs = $(SLICE_BUILD)/stitch.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/cts.tcl $(ROOT)/flow/slice/output_hold.tcl \
 	$(ROOT)/flow/common/scan_order.tcl $(ROOT)/flow/common/spares.tcl
-slice_global_route_inputs = $(SLICE_BUILD)/cts.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/global_route.tcl
+slice_global_route_inputs = $(SLICE_BUILD)/cts.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/global_route.tcl $(ROOT)/flow/slice/output_hold.tcl
 slice_route_inputs = $(SLICE_BUILD)/global_route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/route.tcl
 slice_finish_inputs = $(SLICE_BUILD)/route.stamp $(slice_backend_inputs) $(ROOT)/flow/slice/finish.tcl \
 	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/slice/report.tcl

@@ -13,15 +13,15 @@ indexer,setup_slack_ns,0.072189
 indexer,synth_cells,27063
 indexer,timed_endpoints,39848
 indexer,wire_length_um,693985.813
-slice,cell_area_um2,3590.99568
+slice,cell_area_um2,3594.64068
 slice,core_area_um2,18259.4088
 slice,die_area_um2,18848.4408
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.00826
+slice,hold_slack_ns,0.00931
 slice,period_ns,0.889
-slice,power_mw,68.6265435521004
-slice,setup_slack_ns,0.076757
+slice,power_mw,68.74562005756258
+slice,setup_slack_ns,0.052115
 slice,synth_cells,18447
 slice,timed_endpoints,17378
-slice,wire_length_um,192408.407
+slice,wire_length_um,192111.442

@@ -17,6 +17,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_vt_swap
+source $::env(ROOT)/flow/slice/output_hold.tcl
+hold_outputs_past_mean 40
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 set_dont_use $::env(HOLD_CELLS)
