@@ -1,18 +1,18 @@
 name,figure,value
-indexer,bench_query_cycles,908
-indexer,cell_area_um2,7488.11304
+indexer,bench_query_cycles,908.0
+indexer,cell_area_um2,7139.95722
 indexer,core_area_um2,112334.35104
 indexer,die_area_um2,196212.74112
 indexer,excepted_endpoints,544
 indexer,exceptions,18
-indexer,hold_slack_ns,0.007269
+indexer,hold_slack_ns,0.008551
 indexer,max_delays_ns,0.889
 indexer,period_ns,0.889
-indexer,power_mw,273.8993222049873
-indexer,setup_slack_ns,0.072189
-indexer,synth_cells,27063
+indexer,power_mw,274.18572252545425
+indexer,setup_slack_ns,0.090376
+indexer,synth_cells,27156
 indexer,timed_endpoints,39848
-indexer,wire_length_um,693985.813
+indexer,wire_length_um,682541.442
 slice,cell_area_um2,3594.64068
 slice,core_area_um2,18259.4088
 slice,die_area_um2,18848.4408
