@@ -44,6 +44,7 @@ import sys
 
 folder, slice_path, indexer_path = sys.argv[1:4]
 model_paths = sys.argv[4:]
+spare_flop_pattern = re.compile(r'(^|[./\\])spare_\d+_dff\d+$')
 token_pattern = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
 
@@ -176,8 +177,14 @@ class Netlist:
     def is_input(self, net):
         return self.ports.get(re.sub(r'\[\d+\]$', '', net)) == 'input'
 
+    # Spare flops (spare_<module>_dff<k>, from the spare pool) stay off the chains, so they are no chain's flops
     def scan_flops(self):
-        return [name for name, (cell, pins) in self.instances.items() if cell.startswith('SDFH')]
+        return [name for name, (cell, pins) in self.instances.items()
+                if cell.startswith('SDFH') and not spare_flop_pattern.search(name)]
+
+    def spare_flops(self):
+        return [name for name, (cell, pins) in self.instances.items()
+                if cell.startswith('SDFH') and spare_flop_pattern.search(name)]
 
 
 # Walk a chain back from its scan output to its scan input
@@ -252,7 +259,7 @@ slice_netlist = Netlist(slice_path, outputs)
 slice_flops = len(slice_netlist.scan_flops())
 if slice_flops < 2:
     fail(f"{slice_flops} scan flops in {slice_path}")
-print(f"scan: slice netlist holds {slice_flops} scan flops")
+print(f"scan: slice netlist holds {slice_flops} scan flops, and {len(slice_netlist.spare_flops())} spare flops off the chains")
 slice_lengths = [(slice_flops + 1) // 2, slice_flops // 2]
 slice_traces = [trace(slice_netlist, chain, {}) for chain in range(2)]
 chains = [(chain, 'core_clk', slice_lengths[chain], slice_traces[chain], []) for chain in range(2)]
@@ -267,7 +274,8 @@ if indexer_path:
     clocks = {}
     for flop in top_flops:
         clocks.setdefault(clock_port(top, flop), []).append(flop)
-    print(f"scan: indexer netlist holds {len(slices)} slices and {len(top_flops)} scan flops of its own, "
+    print(f"scan: indexer netlist holds {len(slices)} slices, {len(top.spare_flops())} spare flops off the chains "
+          f"and {len(top_flops)} scan flops of its own, "
           + ", ".join(f"{len(flops)} on {clock}" for clock, flops in sorted(clocks.items(), key=str)))
     if slices != [f"u_slice{index}" for index in range(8)]:
         fail(f"the slices are {', '.join(slices)}, not u_slice0 to u_slice7")
