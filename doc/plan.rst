@@ -887,6 +887,19 @@ buffer on a path from a slice pin: the slice was closed against an early
 budget of 0 ps there. The early ranges all contain 0. The budgets stay as
 revised once.
 
+With the spare pool, the first flat run (flat_007, slice of run slice_010, top
+of run indexer_018) put the top's shares of ``result_*``, ``drain_*`` and
+``stall`` at 661.6, 538.9 and 551.9 ps, over all three budgets. The top had
+put 4,068 hold buffers on the slice outputs into the strip, against 1,154 in
+run indexer_017. Release 1.2's slice carried delay cells on its output paths
+that its SDC never asked for, and the slice with the pool carried none, so
+its outputs changed up to 40 ps earlier at FF (``runs/slice_011.rst``). The
+slice's flow now keeps its outputs 40 ps past its mean clock arrival in its
+own hold repair (``flow/slice/output_hold.tcl``), while the SDC and sign-off
+keep the early budget of 0 ps. In flat run flat_008 (runs slice_011 and
+indexer_019) the top needs 1,857 hold buffers there, and the late ranges of
+the three groups begin at 579.2, 424.5 and 366.0 ps, within their budgets.
+
 .. list-table:: Worst flat slack by instance, first run (flat_002), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
 
@@ -1168,7 +1181,7 @@ busy region. The slice's class needs four modules (8 flops and 8 multiplexers
 at two a module). The top's needs sixteen (32 flops and 32 multiplexers),
 which its control logic finds along the western 440 um of the strip.
 
-.. list-table:: Pool in the layouts of runs slice_010 and indexer_018 (make sizes)
+.. list-table:: Pool in the layouts of runs slice_011 and indexer_019 (make sizes)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1177,22 +1190,27 @@ which its control logic finds along the western 440 um of the strip.
      - Top
    * - modules
      - 14
-     - 48
+     - 47
    * - spares (without ties)
      - 294
-     - 1,008
+     - 987
    * - share of the placed cells (at least 1%)
-     - 1.25% of 23,610
-     - 2.08% of 48,492
+     - 1.24% of 23,631
+     - 2.14% of 46,184
    * - spare flops (at least 16 and 48)
      - 28
-     - 96
+     - 94
    * - farthest placed cell from a module (at most 50 um)
      - 35.9 um
-     - 41.8 um
-   * - spares within 60 um of the class's logic
-     - all 294 (the pass control and the select unit reach the whole slice)
-     - 756, with 72 flops and 72 multiplexers
+     - 44.8 um
+   * - spare flops and AO22 multiplexers within 60 um of the class's logic (needed)
+     - 28 and 28 (8 and 8)
+     - 52 and 53 (32 and 32)
+
+The top of run indexer_018 had 48 modules (1,008 spares, 96 flops, farthest
+cell 41.8 um) and 72 flops and 72 multiplexers within 60 um of its control
+logic. Run indexer_019 synthesized the top again against the slice of run
+slice_011, whose placement then differs, and it got one module fewer.
 
 The floorplan check measures these figures on the placed slice, the placed
 top and the final top, and ``make sizes`` on both final layouts. Either fails
@@ -1253,14 +1271,15 @@ Sizes
 The estimate is about 24,000 cells for each slice and 12,000 for the top,
 about 204,000 placed cells in all with 96 SRAMs. Both levels came out larger,
 and the planned sizes below replace the estimate. The counts come from
-``make sizes`` on the synthesis netlists and final layouts of runs slice_009
-(slice, commit ``f9b1095``) and indexer_017 (top, commit ``5aef3cb``). A
+``make sizes`` on the synthesis netlists and final layouts of runs slice_011
+and indexer_019 (both levels at commit ``7de34c3``), except where a table
+names release 1.2's runs slice_009 and indexer_017. A
 placed cell is any standard cell except taps, fill and decap. Each cell is
 classed by its master, and otherwise by the name that synthesis, the tree
 builder, the flow's own clock steps or repair gave it. No cell was left
 unclassified.
 
-.. list-table:: Cells by class in the final layouts, runs slice_009 and indexer_017
+.. list-table:: Cells by class in the final layouts, runs slice_011 and indexer_019
    :header-rows: 1
 
    * - Class
@@ -1268,13 +1287,13 @@ unclassified.
      - Top
      - Whole design (top and eight slices)
    * - logic
-     - 13,479
-     - 17,436
-     - 125,268
+     - 13,055
+     - 17,613
+     - 122,053
    * - logic restructured by setup repair
-     - 1,312
-     - 910
-     - 11,406
+     - 1,647
+     - 588
+     - 13,764
    * - flops
      - 3,986
      - 9,114
@@ -1288,37 +1307,49 @@ unclassified.
      - 63
      - 399
    * - clock tree
-     - 148
-     - 566
-     - 1,750
+     - 156
+     - 612
+     - 1,860
    * - repair buffers
-     - 2,062
-     - 12,343
-     - 28,839
+     - 2,012
+     - 12,246
+     - 28,342
    * - hold buffers
-     - 2,417
-     - 4,860
-     - 24,196
+     - 2,747
+     - 5,935
+     - 27,911
    * - placed cells
-     - 23,474
-     - 45,368
-     - 233,160
+     - 23,673
+     - 46,247
+     - 235,631
+   * - spares, with their ties (apart from the placed cells)
+     - 308
+     - 1,034
+     - 3,498
    * - taps
      - 3,024
      - 2,722
      - 26,914
    * - fill
-     - 14,187
-     - 26,147
-     - 139,643
+     - 13,175
+     - 26,593
+     - 131,993
    * - decap
-     - 32,953
-     - 87,481
-     - 351,105
+     - 31,749
+     - 86,907
+     - 340,899
    * - SRAMs
      - 12
-     -
+     - -
      - 96
+
+Release 1.2's layouts (runs slice_009 and indexer_017) had 23,474 placed
+cells in the slice, 45,368 at the top and 233,160 in all, with 2,417, 4,860
+and 24,196 hold buffers. The spare pool stands apart from these counts. The
+slice's hold buffers grew by 330, 200 of them at its output ports
+(``flow/slice/output_hold.tcl``, budget record); the top's grew by 1,075, on
+the slice outputs into the strip (1,857 against 1,154) and behind the top's
+ports (``runs/hold_classes_r13.txt``).
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -1330,31 +1361,36 @@ unclassified.
      - Cause
    * - slice
      - about 24,000
-     - about 23,500 placed cells and 12 SRAMs
+     - about 23,700 placed cells, 308 spare cells and 12 SRAMs
      - Synthesis gives 18,447 cells, under the estimate. The clock tree,
-       2,417 hold buffers and 2,062 repair buffers come on top.
+       2,747 hold buffers and 2,012 repair buffers come on top.
    * - top
      - about 12,000
-     - about 27,000 cells after synthesis, 45,400 placed
+     - about 27,200 cells after synthesis, 46,200 placed and 1,034 spare
+       cells
      - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
        in the sample store (128 samples of 16 bits). The decision unit has
        2,598: 1,032 in the result stores of the eight slices (33 count bits
        and two 48-bit range beats for each) and 1,566 in the pipelined count
        sum, bucket choice, range and refine stages. Repair buffers then add
-       12,343 cells and hold buffers 4,860.
+       12,246 cells and hold buffers 5,935.
    * - whole design
      - about 204,000
-     - about 233,000 placed cells (260,000 with taps) and 96 SRAMs
-     - 1.14 times the estimate, mostly from the top
+     - about 236,000 placed cells (263,000 with taps), 3,498 spare cells
+       and 96 SRAMs
+     - 1.16 times the estimate, mostly from the top
 
 All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
 Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
 are in R0 (16 ``fakeram_256x64`` and 32 ``fakeram7_256x32``) and 48 in MY in
 the die. ``make sizes`` also lists each SRAM with its position.
 
-The top grows from 27,061 standard cells after synthesis to 45,723 after
-global routing (run indexer_017). The clock edit on the routed top then takes
-out 349 idle hold buffers and 6 pads and leaves 45,368.
+The top grows from 27,156 standard cells after synthesis to 46,836 after
+global routing in run indexer_019, and the clock edit on the routed top
+leaves 46,247 (579 idle hold buffers and 10 clock cells fewer). The table
+below gives the same growth for release 1.2's run indexer_017, from 27,061
+cells to 45,723 after global routing and 45,368 after the clock edit (349
+idle hold buffers and 6 pads out).
 
 .. list-table:: Growth of the top from synthesis to the final layout, run indexer_017
    :header-rows: 1
