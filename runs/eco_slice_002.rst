@@ -84,6 +84,13 @@ touch; the 4 fs between them lie in the rerouted neighbourhood. Flat timing
 was not run on the ECO layout: the trial changes only the slice's internal
 ``stall`` logic, and the port ``stall`` is driven by the same register.
 
+Layers that changed
+-------------------
+
+A comparison of the NETS sections of the base's and the ECO's DEF (``python3 scripts/def_net_layers.py`` on both DEFs) finds 26 nets whose wiring differs,
+exactly the 26 rerouted nets. Their wiring lies on M1 to M6 and the vias V1
+to V5 (VIA12 to VIA56). M7 and above carry no signal wiring in the slice.
+
 Not checked
 -----------
 

@@ -85,3 +85,12 @@ indexer,indexer_018,5fb2d06,final,-10.4,-14.2,-4.6,,0,
 indexer,indexer_018,5fb2d06,signoff,72.2,0.0,7.3,0,0,7488.1
 slice,eco_slice_001,452aa37,signoff,76.8,0.0,8.3,0,0,3591.0
 indexer,eco_indexer_001,5fb2d06,eco,-10.4,-14.2,-4.5,0,,
+slice,slice_011,7de34c3,final,5.4,0.0,4.0,,0,
+slice,slice_011,7de34c3,signoff,52.1,0.0,9.3,0,0,3594.6
+indexer,indexer_019,7de34c3,global_route,-44.6,-1754.5,3.4,,,
+indexer,indexer_019,7de34c3,final,31.7,0.0,2.8,,0,
+indexer,indexer_019,7de34c3,signoff,90.4,0.0,8.6,0,0,7140.0
+slice,eco_slice_002,7de34c3,signoff,52.1,0.0,9.3,0,0,3594.6
+indexer,eco_indexer_002,7de34c3,signoff,89.1,0.0,8.6,0,0,7140.0
+indexer,release_004,15ba00d,signoff,90.4,0.0,8.6,0,0,7140.0
+slice,release_004,15ba00d,signoff,52.1,0.0,9.3,0,0,3594.6

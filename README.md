@@ -10,37 +10,51 @@ holds the shared logic in a strip along its south edge.
 
 ![Routed indexer: eight slices in two rows over the strip of shared logic](doc/images/indexer_routed.png)
 
-This layout adds a pool of spare cells to the base layers of both levels, so
-that a functional fix can be made in the metal and via layers alone, and a
+Release 1.3 adds a pool of spare cells to the base layers of both levels,
+so that a functional fix can be made in the metal and via layers alone, and a
 metal-only ECO stage that rewires those spares (design plan, section Spare
 cells and ECOs; `eco/README.rst`). The slice carries 14 modules (294 spares,
-28 flops) and the top 48 (1,008 spares, 96 flops), and every placed cell lies
-within 41.8 um of a module. A trial change at each level took 14 spares, and
+28 flops) and the top 47 (987 spares, 94 flops), and every placed cell lies
+within 44.8 um of a module. A trial change at each level took 14 spares, and
 its own sign-off configuration passed every check that it ran, frozen base
 layers, equivalence with the trial's RTL, timing, DRC and LVS included
-(`runs/eco_slice_001.rst`, `runs/eco_indexer_001.rst`).
+(`runs/eco_slice_002.rst`, `runs/eco_indexer_002.rst`).
 
-With the pool, the slice passes its whole sign-off run with the release bars
-(SIGNOFF PASS, layout of run slice_010). The top's whole run failed only the
-record of figures, which was updated after it; a second run was stopped
-before its DRC with every finished check passed, so the top has no SIGNOFF
-PASS with the pool yet (run indexer_018, `runs/indexer_018.rst`). Flat timing of both levels meets at every slice port
-of every instance and every top port (FLAT PASS, run flat_007). The
-indexer's timing views are now written from flat timing and shipped with a
-context SDC of the indexer's boundary; every top port's slack through them
-lies within 3 ps of flat timing, or is listed with its cause
-(`runs/context_001.rst`).
+Release 1.3 is commit `15ba00d`, tagged `v1.3` (`runs/release_004.rst`),
+with the layouts of runs slice_011 and indexer_019 (`runs/slice_011.rst`,
+`runs/indexer_019.rst`). A clean checkout ran `make signoff` with SIGNOFF
+PASS at both levels under `--release` and every project step passed, then
+`make handoff` and `make context-check`. Flat timing of both levels meets at
+every slice port of every instance and every top port (FLAT PASS, flat_008),
+and every slice port group lies within its fixed budget again. The indexer's
+timing views are written from flat timing and shipped with a context SDC of
+the indexer's boundary; every top port's slack through them lies within
+3.0 ps of flat timing, or is listed with its cause (`runs/context_002.rst`).
+`signoff/pending` is empty.
 
-Release 1.3 is not recorded. Its clean-checkout `make signoff` first stopped
-in the top's clock tree step, on a fix that the working tree held and the
-commit lacked (now commit `5fb2d06`), and its second run did not end within
-this session (`runs/release_004.rst`). Three targets that release 1.2 met are
-missed with the pool (run indexer_018): the top's shares of the `result_*`,
-`drain_*` and `stall` groups (661.6, 538.9 and 551.9 ps against 610, 444.5
-and 444.5 ps), because hold repair put 2,900 more buffers on the slice
-outputs into the strip. The slice's clock skew grew from 24.2 to 36.9 ps
-against its 18.0 ps target, and the top's mean latency from 437.3 to
-453.5 ps against 400 ps. `signoff/pending` is empty.
+With the pool, the first slice carried no delay cells on its output paths,
+where release 1.2's slice had them without its SDC asking for them, and the
+top's hold repair put 4,068 buffers on the slice outputs into the strip.
+That took the top's shares of `result_*`, `drain_*` and `stall` over their
+budgets (run indexer_018, flat_007). The slice's flow now holds those outputs
+40 ps past its mean clock in its own hold repair, while the SDC keeps the
+early budget of 0 ps (`flow/slice/output_hold.tcl`); the top then needs 1,857
+there.
+
+Open in release 1.3:
+
+- The top's logic power at SS is 18.19 mW, over release 1.1's 17.17 mW,
+  which release 1.2 met (17.00 mW). Most of the rise is clock power (+0.87 mW):
+  the tree grew by 37 buffers to reach the 94 spare flops, and its mean
+  latency rose by 24.8 ps. No change was tried for it in this release
+  (`runs/indexer_019.rst`).
+- The slice's clock skew is 36.7 ps against its 18.0 ps target (24.2 ps in
+  release 1.2), and the top's mean latency 462.1 ps against 400 ps (437.3 ps
+  in release 1.2). Both were missed in release 1.2 too.
+- DRC reads a sample of windows. Over the release run and two further seeds
+  at each level, all passing with no judged marker, 82 of the slice's 210
+  windows and 792 of the top's 2,016 were read; 128 and 1,224 are unchecked
+  (`runs/release_004.rst`).
 
 Release 1.2 is commit `9226a0d`, tagged `v1.2` (`runs/release_003.rst`), with
 the layouts of runs slice_009 and indexer_017, and stays buildable from its
@@ -49,48 +63,48 @@ and release 1.0 is commit `2cf4fc4`, tagged `v1.0` (`runs/release_001.rst`).
 
 The RTL is frozen at commit `b852365`. The slice's `result_*` budget was
 revised once, after the first flat run, and the budgets stay fixed since
-(the specification's budget record). Sign-off now reads that budget: the
-slice's configuration binds `result_*` first and gives every port budget its
-modes.
+(the specification's budget record). Sign-off reads that budget: the slice's
+configuration binds `result_*` first and gives every port budget its modes.
 
 ## Targets and results
 
 Each figure names the commit of its sources and the run that measured it.
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run
-that decided something). Rows with the commit `452aa37` or `5fb2d06` come
-from the layouts with the spare pool (runs slice_010, indexer_018 and
-flat_007; the two commits build the same layouts). The other rows still give
-release 1.2's figures (slice_009 on `f9b1095`, indexer_017 on `5aef3cb`),
-and were not measured again.
+that decided something). Rows with the commit `15ba00d` come from the
+release run (`runs/release_004.rst`), which rebuilt the layouts of runs
+slice_011 and indexer_019 (commit `7de34c3`) to the same DEFs. Rows that
+name slice_009 or indexer_017 give release 1.2's figures for sources that did
+not change since, and were not measured again.
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | 5aef3cb, top sign-off bench, run `+test=workload` |
+| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | 15ba00d, top sign-off bench, run `+test=workload` |
 | query latency, south edge to every slice | at most 5 cycles | 4, or 5 when a decision takes the broadcast register | b852365, RTL assertion in every bench run |
 | select-pass turnaround | at most 8 cycles | 8 | b852365, RTL assertion in every bench run |
-| slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 23,610 placed, and 294 spares | 452aa37, slice_010, `make sizes` |
-| top cells | about 12,000 | 27,063 after synthesis, 48,492 placed, and 1,008 spares | 5fb2d06, indexer_018, `make sizes` |
-| whole design | about 204,000 cells, 96 SRAMs | 237,771 placed cells (1.17 times) without spares, 96 SRAMs placed | `make sizes` on slice_010 and indexer_018 |
-| hold buffers, whole design | at most 31,500 | 29,137 (slice 2,609 each, top 8,265) | `make sizes` on slice_010 and indexer_018 |
-| slice setup and hold, SS and FF, extracted | not negative | +76.8 ps, +8.3 ps | 452aa37, slice_010 |
-| top setup and hold, SS and FF, extracted | not negative | +72.2 ps, +7.3 ps | 5fb2d06, indexer_018 |
-| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS) | flat_007 |
-| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | missed: `result_*` 661.6 ps, `drain_*` 538.9 ps, `stall` 551.9 ps; others 243.2 to 393.7 ps (release 1.2: 510.4, 422.2 and all others within) | flat_007 |
-| slice clocks against the top's mean | within 10 ps at SS and FF | -5.8 to +5.3 ps at SS, -1.9 to +6.9 ps at FF | flat_007 |
-| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.0 ps, skew 36.9 ps (missed; 24.2 ps in release 1.2) | 452aa37, slice_010 |
-| top clock tree | mean latency at most 400 ps at SS | 453.5 ps (missed; 437.3 ps in release 1.2) | flat_007 |
-| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | 452aa37, slice_010 |
-| SLVT share | at most 25% of cells | slice 11.9%, top 18.2% | target check, slice_009 and indexer_017 |
+| slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 23,673 placed, and 294 spares | 7de34c3, slice_011, `make sizes` |
+| top cells | about 12,000 | 27,156 after synthesis, 46,247 placed, and 987 spares | 7de34c3, indexer_019, `make sizes` |
+| whole design | about 204,000 cells, 96 SRAMs | 235,631 placed cells (1.16 times) without spares, 96 SRAMs placed | `make sizes` on slice_011 and indexer_019 |
+| hold buffers, whole design | at most 31,500 | 27,911 (slice 2,747 each, top 5,935) | `make sizes` on slice_011 and indexer_019 |
+| slice setup and hold, SS and FF, extracted | not negative | +52.1 ps, +9.3 ps | 15ba00d, release_004 |
+| top setup and hold, SS and FF, extracted | not negative | +90.4 ps, +8.6 ps | 15ba00d, release_004 |
+| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS) | flat_008, and the release run |
+| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | `result_*` 579.2 ps, `drain_*` 424.5 ps, `stall` 366.0 ps, others 257.5 to 357.7 ps | flat_008 |
+| slice clocks against the top's mean | within 10 ps at SS and FF | -2.8 to +7.5 ps at SS, -2.1 to +7.0 ps at FF | flat_008 |
+| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.7 ps, skew 36.7 ps (missed; 24.2 ps in release 1.2) | 15ba00d, release_004 |
+| top clock tree | mean latency at most 400 ps at SS | 462.1 ps (missed; 437.3 ps in release 1.2) | flat_008 |
+| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | 15ba00d, target check |
+| SLVT share | at most 25% of cells | slice 10.0%, top 19.7% | 15ba00d, target check |
 | channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | 4400364, floorplan check of the final top |
-| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.469%; top: IR check passed in indexer_018, figure in its record | slice_010, indexer_018 |
-| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.54 mW (68.63 mW less 60.09 mW in macros); clock tree 1.79 mW | 452aa37, slice_010 |
-| top logic power at SS | under release 1.1's 17.17 mW | 17.90 mW (273.90 mW less the slices' 256 mW), over release 1.1's figure | 5fb2d06, indexer_018 |
-| spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.25%), 28 flops, farthest cell 35.9 um; top 1,008 (2.08%), 96 flops, 41.8 um | `make sizes` on slice_010 and indexer_018 |
-| metal-only ECO trials | signoff passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted; top: 21 checks passed, DRC unfinished in this session (passed on the development base), 30 nets rerouted | eco_slice_001, eco_indexer_001 |
-| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.2 layouts, within 3.0 ps, 42 rows listed with cause | context_001 |
-| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | slice_009, indexer_017 |
-| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | slice_009, indexer_017 |
-| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | 5aef3cb (both levels) |
+| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.470%, top 2.078%, 2.549% in all | 15ba00d, release_004, target check |
+| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | 15ba00d, release_004 |
+| top logic power at SS | under release 1.1's 17.17 mW | 18.19 mW (274.19 mW less the slices' 256 mW), missed (17.00 mW in release 1.2) | 15ba00d, release_004 |
+| spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 987 (2.14%), 94 flops, 44.8 um | `make sizes` on slice_011 and indexer_019 |
+| metal-only ECO trials | sign-off passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted; top: 22 of 22 passed, 0 cells changed, 30 nets rerouted | eco_slice_002, eco_indexer_002 |
+| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3 layouts, within 3.0 ps, 42 rows listed with cause | context_002 |
+| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | 15ba00d, release_004 |
+| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 15ba00d, release_004 |
+| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | 15ba00d, release_004 |
+| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | 15ba00d, release_004 |
 
 ## Using the repository
 
