@@ -88,7 +88,7 @@ indexer_cts_inputs = $(INDEXER_BUILD)/scan.stamp $(indexer_backend_inputs) $(ROO
 indexer_global_route_inputs = $(INDEXER_BUILD)/cts.stamp $(indexer_backend_inputs) \
 	$(ROOT)/flow/indexer/global_route.tcl $(ROOT)/flow/indexer/clock_balance.tcl
 indexer_route_inputs = $(INDEXER_BUILD)/global_route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/route.tcl
-indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl \
+indexer_finish_inputs = $(INDEXER_BUILD)/route.stamp $(indexer_backend_inputs) $(ROOT)/flow/indexer/finish.tcl $(ROOT)/flow/indexer/thresholds.tcl \
 	$(ROOT)/flow/indexer/clock_balance.tcl $(ROOT)/flow/indexer/clock_trim.tcl $(ROOT)/flow/indexer/clock_eco.tcl \
 	$(ROOT)/tools/indexer_edit_hooks.tcl \
 	$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/indexer/report.tcl

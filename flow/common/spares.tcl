@@ -103,7 +103,7 @@ proc spare_sites {centres pitch min_cells radius} {
 # Place one module at a site, its inputs on a tie cell of its own
 # The cells start stacked at the site, and the next detailed placement spreads them into the nearest free
 # rows. Flops join the clock net that they are given, so that the tree builder balances them with the rest.
-proc spare_module {block index x y clock_net} {
+proc spare_module {block index x y clock_net {with_flops 1}} {
     set db [ord::get_db]
     set x_dbu [ord::microns_to_dbu $x]
     set y_dbu [ord::microns_to_dbu $y]
@@ -112,6 +112,7 @@ proc spare_module {block index x y clock_net} {
     [$tie findITerm L] connect $low
     set cells [list $tie]
     foreach {stem master count} $::spare_contents {
+        if {!$with_flops && [string match SDF* $master]} continue
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $master] spare_${index}_$stem$k]
             foreach iterm [$inst getITerms] {
@@ -133,22 +134,43 @@ proc spare_module {block index x y clock_net} {
     return $cells
 }
 
+# Return the placed registers as {x y} centres in microns
+proc spare_register_centres {block} {
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend centres [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    return $centres
+}
+
 # Add the pool after global placement
-# Arguments: grid pitch and radius in microns, the least count of cells for a square's own module, and the
-# clock net of the flops.
-proc add_spares {pitch min_cells radius clock_net} {
+# Arguments: grid pitch and radius in microns, the least count of cells for a square's own module, the
+# clock net of the flops, and the reach in microns within which a module needs a register to get its flops.
+# A module with no register within that reach, such as one among the repeaters between the slice rows,
+# gets no flops: a fix there has no register to join, and its flops would take clock branches of their own.
+proc add_spares {pitch min_cells radius clock_net {flop_reach Inf}} {
     set block [ord::get_db_block]
     set sites [spare_sites [spare_logic_centres $block] $pitch $min_cells $radius]
+    set registers [expr {$flop_reach < Inf ? [spare_register_centres $block] : {}}]
     set index 0
     set cells 0
+    set without_flops 0
     foreach site $sites {
         lassign $site x y
-        incr cells [llength [spare_module $block $index $x $y $clock_net]]
+        set with_flops [expr {$flop_reach == Inf
+            || [llength [spare_uncovered [list $site] $registers $flop_reach]] == 0}]
+        if {!$with_flops} {
+            incr without_flops
+        }
+        incr cells [llength [spare_module $block $index $x $y $clock_net $with_flops]]
         incr index
     }
     global_connect
-    puts [format "spares: %d modules, %d cells with their ties, squares of %.0f um, radius %.0f um" \
-        $index $cells $pitch $radius]
+    puts [format "spares: %d modules, %d of them without flops, %d cells with their ties, squares of %.0f um, radius %.0f um" \
+        $index $without_flops $cells $pitch $radius]
 }
 
 # Keep the spares out of repair and sizing

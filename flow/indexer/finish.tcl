@@ -17,6 +17,15 @@ source $here/clock_balance.tcl
 source $here/clock_trim.tcl
 trim_slice_thresholds
 
+# Move logic cells from SLVT to LVT where setup slack allows
+# SLVT logic leaks about nine times as much as LVT at SS, and repair left
+# about 8,500 such cells in the top. The cells on paths into or out of a slice
+# keep theirs, since the slice port budgets bound the top's share there. The
+# margin holds in this session's timing, which read the worst setup slack
+# 52 ps under sign-off's (25.1 against 77.5 ps) on the first layout with it.
+source $here/thresholds.tcl
+recover_thresholds 25 $results/reports/thresholds.txt
+
 # Fill every gap in the rows, keeping the taps
 # Decap cells fill the wide gaps, because plain fillers are one or half a site
 # wide and would add several hundred thousand instances in the strip. Fillers
