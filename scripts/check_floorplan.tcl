@@ -377,7 +377,7 @@ if {!$stitched && [info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) eq "
 # Spare flops stay off the chains, so they are left out of the chain check above.
 source $root/scripts/spare_pool.tcl
 set targets [dict get $spare_targets $level]
-spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach]] $level verdict
+spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach] [dict get $targets flop_reach]] $level verdict
 
 if {$failures} {
   error "check: $failures failed"

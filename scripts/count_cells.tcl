@@ -233,7 +233,7 @@ foreach column $columns {
   if {$stage eq "final"} {
     set targets [dict get $spare_targets $level]
     set spare_level "$level $stage"
-    spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach]] $level spare_line
+    spare_verdicts [spare_pool $block [dict get $targets anchors] [dict get $targets reach] [dict get $targets flop_reach]] $level spare_line
   }
 
   # Keep the slice's SRAMs in its own frame

@@ -103,7 +103,7 @@ proc spare_sites {centres pitch min_cells radius} {
 # Place one module at a site, its inputs on a tie cell of its own
 # The cells start stacked at the site, and the next detailed placement spreads them into the nearest free
 # rows. Flops join the clock net that they are given, so that the tree builder balances them with the rest.
-proc spare_module {block index x y clock_net {with_flops 1}} {
+proc spare_module {block index x y clock_net} {
     set db [ord::get_db]
     set x_dbu [ord::microns_to_dbu $x]
     set y_dbu [ord::microns_to_dbu $y]
@@ -112,7 +112,6 @@ proc spare_module {block index x y clock_net {with_flops 1}} {
     [$tie findITerm L] connect $low
     set cells [list $tie]
     foreach {stem master count} $::spare_contents {
-        if {!$with_flops && [string match SDF* $master]} continue
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $master] spare_${index}_$stem$k]
             foreach iterm [$inst getITerms] {
@@ -134,43 +133,73 @@ proc spare_module {block index x y clock_net {with_flops 1}} {
     return $cells
 }
 
-# Return the placed registers as {x y} centres in microns
-proc spare_register_centres {block} {
-    set centres {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        lappend centres [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    }
-    return $centres
-}
-
 # Add the pool after global placement
-# Arguments: grid pitch and radius in microns, the least count of cells for a square's own module, the
-# clock net of the flops, and the reach in microns within which a module needs a register to get its flops.
-# A module with no register within that reach, such as one among the repeaters between the slice rows,
-# gets no flops: a fix there has no register to join, and its flops would take clock branches of their own.
-proc add_spares {pitch min_cells radius clock_net {flop_reach Inf}} {
+# Arguments: grid pitch and radius in microns, the least count of cells for a square's own module, and the
+# clock net of the flops.
+proc add_spares {pitch min_cells radius clock_net} {
     set block [ord::get_db_block]
     set sites [spare_sites [spare_logic_centres $block] $pitch $min_cells $radius]
-    set registers [expr {$flop_reach < Inf ? [spare_register_centres $block] : {}}]
     set index 0
     set cells 0
-    set without_flops 0
     foreach site $sites {
         lassign $site x y
-        set with_flops [expr {$flop_reach == Inf
-            || [llength [spare_uncovered [list $site] $registers $flop_reach]] == 0}]
-        if {!$with_flops} {
-            incr without_flops
-        }
-        incr cells [llength [spare_module $block $index $x $y $clock_net $with_flops]]
+        incr cells [llength [spare_module $block $index $x $y $clock_net]]
         incr index
     }
     global_connect
-    puts [format "spares: %d modules, %d of them without flops, %d cells with their ties, squares of %.0f um, radius %.0f um" \
-        $index $without_flops $cells $pitch $radius]
+    puts [format "spares: %d modules, %d cells with their ties, squares of %.0f um, radius %.0f um" \
+        $index $cells $pitch $radius]
+}
+
+# Take the flops out of the modules that have no register within a reach, once the pool is legalized
+# A fix there has no register to join, and the tree builder would give those flops clock branches of their
+# own. The reach counts from the centre of the module's other cells to the centre of the nearest register.
+proc drop_far_spare_flops {reach} {
+    set block [ord::get_db_block]
+    set registers {}
+    set modules [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_(\d+)_} $name -> module]} {
+            dict lappend modules $module $inst
+        } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend registers [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    set dropped 0
+    set flops_dropped 0
+    dict for {module insts} $modules {
+        set flops {}
+        set others {}
+        foreach inst $insts {
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            } else {
+                set box [$inst getBBox]
+                lappend others [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+        }
+        if {![llength $flops] || [llength [spare_uncovered [list [spare_centroid $others]] $registers $reach]] == 0} {
+            continue
+        }
+        foreach inst $flops {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                $iterm disconnect
+                $net setDoNotTouch $held
+            }
+            odb::dbInst_destroy $inst
+            incr flops_dropped
+        }
+        incr dropped
+    }
+    puts [format "spares: %d modules without a register within %.0f um lose their %d flops" $dropped $reach $flops_dropped]
 }
 
 # Keep the spares out of repair and sizing

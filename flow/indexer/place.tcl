@@ -63,9 +63,10 @@ global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -p
 # Add the spare modules beside the logic, and keep repair off them
 # Squares of 36 um in the strip hold about 1,000 cells each and take a module of their own. The channel
 # between the slice rows holds about 100 cells a square, and its modules only cover its cells within 44 um.
-# Those modules lie 150 um or more from any register, so they carry no flops (a reach of 60 um).
+# Those modules lie 150 um or more from any register, so once the pool is legalized their flops go (a reach
+# of 60 um).
 source $::env(ROOT)/flow/common/spares.tcl
-add_spares 36 300 44 [[$block findBTerm core_clk] getNet] 60
+add_spares 36 300 44 [[$block findBTerm core_clk] getNet]
 hold_spares 0
 
 # Repair slew, load and long wires
@@ -74,6 +75,7 @@ repair_design
 flow_hook held_ports
 detailed_placement
 check_placement -verbose
+drop_far_spare_flops 60
 
 # Repair setup
 estimate_parasitics -placement
