@@ -668,6 +668,18 @@ figures to the placeholder power of the kit's SRAM views, which overstates
 its macro power, so its logic power is taken as its total less its macro
 power. The target check holds that figure to the 10.0 mW budget.
 
+The top's logic power is held under release 1.1's 17.17 mW. SLVT logic leaks
+about nine times as much as LVT at SS, and repair leaves some 8,000 SLVT
+logic cells in the top. After routing, the top's finish stage moves each of
+them to LVT where the setup slack through the cell and its drivers stays over
+25 ps in the router's timing, most slack first, and takes back any swap that a
+later one pushed under that margin. The two thresholds share their layouts
+but for the implant layers, so no wire moves. Cells on paths into or out of a
+slice keep their threshold, because the slice port budgets bound the top's
+share of those paths and the top's own timing sees only whole paths through
+the slices' views. Clock cells, spare cells and held cells are left as they
+are.
+
 The top grid is fed as from the chip's bump array. For each rail a 16 um pad
 on M9 stands at every 50 um, and the straps under each pad are given to
 sign-off as feed points. The VSS pads are offset by 25 um to the east of the
@@ -1174,6 +1186,18 @@ limit covers legalization and the cells that the tree and repair add later.
 At the top, the strip's squares hold about 1,000 cells each, and the channel
 between the slice rows about 100, so the channel gets its modules from the
 coverage pass only.
+
+A module with no register within 60 um of its cells loses its two flops once
+the pool is legalized, after the first detailed placement. That takes the
+flops out of the modules between the slice rows, which hold repeaters and no
+register: a fix there has no register to join, and the tree builder gave their
+32 flops, 150 um or more from any other register, branches of their own. To
+balance those branches within its skew bound it padded the whole register
+tree, with 73 more ``BUFx12f`` than release 1.2's and a mean latency 24.8 ps
+longer, and the top's clock power rose from 4.68 mW to 5.55 mW (run
+indexer_019). The slice has registers near every module and keeps all its
+flops. ``make sizes`` and the floorplan check accept a module without flops
+only where no register lies within 60 um of its centre.
 
 A class must be built from spares within 60 um of the logic that it joins.
 Squares of 36 um put at least four modules within that reach of any cell of a

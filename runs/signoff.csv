@@ -1,27 +1,27 @@
 name,figure,value
-indexer,bench_query_cycles,908.0
-indexer,cell_area_um2,7139.95722
-indexer,core_area_um2,112334.35104
-indexer,die_area_um2,196212.74112
+indexer,bench_query_cycles,908
+indexer,cell_area_um2,7002.98
+indexer,core_area_um2,112334
+indexer,die_area_um2,196213
 indexer,excepted_endpoints,544
 indexer,exceptions,18
-indexer,hold_slack_ns,0.008551
+indexer,hold_slack_ns,0.008337
 indexer,max_delays_ns,0.889
 indexer,period_ns,0.889
-indexer,power_mw,274.18572252545425
-indexer,setup_slack_ns,0.090376
+indexer,power_mw,272.639
+indexer,setup_slack_ns,0.078316
 indexer,synth_cells,27156
 indexer,timed_endpoints,39848
-indexer,wire_length_um,682541.442
-slice,cell_area_um2,3594.64068
-slice,core_area_um2,18259.4088
-slice,die_area_um2,18848.4408
+indexer,wire_length_um,675539
+slice,cell_area_um2,3594.64
+slice,core_area_um2,18259.4
+slice,die_area_um2,18848.4
 slice,excepted_endpoints,0
 slice,exceptions,2
 slice,hold_slack_ns,0.00931
 slice,period_ns,0.889
-slice,power_mw,68.74562005756258
+slice,power_mw,68.7456
 slice,setup_slack_ns,0.052115
 slice,synth_cells,18447
 slice,timed_endpoints,17378
-slice,wire_length_um,192111.442
+slice,wire_length_um,192111
