@@ -910,7 +910,9 @@ slice's flow now keeps its outputs 40 ps past its mean clock arrival in its
 own hold repair (``flow/slice/output_hold.tcl``), while the SDC and sign-off
 keep the early budget of 0 ps. In flat run flat_008 (runs slice_011 and
 indexer_019) the top needs 1,857 hold buffers there, and the late ranges of
-the three groups begin at 579.2, 424.5 and 366.0 ps, within their budgets.
+the three groups begin at 579.2, 424.5 and 366.0 ps, within their budgets; in
+flat run flat_009 (runs slice_011 and indexer_020, release 1.3.1) at 538.2,
+380.0 and 286.3 ps.
 
 .. list-table:: Worst flat slack by instance, first run (flat_002), functional mode, setup at SS / hold at SS / hold at FF, in ps
    :header-rows: 1
@@ -1205,36 +1207,41 @@ busy region. The slice's class needs four modules (8 flops and 8 multiplexers
 at two a module). The top's needs sixteen (32 flops and 32 multiplexers),
 which its control logic finds along the western 440 um of the strip.
 
-.. list-table:: Pool in the layouts of runs slice_011 and indexer_019 (make sizes)
+.. list-table:: Pool in the layouts of runs slice_011 and indexer_020 (make sizes)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Slice
      - Top
-   * - modules
-     - 14
-     - 47
+   * - modules (without flops)
+     - 14 (0)
+     - 47 (16)
    * - spares (without ties)
      - 294
-     - 987
+     - 955
    * - share of the placed cells (at least 1%)
      - 1.24% of 23,631
-     - 2.14% of 46,184
+     - 2.12% of 45,094
    * - spare flops (at least 16 and 48)
      - 28
-     - 94
+     - 62
    * - farthest placed cell from a module (at most 50 um)
      - 35.9 um
-     - 44.8 um
+     - 45.0 um
+   * - nearest register to a module without flops (over 60 um)
+     - none without
+     - 146.4 um
    * - spare flops and AO22 multiplexers within 60 um of the class's logic (needed)
      - 28 and 28 (8 and 8)
-     - 52 and 53 (32 and 32)
+     - 54 and 54 (32 and 32)
 
 The top of run indexer_018 had 48 modules (1,008 spares, 96 flops, farthest
 cell 41.8 um) and 72 flops and 72 multiplexers within 60 um of its control
 logic. Run indexer_019 synthesized the top again against the slice of run
-slice_011, whose placement then differs, and it got one module fewer.
+slice_011, whose placement then differs, and it got one module fewer; its 47
+modules all held flops (987 spares, 94 flops). Run indexer_020 takes the flops
+out of the 16 modules between the slice rows.
 
 The floorplan check measures these figures on the placed slice, the placed
 top and the final top, and ``make sizes`` on both final layouts. Either fails
@@ -1296,14 +1303,14 @@ The estimate is about 24,000 cells for each slice and 12,000 for the top,
 about 204,000 placed cells in all with 96 SRAMs. Both levels came out larger,
 and the planned sizes below replace the estimate. The counts come from
 ``make sizes`` on the synthesis netlists and final layouts of runs slice_011
-and indexer_019 (both levels at commit ``7de34c3``), except where a table
-names release 1.2's runs slice_009 and indexer_017. A
+(commit ``7de34c3``) and indexer_020 (commit ``1935173``), except where a
+table names release 1.2's runs slice_009 and indexer_017. A
 placed cell is any standard cell except taps, fill and decap. Each cell is
 classed by its master, and otherwise by the name that synthesis, the tree
 builder, the flow's own clock steps or repair gave it. No cell was left
 unclassified.
 
-.. list-table:: Cells by class in the final layouts, runs slice_011 and indexer_019
+.. list-table:: Cells by class in the final layouts, runs slice_011 and indexer_020
    :header-rows: 1
 
    * - Class
@@ -1312,12 +1319,12 @@ unclassified.
      - Whole design (top and eight slices)
    * - logic
      - 13,055
-     - 17,613
-     - 122,053
+     - 17,686
+     - 122,126
    * - logic restructured by setup repair
      - 1,647
-     - 588
-     - 13,764
+     - 488
+     - 13,664
    * - flops
      - 3,986
      - 9,114
@@ -1332,36 +1339,36 @@ unclassified.
      - 399
    * - clock tree
      - 156
-     - 612
-     - 1,860
+     - 518
+     - 1,766
    * - repair buffers
      - 2,012
-     - 12,246
-     - 28,342
+     - 12,476
+     - 28,572
    * - hold buffers
      - 2,747
-     - 5,935
-     - 27,911
+     - 4,736
+     - 26,712
    * - placed cells
      - 23,673
-     - 46,247
-     - 235,631
+     - 45,157
+     - 234,541
    * - spares, with their ties (apart from the placed cells)
      - 308
-     - 1,034
-     - 3,498
+     - 1,002
+     - 3,466
    * - taps
      - 3,024
      - 2,722
      - 26,914
    * - fill
      - 13,175
-     - 26,593
-     - 131,993
+     - 26,015
+     - 131,415
    * - decap
      - 31,749
-     - 86,907
-     - 340,899
+     - 87,264
+     - 341,256
    * - SRAMs
      - 12
      - -
@@ -1371,9 +1378,9 @@ Release 1.2's layouts (runs slice_009 and indexer_017) had 23,474 placed
 cells in the slice, 45,368 at the top and 233,160 in all, with 2,417, 4,860
 and 24,196 hold buffers. The spare pool stands apart from these counts. The
 slice's hold buffers grew by 330, 200 of them at its output ports
-(``flow/slice/output_hold.tcl``, budget record); the top's grew by 1,075, on
-the slice outputs into the strip (1,857 against 1,154) and behind the top's
-ports (``runs/hold_classes_r13.txt``).
+(``flow/slice/output_hold.tcl``, budget record). Release 1.3's first top
+(run indexer_019) had 5,935 hold buffers and 46,247 placed cells; run
+indexer_020, with a shorter register tree, has 4,736 and 45,157.
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -1390,28 +1397,28 @@ ports (``runs/hold_classes_r13.txt``).
        2,747 hold buffers and 2,012 repair buffers come on top.
    * - top
      - about 12,000
-     - about 27,200 cells after synthesis, 46,200 placed and 1,034 spare
+     - about 27,200 cells after synthesis, 45,200 placed and 1,002 spare
        cells
      - The top holds 9,114 flops. The pivot chooser has 2,748 of them, 2,048
        in the sample store (128 samples of 16 bits). The decision unit has
        2,598: 1,032 in the result stores of the eight slices (33 count bits
        and two 48-bit range beats for each) and 1,566 in the pipelined count
        sum, bucket choice, range and refine stages. Repair buffers then add
-       12,246 cells and hold buffers 5,935.
+       12,476 cells and hold buffers 4,736.
    * - whole design
      - about 204,000
-     - about 236,000 placed cells (263,000 with taps), 3,498 spare cells
+     - about 235,000 placed cells (261,000 with taps), 3,466 spare cells
        and 96 SRAMs
-     - 1.16 times the estimate, mostly from the top
+     - 1.15 times the estimate, mostly from the top
 
 All 96 SRAMs are placed, 32 ``fakeram_256x64`` and 64 ``fakeram7_256x32``.
 Every slice stands in R0 and holds its banks in mirrored pairs, so 48 SRAMs
 are in R0 (16 ``fakeram_256x64`` and 32 ``fakeram7_256x32``) and 48 in MY in
 the die. ``make sizes`` also lists each SRAM with its position.
 
-The top grows from 27,156 standard cells after synthesis to 46,836 after
-global routing in run indexer_019, and the clock edit on the routed top
-leaves 46,247 (579 idle hold buffers and 10 clock cells fewer). The table
+The top grows from 27,156 standard cells after synthesis to 45,570 after
+global routing in run indexer_020, and the clock edit on the routed top
+leaves 45,157 (413 idle hold buffers fewer). The table
 below gives the same growth for release 1.2's run indexer_017, from 27,061
 cells to 45,723 after global routing and 45,368 after the clock edit (349
 idle hold buffers and 6 pads out).

@@ -94,3 +94,9 @@ slice,eco_slice_002,7de34c3,signoff,52.1,0.0,9.3,0,0,3594.6
 indexer,eco_indexer_002,7de34c3,signoff,89.1,0.0,8.6,0,0,7140.0
 indexer,release_004,15ba00d,signoff,90.4,0.0,8.6,0,0,7140.0
 slice,release_004,15ba00d,signoff,52.1,0.0,9.3,0,0,3594.6
+indexer,indexer_020_first,efb6455,final,25.1,0.0,3.5,,,
+indexer,indexer_020_first,efb6455,signoff,77.5,0.0,8.3,,,
+indexer,indexer_020,1935173,final,24.0,0.0,3.7,,0,
+indexer,indexer_020,1935173,signoff,78.3,0.0,8.3,0,0,7003.0
+indexer,release_005,fc534b7,signoff,78.3,0.0,8.3,0,0,7003.0
+slice,release_005,fc534b7,signoff,52.1,0.0,9.3,0,0,3594.6

@@ -14,23 +14,33 @@ Release 1.3 adds a pool of spare cells to the base layers of both levels,
 so that a functional fix can be made in the metal and via layers alone, and a
 metal-only ECO stage that rewires those spares (design plan, section Spare
 cells and ECOs; `eco/README.rst`). The slice carries 14 modules (294 spares,
-28 flops) and the top 47 (987 spares, 94 flops), and every placed cell lies
-within 44.8 um of a module. A trial change at each level took 14 spares, and
+28 flops) and the top 47 (955 spares, 62 flops), and every placed cell lies
+within 45.0 um of a module. A trial change at each level took 14 spares, and
 its own sign-off configuration passed every check that it ran, frozen base
 layers, equivalence with the trial's RTL, timing, DRC and LVS included
-(`runs/eco_slice_002.rst`, `runs/eco_indexer_002.rst`).
+(`runs/eco_slice_002.rst`, `runs/eco_indexer_003.rst`).
 
-Release 1.3 is commit `15ba00d`, tagged `v1.3` (`runs/release_004.rst`),
-with the layouts of runs slice_011 and indexer_019 (`runs/slice_011.rst`,
-`runs/indexer_019.rst`). A clean checkout ran `make signoff` with SIGNOFF
-PASS at both levels under `--release` and every project step passed, then
-`make handoff` and `make context-check`. Flat timing of both levels meets at
-every slice port of every instance and every top port (FLAT PASS, flat_008),
-and every slice port group lies within its fixed budget again. The indexer's
-timing views are written from flat timing and shipped with a context SDC of
-the indexer's boundary; every top port's slack through them lies within
-3.0 ps of flat timing, or is listed with its cause (`runs/context_002.rst`).
-`signoff/pending` is empty.
+Release 1.3.1 is commit `fc534b7`, tagged `v1.3.1` (`runs/release_005.rst`),
+with the layouts of runs slice_011 and indexer_020 (`runs/slice_011.rst`,
+`runs/indexer_020.rst`). It is release 1.3 with the top's logic power brought
+back under release 1.1's 17.17 mW (16.64 mW, against 18.19 mW in release
+1.3's commit `15ba00d`, tagged `v1.3`, `runs/release_004.rst`). A clean
+checkout ran `make signoff` with SIGNOFF PASS at both levels under
+`--release` and every project step passed, then `make handoff` and
+`make context-check`. Flat timing of both levels meets at every slice port of
+every instance and every top port (FLAT PASS), and every slice port group lies
+within its fixed budget. The indexer's timing views are written from flat
+timing and shipped with a context SDC of the indexer's boundary; every top
+port's slack through them lies within 10 ps of flat timing, or is listed with
+its cause (`runs/context_003.rst`). `signoff/pending` is empty.
+
+Release 1.3's top had put 32 spare flops between the slice rows, 146 to 192
+um from any register, and the tree builder padded the whole register tree to
+balance the branches that it gave them (73 more `BUFx12f`, clock power 5.55
+mW against 4.68 mW). Release 1.2, rebuilt from its tag, gave the figures to
+compare. Modules with no register within 60 um now hold no flops, and the
+top's finish stage moves SLVT logic cells to LVT where setup slack allows,
+leaving the cells on slice paths as they are (`flow/indexer/thresholds.tcl`).
 
 With the pool, the first slice carried no delay cells on its output paths,
 where release 1.2's slice had them without its SDC asking for them, and the
@@ -38,27 +48,27 @@ top's hold repair put 4,068 buffers on the slice outputs into the strip.
 That took the top's shares of `result_*`, `drain_*` and `stall` over their
 budgets (run indexer_018, flat_007). The slice's flow now holds those outputs
 40 ps past its mean clock in its own hold repair, while the SDC keeps the
-early budget of 0 ps (`flow/slice/output_hold.tcl`); the top then needs 1,857
-there.
+early budget of 0 ps (`flow/slice/output_hold.tcl`).
 
-Open in release 1.3:
+Open in release 1.3.1:
 
-- The top's logic power at SS is 18.19 mW, over release 1.1's 17.17 mW,
-  which release 1.2 met (17.00 mW). Most of the rise is clock power (+0.87 mW):
-  the tree grew by 37 buffers to reach the 94 spare flops, and its mean
-  latency rose by 24.8 ps. No change was tried for it in this release
-  (`runs/indexer_019.rst`).
 - The slice's clock skew is 36.7 ps against its 18.0 ps target (24.2 ps in
-  release 1.2), and the top's mean latency 462.1 ps against 400 ps (437.3 ps
+  release 1.2), and the top's mean latency 435.2 ps against 400 ps (437.3 ps
   in release 1.2). Both were missed in release 1.2 too.
-- DRC reads a sample of windows. Over the release run and two further seeds
-  at each level, all passing with no judged marker, 82 of the slice's 210
-  windows and 792 of the top's 2,016 were read; 128 and 1,224 are unchecked
-  (`runs/release_004.rst`).
+- DRC reads a sample of windows. On the slice, whose layout is release
+  1.3's, the release run and two further seeds read 82 of its 210 windows, all
+  passing with no judged marker; 128 are unchecked (`runs/release_004.rst`).
+  On the new top only the release run's 404 of 2,016 windows were read (pass,
+  no judged marker): two further seeds were started and stopped unfinished, so
+  1,612 windows are unchecked (`runs/release_005.rst`).
+- The threshold recovery spends setup slack that a later metal-only fix may
+  want: the top trial's patch read -34.6 ps in the flow's own report of its
+  layout, where sign-off read +78.3 ps (`runs/eco_indexer_003.rst`).
 
 Release 1.2 is commit `9226a0d`, tagged `v1.2` (`runs/release_003.rst`), with
-the layouts of runs slice_009 and indexer_017, and stays buildable from its
-tag. Release 1.1 is commit `6bd92f7`, tagged `v1.1` (`runs/release_002.rst`),
+the layouts of runs slice_009 and indexer_017. A clean clone of its tag
+built both levels to GDS again, and its top's power run gave release 1.2's
+figures (`runs/release_005.rst`). Release 1.1 is commit `6bd92f7`, tagged `v1.1` (`runs/release_002.rst`),
 and release 1.0 is commit `2cf4fc4`, tagged `v1.0` (`runs/release_001.rst`).
 
 The RTL is frozen at commit `b852365`. The slice's `result_*` budget was
@@ -70,41 +80,41 @@ configuration binds `result_*` first and gives every port budget its modes.
 
 Each figure names the commit of its sources and the run that measured it.
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run
-that decided something). Rows with the commit `15ba00d` come from the
-release run (`runs/release_004.rst`), which rebuilt the layouts of runs
-slice_011 and indexer_019 (commit `7de34c3`) to the same DEFs. Rows that
-name slice_009 or indexer_017 give release 1.2's figures for sources that did
-not change since, and were not measured again.
+that decided something). Rows with the commit `fc534b7` come from the
+release run of release 1.3.1 (`runs/release_005.rst`), which rebuilt the
+layouts of runs slice_011 (commit `7de34c3`) and indexer_020 (commit
+`1935173`) to the same DEFs, and flat run flat_009 is its flat-timing step.
+Rows that name slice_011 give figures of a slice that did not change since.
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | 15ba00d, top sign-off bench, run `+test=workload` |
+| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | fc534b7, top sign-off bench, run `+test=workload` |
 | query latency, south edge to every slice | at most 5 cycles | 4, or 5 when a decision takes the broadcast register | b852365, RTL assertion in every bench run |
 | select-pass turnaround | at most 8 cycles | 8 | b852365, RTL assertion in every bench run |
 | slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 23,673 placed, and 294 spares | 7de34c3, slice_011, `make sizes` |
-| top cells | about 12,000 | 27,156 after synthesis, 46,247 placed, and 987 spares | 7de34c3, indexer_019, `make sizes` |
-| whole design | about 204,000 cells, 96 SRAMs | 235,631 placed cells (1.16 times) without spares, 96 SRAMs placed | `make sizes` on slice_011 and indexer_019 |
-| hold buffers, whole design | at most 31,500 | 27,911 (slice 2,747 each, top 5,935) | `make sizes` on slice_011 and indexer_019 |
-| slice setup and hold, SS and FF, extracted | not negative | +52.1 ps, +9.3 ps | 15ba00d, release_004 |
-| top setup and hold, SS and FF, extracted | not negative | +90.4 ps, +8.6 ps | 15ba00d, release_004 |
-| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS) | flat_008, and the release run |
-| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | `result_*` 579.2 ps, `drain_*` 424.5 ps, `stall` 366.0 ps, others 257.5 to 357.7 ps | flat_008 |
-| slice clocks against the top's mean | within 10 ps at SS and FF | -2.8 to +7.5 ps at SS, -2.1 to +7.0 ps at FF | flat_008 |
-| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.7 ps, skew 36.7 ps (missed; 24.2 ps in release 1.2) | 15ba00d, release_004 |
-| top clock tree | mean latency at most 400 ps at SS | 462.1 ps (missed; 437.3 ps in release 1.2) | flat_008 |
-| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | 15ba00d, target check |
-| SLVT share | at most 25% of cells | slice 10.0%, top 19.7% | 15ba00d, target check |
+| top cells | about 12,000 | 27,156 after synthesis, 45,157 placed, and 955 spares | 1935173, indexer_020, `make sizes` |
+| whole design | about 204,000 cells, 96 SRAMs | 234,541 placed cells (1.15 times) without spares, 96 SRAMs placed | `make sizes` on slice_011 and indexer_020 |
+| hold buffers, whole design | at most 31,500 | 26,712 (slice 2,747 each, top 4,736) | `make sizes` on slice_011 and indexer_020 |
+| slice setup and hold, SS and FF, extracted | not negative | +52.1 ps, +9.3 ps | fc534b7, release_005 |
+| top setup and hold, SS and FF, extracted | not negative | +78.3 ps, +8.3 ps | fc534b7, release_005 |
+| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS), setup +78.2 ps, hold +8.3 ps | flat_009 |
+| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | `result_*` 538.2 ps, `drain_*` 380.0 ps, `stall` 286.3 ps, others 270.1 to 365.2 ps | flat_009 |
+| slice clocks against the top's mean | within 10 ps at SS and FF | -3.1 to +4.9 ps at SS, -7.9 to +4.3 ps at FF | flat_009 |
+| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.7 ps, skew 36.7 ps (missed; 24.2 ps in release 1.2) | fc534b7, release_005 |
+| top clock tree | mean latency at most 400 ps at SS | 435.2 ps (missed; 462.1 ps in release 1.3, 437.3 ps in release 1.2) | flat_009 |
+| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | fc534b7, target check |
+| SLVT share | at most 25% of cells | slice 10.0%, top 9.7% (19.7% in release 1.3) | fc534b7, target check |
 | channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | 4400364, floorplan check of the final top |
-| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.470%, top 2.078%, 2.549% in all | 15ba00d, release_004, target check |
-| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | 15ba00d, release_004 |
-| top logic power at SS | under release 1.1's 17.17 mW | 18.19 mW (274.19 mW less the slices' 256 mW), missed (17.00 mW in release 1.2) | 15ba00d, release_004 |
-| spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 987 (2.14%), 94 flops, 44.8 um | `make sizes` on slice_011 and indexer_019 |
+| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.470%, top 2.077%, 2.547% in all | fc534b7, release_005, target check |
+| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | fc534b7, release_005 |
+| top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | fc534b7, release_005 |
+| spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
 | metal-only ECO trials | sign-off passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted; top: 22 of 22 passed, 0 cells changed, 30 nets rerouted | eco_slice_002, eco_indexer_002 |
-| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3 layouts, within 3.0 ps, 42 rows listed with cause | context_002 |
-| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | 15ba00d, release_004 |
-| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 15ba00d, release_004 |
-| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | 15ba00d, release_004 |
-| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | 15ba00d, release_004 |
+| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause | context_003 |
+| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | fc534b7, release_005 |
+| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | fc534b7, release_005 |
+| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | fc534b7, release_005 |
+| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | fc534b7, release_005 |
 
 ## Using the repository
 
