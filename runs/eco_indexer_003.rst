@@ -44,7 +44,7 @@ report reads the top's setup about 50 ps worse than sign-off.
 Results
 -------
 
-The sign-off run left out only the function group. It took 164 min, 9,696 s
+The sign-off run left out only the function group. It took 163 min, 9,696 s
 of it in DRC, with the release run, two DRC draws and a second DRC run of the
 trial (stopped) on the machine:
 

@@ -100,3 +100,4 @@ indexer,indexer_020,1935173,final,24.0,0.0,3.7,,0,
 indexer,indexer_020,1935173,signoff,78.3,0.0,8.3,0,0,7003.0
 indexer,release_005,fc534b7,signoff,78.3,0.0,8.3,0,0,7003.0
 slice,release_005,fc534b7,signoff,52.1,0.0,9.3,0,0,3594.6
+indexer,eco_indexer_003,1935173,signoff,78.3,0.0,8.3,0,0,7003.0
