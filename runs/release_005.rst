@@ -94,12 +94,65 @@ The slice's layout is that of release 1.3, byte for byte in its DEF, so its
 two further draws (``runs/release_004.rst``: 82 of 210 windows read over the
 three runs, 128 unchecked) stand for it. The top's layout is new. Its release
 run drew the default 404 of 2,016 windows and passed with no judged marker.
-Two further draws on the development tree's top (``--only drc --seed 1`` and
-``--seed 2`` at ``-j 3``, each with its own ``--out``) were started beside
-the release run and the trial's sign-off, then stopped unfinished, at 137 and
-93 of their 404 windows, to leave the machine to the trial. They gave no
-verdict and are not counted. On the top of release 1.3.1, 404 windows were
-read and 1,612 are unchecked.
+Two first draws on the development tree's top (``--seed 1`` and ``--seed 2``
+at ``-j 3``) were stopped unfinished, at 137 and 93 of their 404 windows, to
+leave the machine to the trial; they gave no verdict and are not counted.
+
+Both draws were then run again to the end on the development tree, whose top
+DEF equals the release's byte for byte, each with its own ``--out`` and side
+by side (a CI dry run of 13 minutes shared the machine with them)::
+
+    signoff run signoff/indexer.toml --only drc --seed 1 -j 8 --out build/so_drc_indexer_s1
+    signoff run signoff/indexer.toml --only drc --seed 2 -j 4 --out build/so_drc_indexer_s2
+
+``scripts/drc_windows.py 559.872 350.46`` on the release run's folder and the
+two draws' folders counted the windows that each read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Seed
+     - Windows read
+     - Not read by an earlier row
+     - Verdict, markers judged
+     - Markers not judged (rules)
+     - Time
+   * - release run
+     - default
+     - 404 of 2,016
+     - 404
+     - pass, 0
+     - 410,076 (17)
+     - 3,941 s
+   * - ``build/so_drc_indexer_s1``
+     - 1
+     - 403
+     - 220
+     - pass, 0
+     - 407,052 (17)
+     - 4,109 s
+   * - ``build/so_drc_indexer_s2``
+     - 2
+     - 403
+     - 168
+     - pass, 0
+     - 409,785 (16)
+     - 7,120 s
+
+The first draw ended as follows, the second in the same words with its own
+figures (the list of checks not run is cut short here)::
+
+    PASS  drc          3 of 3 items passed, 4109 s
+            note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+            note: 407052 markers lie in 17 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL indexer (not signed off): 1 passed; not run: lock, design, ...
+
+Sign-off states 404 windows for each draw; the counting script places two of
+one draw's windows in one grid cell, so it counts 403. The markers that sign-off
+does not judge lie in rules that stock cells break too. Over the three runs,
+792 of the top's 2,016 windows were read, the same count as on release 1.3's
+top, and 1,224 windows were read by no run and are unchecked.
 
 Release 1.2 from its tag
 ------------------------
@@ -119,3 +172,24 @@ Failed attempts
 - The first build of the changed top (commit ``efb6455``) left three modules
   without flops beside registers, which the pool check, as since extended,
   fails (``runs/indexer_020.rst``).
+
+Timing views, one session a corner
+----------------------------------
+
+Each corner's timing view of both levels is written in a session that loads
+that corner alone (``flow/slice.mk``, ``scripts/handoff.mk``), since with
+several corners loaded a fast view can take the slow corner's
+clock-to-output and hide hold misses at the top. The views of this release
+were read for it: the first entry of the clock-to-output table of the
+slice's ``drain_valid`` is 293.3 ps in the slow view and 170.5 ps in the
+fast one, and of the indexer's ``apb_pready`` 177.0 ps and 103.8 ps.
+
+Open after this release
+-----------------------
+
+- DRC windows that no run read: 128 of the slice's 210 and 1,224 of the
+  top's 2,016, above.
+- The slice's clock skew (36.7 ps against 18.0 ps) and the top's mean clock
+  latency (435.2 ps against 400 ps), missed as in release 1.2.
+- The threshold recovery spends setup slack that a later metal-only fix may
+  want (``runs/eco_indexer_003.rst``).

@@ -58,9 +58,9 @@ Open in release 1.3.1:
 - DRC reads a sample of windows. On the slice, whose layout is release
   1.3's, the release run and two further seeds read 82 of its 210 windows, all
   passing with no judged marker; 128 are unchecked (`runs/release_004.rst`).
-  On the new top only the release run's 404 of 2,016 windows were read (pass,
-  no judged marker): two further seeds were started and stopped unfinished, so
-  1,612 windows are unchecked (`runs/release_005.rst`).
+  On the new top, the release run and two further seeds read 792 of its 2,016
+  windows, all passing with no judged marker; 1,224 are unchecked
+  (`runs/release_005.rst`).
 - The threshold recovery spends setup slack that a later metal-only fix may
   want: the top trial's patch read -34.6 ps in the flow's own report of its
   layout, where sign-off read +78.3 ps (`runs/eco_indexer_003.rst`).
