@@ -81,8 +81,11 @@ parasitics, slack, clocks, electrical, sdc, constrained and exceptions.
 
 The worst setup path of both is ``result_data[24]``, which the patch does not
 touch; the 4 fs between them lie in the rerouted neighbourhood. Flat timing
-was not run on the ECO layout: the trial changes only the slice's internal
-``stall`` logic, and the port ``stall`` is driven by the same register.
+was not run on the ECO layout in this run. It was run later, with the same
+ECO layout at all eight instances under the top of release 1.3.1 (flat run
+flat_010, ``runs/flat_010.rst``): FLAT PASS, setup +78.6 ps at SS and hold
++8.3 ps at FF, against +78.2 ps and +8.3 ps for the base (flat_009), with no
+slice port value moving by more than 1.1 ps and ``stall`` unchanged.
 
 Layers that changed
 -------------------

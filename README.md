@@ -109,7 +109,7 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | fc534b7, release_005 |
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | fc534b7, release_005 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
-| metal-only ECO trials | sign-off passes every item run, only metal changed | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted; top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 31 nets rerouted | eco_slice_002, eco_indexer_003 |
+| metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, and flat timing with the trial at all eight instances FLAT PASS (setup +78.6 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 31 nets rerouted | eco_slice_002, flat_010, eco_indexer_003 |
 | indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause | context_003 |
 | scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | fc534b7, release_005 |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | fc534b7, release_005 |
