@@ -15,19 +15,8 @@ proc instance_table {block} {
     }
     return $table
 }
-proc wire_table {block} {
-    set table [dict create]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set box [$wire getBBox]
-            dict set table [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $table
-}
 set base_instances [instance_table $block]
-set base_wires [wire_table $block]
+write_def $reports/eco_base.def
 
 # Read the patch
 set patch_cells {}
@@ -512,25 +501,61 @@ if {$faults} {
 }
 puts "eco: all [dict size $eco_instances] instances as in the base"
 
-# Count the nets whose wires changed
-set eco_wires [wire_table $block]
-set rerouted 0
-set others {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    set before [expr {[dict exists $base_wires $name] ? [dict get $base_wires $name] : ""}]
-    set after [expr {[dict exists $eco_wires $name] ? [dict get $eco_wires $name] : ""}]
-    if {$before eq $after} continue
-    incr rerouted
-    if {![dict exists $changed $net]} {
-        lappend others $name
-    }
-}
-puts "eco: $rerouted nets rerouted, [llength $others] of them with unchanged pins [lrange $others 0 9]"
-
 # Save the ECO layout and netlist
 report_stage eco_route $reports
 write_db $folder/eco.odb
 write_def $folder/eco.def
 write_verilog $folder/eco.v
+
+# Count the nets whose wiring changed, from the NETS sections of both DEFs
+# Every segment and via is compared, since a net that the router moves by a track can keep its length and box.
+proc def_nets {path} {
+    set nets [dict create]
+    set channel [open $path]
+    set inside 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        set line [string trim $line]
+        if {[string match "- *" $line]} {
+            set name [lindex [split $line] 1]
+            set record $line
+        } else {
+            append record " " $line
+        }
+        if {$name ne "" && [string index $line end] eq ";"} {
+            dict set nets $name $record
+            set name ""
+        }
+    }
+    close $channel
+    return $nets
+}
+proc def_pins {record} {
+    set plus [string first " + " $record]
+    set head [expr {$plus < 0 ? $record : [string range $record 0 $plus]}]
+    return [lsort [regexp -all -inline {\( [^)]* \)} $head]]
+}
+set base_nets [def_nets $reports/eco_base.def]
+set eco_nets [def_nets $folder/eco.def]
+set rerouted 0
+set others {}
+dict for {name record} $eco_nets {
+    set before [expr {[dict exists $base_nets $name] ? [dict get $base_nets $name] : ""}]
+    if {$before eq $record} continue
+    incr rerouted
+    if {$before ne "" && [def_pins $before] eq [def_pins $record]} {
+        lappend others $name
+    }
+}
+dict for {name record} $base_nets {
+    if {![dict exists $eco_nets $name]} {
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets rerouted, [llength $others] of them with unchanged pins [lrange $others 0 9]"
 puts "eco: done"
