@@ -46,8 +46,13 @@ patch, synthesizes the copy as the flow does (``synth/synth.v``, which
 sign-off proves the layout against), and takes the cone of every changed
 register back to the cut points (``cone.v``). It maps each cone onto the
 masters of the base's spare cells alone (``cone_spare.v``), writes the patch
-(``patch.txt``) and rewires the nearest free spares in the base. Only the nets
-whose pins changed are routed again. The results are ``eco.odb``, ``eco.def``,
+(``patch.txt``) and rewires the nearest free spares in the base. The wires of
+the nets whose pins changed are taken off and routed again. The router keeps
+the other wires but can move a neighbour's segment to make room, so the stage
+ends by comparing every net's wiring in the NETS sections of the base's DEF
+(``reports/eco_base.def``) and ``eco.def`` and prints the nets rerouted, with
+those whose pins did not change by name. Check that line before you hand the
+change on. The results are ``eco.odb``, ``eco.def``,
 ``eco.v``, ``eco.spef`` and ``eco.gds``, with the timing before and after in
 ``reports/eco_base_summary.txt`` and ``reports/eco_summary.txt``.
 

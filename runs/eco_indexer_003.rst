@@ -104,6 +104,20 @@ five modules used are among the other 16) and ``net18370``, whose pins did not c
 the router moved beside them. Their wiring lies on M1 to M7 and the vias V1
 to V6 (VIA12 to VIA67). M8 and M9 carry only the grid and did not change.
 
+The router moved one M3 segment of ``net18370`` by one track (108 nm), with a
+new M4 jog, beside a changed net. The stage's own count above ("28 nets
+rerouted, 0 of them with unchanged pins") compared each net's wire length and
+bounding box, which this move kept, so it missed that net. Commit ``9f69773``
+makes the stage compare the NETS sections of both DEFs segment by segment.
+The same ECO, made again with it (``make indexer-trial-eco THREADS=4``, 27 s
+for the stage, the same ``eco.def`` byte for byte), reads::
+
+    eco: 31 nets rerouted, 1 of them with unchanged pins net18370
+
+and the slice trial's (13 s) reads 26 and 0. The stage reroutes the changed
+nets and, at the top, one neighbour's segment as well. Holding every other
+net's wiring fixed while the router works is open.
+
 Not checked
 -----------
 
