@@ -193,3 +193,6 @@ Open after this release
   latency (435.2 ps against 400 ps), missed as in release 1.2.
 - The threshold recovery spends setup slack that a later metal-only fix may
   want (``runs/eco_indexer_003.rst``).
+- The ECO stage's router moved one segment of a neighbouring net at the top
+  (``runs/eco_indexer_003.rst``), where only the nets whose pins changed
+  should be routed again.

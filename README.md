@@ -61,6 +61,10 @@ Open in release 1.3.1:
   On the new top, the release run and two further seeds read 792 of its 2,016
   windows, all passing with no judged marker; 1,224 are unchecked
   (`runs/release_005.rst`).
+- The ECO stage reroutes the nets whose pins changed, but the router can
+  also move a neighbour: the top's trial moved one M3 segment of one such net
+  (`net18370`) by a track. The stage now names such nets; holding their
+  wiring fixed is open (`runs/eco_indexer_003.rst`).
 - The threshold recovery spends setup slack that a later metal-only fix may
   want: the top trial's patch read -34.6 ps in the flow's own report of its
   layout, where sign-off read +78.3 ps (`runs/eco_indexer_003.rst`).
