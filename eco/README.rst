@@ -47,12 +47,17 @@ sign-off proves the layout against), and takes the cone of every changed
 register back to the cut points (``cone.v``). It maps each cone onto the
 masters of the base's spare cells alone (``cone_spare.v``), writes the patch
 (``patch.txt``) and rewires the nearest free spares in the base. The wires of
-the nets whose pins changed are taken off and routed again. The router keeps
-the other wires but can move a neighbour's segment to make room, so the stage
-ends by comparing every net's wiring in the NETS sections of the base's DEF
-(``reports/eco_base.def``) and ``eco.def`` and prints the nets rerouted, with
-those whose pins did not change by name. Check that line before you hand the
-change on. The results are ``eco.odb``, ``eco.def``,
+the nets whose pins changed are taken off and routed again. Left to itself,
+the router moves a neighbour's segment to make room, so for the detailed
+route every other routed net is made a special net whose wiring the router
+takes as fixed. Each keeps its own wire aside and gets it back unchanged after
+the route. The clock trunks, whose non-default spacing special wiring can't
+carry, stay routed nets. The stage then checks the whole layout for markers
+and ends by comparing every net's wiring in the NETS sections of the base's
+DEF (``reports/eco_base.def``) and ``eco.def``. It prints the nets rerouted,
+with those whose pins did not change by name, and that count should be 0.
+Check that line before you hand the change on. The results are ``eco.odb``,
+``eco.def``,
 ``eco.v``, ``eco.spef`` and ``eco.gds``, with the timing before and after in
 ``reports/eco_base_summary.txt`` and ``reports/eco_summary.txt``.
 
@@ -103,7 +108,8 @@ The stage stops with an error, and writes no layout, where:
   whose clock tree comes from the new registers' clock port;
 - a net would have two drivers, or loads and no driver;
 - any instance is added, removed, moved or given another master;
-- router markers remain after three more detailed routes.
+- router markers remain after three more detailed routes, or the layout has
+  markers once the held nets have their wires back.
 
 New registers take spare scan flops of the same drive and threshold, with
 the scan input and enable left tied low, and keep the clock that the spare

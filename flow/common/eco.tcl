@@ -399,15 +399,63 @@ proc destroy_wires {nets} {
         }
     }
 }
+
+# Hold every other routed net as special wiring
+# Make each net whose pins did not change special for the detailed route, with its shapes copied as special
+# wiring, because the router moves routed neighbours and re-leads long wires whatever their wire type or
+# dont_touch. Its own wire is set aside and put back unchanged. Clock trunks keep their non-default spacing only
+# as routed nets, so they stay routed.
+proc hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            set x [expr {[$shape xMin] - [$box xMin]}]
+            set y [expr {[$shape yMin] - [$box yMin]}]
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::holds $net [list $wire $swire]
+}
+proc release_net {net} {
+    lassign [dict get $::holds $net] wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    dict unset ::holds $net
+}
+set holds [dict create]
+
 proc route_edit {} {
-    set result [flow_hook eco_route]
+    set result [flow_hook eco_global_route]
     if {$result eq ""} {
         destroy_wires [dict keys $::changed]
         global_route -end_incremental
-        detailed_route {*}$::eco_route_args
-        set result "by the detailed router"
+        set result "incremental"
     }
-    return $result
+    puts "eco: global route $result"
+    foreach net [$::block getNets] {
+        if {[dict exists $::changed $net] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            hold_net $net
+        }
+    }
+    puts "eco: [dict size $::holds] routed nets held as special wiring"
+    detailed_route {*}$::eco_route_args
+    return "by the detailed router"
 }
 
 # Route again where the router found a pin without access point
@@ -442,6 +490,9 @@ while {1} {
             error "eco: the router stopped on $pin, which has no net"
         }
         puts "eco: no access point at $pin, rerouting [$net getName] too"
+        if {[dict exists $holds $net]} {
+            release_net $net
+        }
         destroy_wires [list $net]
         dict set changed $net 1
     }
@@ -469,6 +520,21 @@ set markers [route_markers $drc_report]
 if {$markers} {
     error "eco: $markers router markers remain"
 }
+
+# Put back the held nets' own wires and check the whole layout
+set held_count [dict size $holds]
+foreach net [dict keys $holds] {
+    release_net $net
+}
+drt::check_drc -output_file $reports/eco_check.rpt
+set markers [route_markers $reports/eco_check.rpt]
+puts "eco: $held_count held nets put back, $markers markers on the whole layout"
+if {$markers} {
+    error "eco: $markers markers on the layout with the held nets put back"
+}
+
+# Extract the routed edit for its timing report
+flow_hook eco_extract
 
 # Put back each cell's placement status and the hold on the spares
 dict for {inst status} $statuses {
