@@ -115,8 +115,9 @@ for the stage, the same ``eco.def`` byte for byte), reads::
     eco: 31 nets rerouted, 1 of them with unchanged pins net18370
 
 and the slice trial's (13 s) reads 26 and 0. The stage reroutes the changed
-nets and, at the top, one neighbour's segment as well. Holding every other
-net's wiring fixed while the router works is open.
+nets and, at the top, one neighbour's segment as well. Commit ``8d2ffef``
+holds every other routed net fixed while the router works
+(``runs/eco_indexer_004.rst``).
 
 Not checked
 -----------

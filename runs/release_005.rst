@@ -195,4 +195,5 @@ Open after this release
   want (``runs/eco_indexer_003.rst``).
 - The ECO stage's router moved one segment of a neighbouring net at the top
   (``runs/eco_indexer_003.rst``), where only the nets whose pins changed
-  should be routed again.
+  should be routed again. Commit ``8d2ffef``, after this release, holds the
+  other nets (runs eco_slice_003 and eco_indexer_004).

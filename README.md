@@ -18,7 +18,8 @@ cells and ECOs; `eco/README.rst`). The slice carries 14 modules (294 spares,
 within 45.0 um of a module. A trial change at each level took 14 spares, and
 its own sign-off configuration passed every check that it ran, frozen base
 layers, equivalence with the trial's RTL, timing, DRC and LVS included
-(`runs/eco_slice_002.rst`, `runs/eco_indexer_003.rst`).
+(`runs/eco_slice_003.rst`, `runs/eco_indexer_004.rst`, with the stage that
+holds the other nets fixed).
 
 Release 1.3.1 is commit `fc534b7`, tagged `v1.3.1` (`runs/release_005.rst`),
 with the layouts of runs slice_011 and indexer_020 (`runs/slice_011.rst`,
@@ -61,10 +62,12 @@ Open in release 1.3.1:
   On the new top, the release run and two further seeds read 792 of its 2,016
   windows, all passing with no judged marker; 1,224 are unchecked
   (`runs/release_005.rst`).
-- The ECO stage reroutes the nets whose pins changed, but the router can
-  also move a neighbour: the top's trial moved one M3 segment of one such net
-  (`net18370`) by a track. The stage now names such nets; holding their
-  wiring fixed is open (`runs/eco_indexer_003.rst`).
+- The ECO stage of release 1.3.1 let the router move a neighbour at the top
+  (one M3 segment of `net18370`, `runs/eco_indexer_003.rst`). Commit
+  `8d2ffef` holds every other routed net fixed during the route, and both
+  trials then rerouted only the nets whose pins changed, with every check of
+  their sign-off runs passed (`runs/eco_slice_003.rst`,
+  `runs/eco_indexer_004.rst`). No release run holds that stage yet.
 - The threshold recovery spends setup slack that a later metal-only fix may
   want: the top trial's patch read -34.6 ps in the flow's own report of its
   layout, where sign-off read +78.3 ps (`runs/eco_indexer_003.rst`).
@@ -113,7 +116,7 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | fc534b7, release_005 |
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | fc534b7, release_005 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
-| metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, and flat timing with the trial at all eight instances FLAT PASS (setup +78.6 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 31 nets rerouted | eco_slice_002, flat_010, eco_indexer_003 |
+| metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004 |
 | indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause | context_003 |
 | scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | fc534b7, release_005 |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | fc534b7, release_005 |
