@@ -40,6 +40,27 @@ endef
 flat-timing:
 	$(flat_sessions)
 
+# Full clock paths to chosen top ports in flat timing, one mode and corner
+# A probe that judges nothing: it shows the clock paths and the reconvergence
+# credit behind a value of the flat timing check.
+FLAT_PATHS_MODE ?= shift
+FLAT_PATHS_CORNER ?= FF
+FLAT_PATHS_CHECK ?= hold
+FLAT_PATHS_PORTS ?= scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+FLAT_PATHS_BUILD ?= $(CHECKS_BUILD)/flat_paths
+flat-paths:
+	rm -rf $(abspath $(FLAT_PATHS_BUILD))
+	mkdir -p $(abspath $(FLAT_PATHS_BUILD))
+	cd $(abspath $(FLAT_PATHS_BUILD)) && ROOT=$(ROOT) FLAT_MODE=$(FLAT_PATHS_MODE) FLAT_CORNER=$(FLAT_PATHS_CORNER) \
+		FLAT_CHECK=$(FLAT_PATHS_CHECK) FLAT_PORTS="$(FLAT_PATHS_PORTS)" \
+		FLAT_SDC=$(ROOT)/constraints/indexer_$(FLAT_PATHS_MODE).sdc \
+		FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
+		FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_PARASITICS))/$(FLAT_PATHS_CORNER).spef \
+		FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_PARASITICS))/$(FLAT_PATHS_CORNER).spef \
+		$(PNR_RUN) $(ROOT)/scripts/flat_paths.tcl > $(abspath $(FLAT_PATHS_BUILD))/paths.log 2>&1 \
+		|| { tail -3 $(abspath $(FLAT_PATHS_BUILD))/paths.log; exit 1; }
+	@grep -c '^flat paths: to ' $(abspath $(FLAT_PATHS_BUILD))/paths.log
+
 # Flat timing before the top is routed, with the top's wires estimated from a placed or globally routed database
 FLAT_TOP_STAGE ?= global_route
 FLAT_TOP_ESTIMATE ?= $(if $(filter global_route,$(FLAT_TOP_STAGE)),global_routing,placement)
@@ -96,7 +117,7 @@ reset-sim: reset-sim-rtl reset-sim-netlist
 # Every check above; run with -k to see them all
 checks: check-targets indexer-final-check reset-sim flat-timing
 
-.PHONY: flat-timing flat-timing-estimated check-targets indexer-final-check reset-sim reset-sim-rtl reset-sim-netlist checks
+.PHONY: flat-timing flat-paths flat-timing-estimated check-targets indexer-final-check reset-sim reset-sim-rtl reset-sim-netlist checks
 
 # Cells of both levels by class, from synthesis to the final layouts, and the
 # hold buffers of the layouts by the endpoint that each protects
