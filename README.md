@@ -21,6 +21,17 @@ layers, equivalence with the trial's RTL, timing, DRC and LVS included
 (`runs/eco_slice_003.rst`, `runs/eco_indexer_004.rst`, with the stage that
 holds the other nets fixed).
 
+Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
+It is release 1.3.1 with the ECO stage that holds every other routed net
+fixed while the router works, so that both trials reroute only the nets
+whose pins changed. A clean checkout ran `make signoff` with SIGNOFF PASS at
+both levels under `--release` and every project step passed, then
+`make handoff` (HANDOFF PASS) and `make context-check` (CONTEXT PASS). It
+rebuilt the layouts of release 1.3.1 to the same DEFs and the two trial
+layouts to the DEFs and netlists that their sign-off runs passed, and its
+sign-off figures, flat timing (flat run flat_012) and context rows equal
+release 1.3.1's.
+
 Release 1.3.1 is commit `fc534b7`, tagged `v1.3.1` (`runs/release_005.rst`),
 with the layouts of runs slice_011 and indexer_020 (`runs/slice_011.rst`,
 `runs/indexer_020.rst`). It is release 1.3 with the top's logic power brought
@@ -51,26 +62,20 @@ budgets (run indexer_018, flat_007). The slice's flow now holds those outputs
 40 ps past its mean clock in its own hold repair, while the SDC keeps the
 early budget of 0 ps (`flow/slice/output_hold.tcl`).
 
-Open in release 1.3.1:
+Open in release 1.3.2:
 
 - The slice's clock skew is 36.7 ps against its 18.0 ps target (24.2 ps in
   release 1.2), and the top's mean latency 435.2 ps against 400 ps (437.3 ps
   in release 1.2). Both were missed in release 1.2 too.
-- DRC reads a sample of windows. On the slice, whose layout is release
-  1.3's, the release run and two further seeds read 82 of its 210 windows, all
-  passing with no judged marker; 128 are unchecked (`runs/release_004.rst`).
-  On the new top, the release run and two further seeds read 792 of its 2,016
-  windows, all passing with no judged marker; 1,224 are unchecked
-  (`runs/release_005.rst`).
-- The ECO stage of release 1.3.1 let the router move a neighbour at the top
-  (one M3 segment of `net18370`, `runs/eco_indexer_003.rst`). Commit
-  `8d2ffef` holds every other routed net fixed during the route, and both
-  trials then rerouted only the nets whose pins changed, with every check of
-  their sign-off runs passed (`runs/eco_slice_003.rst`,
-  `runs/eco_indexer_004.rst`). No release run holds that stage yet.
+- DRC reads a sample of windows. On the slice, the release run and six
+  further seeds read 105 of its 210 windows, all passing with no judged
+  marker; 105 are unchecked (`runs/release_006.rst`). On the top, the release
+  run and two further seeds read 792 of its 2,016 windows, all passing with no
+  judged marker; 1,224 are unchecked (`runs/release_005.rst`; the layout is
+  unchanged since).
 - The threshold recovery spends setup slack that a later metal-only fix may
-  want: the top trial's patch read -34.6 ps in the flow's own report of its
-  layout, where sign-off read +78.3 ps (`runs/eco_indexer_003.rst`).
+  want: the top trial's patch reads -42.2 ps in the flow's own report of its
+  layout, where sign-off reads +80.2 ps (`runs/eco_indexer_004.rst`).
 
 Release 1.2 is commit `9226a0d`, tagged `v1.2` (`runs/release_003.rst`), with
 the layouts of runs slice_009 and indexer_017. A clean clone of its tag
@@ -87,41 +92,42 @@ configuration binds `result_*` first and gives every port budget its modes.
 
 Each figure names the commit of its sources and the run that measured it.
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run
-that decided something). Rows with the commit `fc534b7` come from the
-release run of release 1.3.1 (`runs/release_005.rst`), which rebuilt the
+that decided something). Rows with the commit `8296f4d` come from the
+release run of release 1.3.2 (`runs/release_006.rst`), which rebuilt the
 layouts of runs slice_011 (commit `7de34c3`) and indexer_020 (commit
-`1935173`) to the same DEFs, and flat run flat_009 is its flat-timing step.
+`1935173`) to the same DEFs, and flat run flat_012 is its flat-timing step
+(its port table equals that of flat run flat_009, release 1.3.1's).
 Rows that name slice_011 give figures of a slice that did not change since.
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | fc534b7, top sign-off bench, run `+test=workload` |
+| query with k = 2,048, sustained workload | at most 1,200 cycles | 908 cycles | 8296f4d, top sign-off bench, run `+test=workload` |
 | query latency, south edge to every slice | at most 5 cycles | 4, or 5 when a decision takes the broadcast register | b852365, RTL assertion in every bench run |
 | select-pass turnaround | at most 8 cycles | 8 | b852365, RTL assertion in every bench run |
 | slice cells at LANES = 4 | about 24,000 | 18,447 after synthesis, 23,673 placed, and 294 spares | 7de34c3, slice_011, `make sizes` |
 | top cells | about 12,000 | 27,156 after synthesis, 45,157 placed, and 955 spares | 1935173, indexer_020, `make sizes` |
 | whole design | about 204,000 cells, 96 SRAMs | 234,541 placed cells (1.15 times) without spares, 96 SRAMs placed | `make sizes` on slice_011 and indexer_020 |
 | hold buffers, whole design | at most 31,500 | 26,712 (slice 2,747 each, top 4,736) | `make sizes` on slice_011 and indexer_020 |
-| slice setup and hold, SS and FF, extracted | not negative | +52.1 ps, +9.3 ps | fc534b7, release_005 |
-| top setup and hold, SS and FF, extracted | not negative | +78.3 ps, +8.3 ps | fc534b7, release_005 |
-| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS), setup +78.2 ps, hold +8.3 ps | flat_009 |
-| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | `result_*` 538.2 ps, `drain_*` 380.0 ps, `stall` 286.3 ps, others 270.1 to 365.2 ps | flat_009 |
-| slice clocks against the top's mean | within 10 ps at SS and FF | -3.1 to +4.9 ps at SS, -7.9 to +4.3 ps at FF | flat_009 |
-| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.7 ps, skew 36.7 ps (missed; 24.2 ps in release 1.2) | fc534b7, release_005 |
-| top clock tree | mean latency at most 400 ps at SS | 435.2 ps (missed; 462.1 ps in release 1.3, 437.3 ps in release 1.2) | flat_009 |
-| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | fc534b7, target check |
-| SLVT share | at most 25% of cells | slice 10.0%, top 9.7% (19.7% in release 1.3) | fc534b7, target check |
+| slice setup and hold, SS and FF, extracted | not negative | +52.1 ps, +9.3 ps | 8296f4d, release_006 |
+| top setup and hold, SS and FF, extracted | not negative | +78.3 ps, +8.3 ps | 8296f4d, release_006 |
+| flat timing at all eight instances | met | every slice port and every top port met in both modes (FLAT PASS), setup +78.2 ps, hold +8.3 ps | flat_012 |
+| top's share of each slice port group | `result_*` 610 ps, others 444.5 ps | `result_*` 538.2 ps, `drain_*` 380.0 ps, `stall` 286.3 ps, others 270.1 to 365.2 ps | flat_012 |
+| slice clocks against the top's mean | within 10 ps at SS and FF | -3.1 to +4.9 ps at SS, -7.9 to +4.3 ps at FF | flat_012 |
+| slice clock tree | mean latency at most 170 ps at SS, skew 18.0 ps or less | 162.7 ps, skew 36.7 ps (missed; 24.2 ps in release 1.2) | 8296f4d, release_006 |
+| top clock tree | mean latency at most 400 ps at SS | 435.2 ps (missed; 462.1 ps in release 1.3, 437.3 ps in release 1.2) | flat_012 |
+| slice utilization | 53% | 50.9% (cells with taps, tree, hold buffers and spares, plus macros), of which the spares take 0.3 points | 8296f4d, target check |
+| SLVT share | at most 25% of cells | slice 10.0%, top 9.7% (19.7% in release 1.3) | 8296f4d, target check |
 | channels between slices | at most 10 um | 9.612 um (columns), 9.720 um (rows) | 4400364, floorplan check of the final top |
-| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.470%, top 2.077%, 2.547% in all | fc534b7, release_005, target check |
-| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | fc534b7, release_005 |
-| top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | fc534b7, release_005 |
+| static IR drop at SS | 0.5% slice, 2.5% top, 3% in all | slice 0.470%, top 2.077%, 2.547% in all | 8296f4d, release_006, target check |
+| slice logic power at SS | at most 10.0 mW, and under release 1.1's 8.99 mW | 8.66 mW (68.75 mW less 60.09 mW in macros); clock tree 1.79 mW | 8296f4d, release_006 |
+| top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | 8296f4d, release_006 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
-| metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004 |
-| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause | context_003 |
-| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | fc534b7, release_005 |
-| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | fc534b7, release_005 |
-| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | fc534b7, release_005 |
-| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | fc534b7, release_005 |
+| metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004; both trial layouts rebuilt to the same DEFs and netlists in 8296f4d, release_006 |
+| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause; the same rows in release 1.3.2 | context_003, 8296f4d release_006 |
+| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | 8296f4d, release_006 |
+| mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 8296f4d, release_006 |
+| code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | 8296f4d, release_006 |
+| equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | 8296f4d, release_006 |
 
 ## Using the repository
 
