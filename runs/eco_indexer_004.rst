@@ -102,5 +102,6 @@ Not checked
 
 The function group was left out, as in eco_indexer_003. The trial is in the
 top's control logic, so flat timing was not run on it. The release run of
-release 1.3.1 built the trial with the former stage; no release run holds the
-new one yet.
+release 1.3.1 built the trial with the former stage. The release run of
+release 1.3.2 (``runs/release_006.rst``) built it with this stage, to the
+same ``eco.def`` and ``eco.v`` as this run signed off.
