@@ -62,6 +62,25 @@ budgets (run indexer_018, flat_007). The slice's flow now holds those outputs
 40 ps past its mean clock in its own hold repair, while the SDC keeps the
 early budget of 0 ps (`flow/slice/output_hold.tcl`).
 
+Closed in release 1.3, by finding of the review of release 1.2 and by item:
+
+- F1, the slice's port budgets: `signoff/slice.toml` binds `result_*` first
+  and names every port budget's modes, and the slice's sign-off reads the
+  budget record's 610 ps (commit `800093d`, `runs/slice_010.rst`).
+- F2, paths in run files: `make sizes` names layouts from the repository
+  root, and the two hold-class tables carry corrected headers that say so
+  (commit `05f7645`).
+- F3, exceptions left out of the views: `make handoff` ships a context SDC of
+  the indexer's boundary beside the views, and `make context-check` passes
+  within 10 ps of flat timing at every top port but the listed rows, and
+  fails on a bad input (`runs/context_001.rst` to `runs/context_003.rst`).
+- F4, DRC coverage: two further draws at each level, each with its own
+  output folder, with the windows read and unchecked counted
+  (`runs/release_005.rst`, `runs/release_006.rst`).
+- The spare pool at both levels (`make sizes`, the row below), and the
+  metal-only ECO stage with its trial at each level
+  (`runs/eco_slice_003.rst`, `runs/eco_indexer_004.rst`).
+
 Open in release 1.3.2:
 
 - The slice's clock skew is 36.7 ps against its 18.0 ps target (24.2 ps in
