@@ -170,6 +170,8 @@ is specific to those tools. The ASAP7 kit is read where it is installed
 | `make sizes` | cells of both final layouts by class, their hold buffers by the endpoint that each protects, and the SRAMs placed |
 | `make handoff` | the hand-off views of both levels, with a manifest, into `build/handoff` |
 | `make slice-scan-shift`, `make indexer-scan-shift` | shift through every chain of the final netlists |
+| `make flat-paths` | a probe that judges nothing: the worst path to chosen top ports in flat timing with both clock paths expanded (`FLAT_PATHS_PORTS`, `_MODE`, `_CORNER`, `_CHECK`) |
+| `python3 scripts/gds_compare.py A B` | passes when two GDS files differ at most in their header dates |
 
 `build/` holds every result. It can be a link to a folder elsewhere.
 
