@@ -4,6 +4,7 @@ import glob
 import math
 import os
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 import klayout.db as kdb
 
@@ -41,9 +42,13 @@ def main():
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     total = columns * rows
+    folders = sys.argv[3:]
+    # Each folder is read in a process of its own; the union is taken in the given order
+    with ProcessPoolExecutor(max_workers=min(len(folders), os.cpu_count() or 1)) as pool:
+        found = list(pool.map(windows_of, folders, [columns] * len(folders), [rows] * len(folders),
+                              [width] * len(folders), [height] * len(folders)))
     union = set()
-    for folder in sys.argv[3:]:
-        cells = windows_of(folder, columns, rows, width, height)
+    for folder, cells in zip(folders, found):
         new = cells - union
         union |= cells
         print(f"drc windows: {os.path.basename(folder.rstrip('/'))} read {len(cells)}, "
