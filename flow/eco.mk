@@ -156,4 +156,12 @@ $(INDEXER_TRIAL)/eco.gds: $(INDEXER_TRIAL)/eco.def
 
 indexer-trial-eco: $(INDEXER_TRIAL)/eco.gds
 
-.PHONY: indexer-trial-eco
+# The top trial's patch paths as the flow times them and by the tables alone
+# A probe that judges nothing (flow/indexer/eco_paths.tcl).
+ECO_PATHS_FROM ?= u_bridge.stall_sum[3]$$_DFF_P_/CLK
+indexer-trial-eco-paths: $(INDEXER_TRIAL)/eco.gds
+	cd $(INDEXER_TRIAL) && $(INDEXER_TRIAL_ENV) PNR_HOOKS=$(ROOT)/tools/probe_hooks.tcl ECO_PATHS_FROM='$(ECO_PATHS_FROM)' \
+		$(PNR_RUN) $(ROOT)/flow/indexer/eco_paths.tcl > eco_paths.log 2>&1 || { tail -20 eco_paths.log; exit 1; }
+	@grep '^eco paths: .*slack' $(INDEXER_TRIAL)/eco_paths.log
+
+.PHONY: indexer-trial-eco indexer-trial-eco-paths

@@ -90,6 +90,37 @@ more M4 in place of M6, its load rose from 14.4 to 14.9 fF and the register's
 delay at SS from 243.7 to 250.8 ps. Sign-off reads the top about 50 ps better
 than the flow's report, and that path is not its worst.
 
+``make indexer-trial-eco-paths`` (``flow/indexer/eco_paths.tcl``, a probe
+that judges nothing) then read the ECO layout and its SPEF as the flow's
+report does, and again after ending the place-and-route tool's own
+allowances for sign-off, which the database keeps (``tools/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of the same layout and SPEF
+     - From ``u_bridge.stall_sum[3]``
+     - Register delay at SS
+     - Worst setup slack
+   * - the flow's timing, as its report
+     - -42.2 ps
+     - 250.8 ps
+     - -42.2 ps
+   * - the libraries' tables alone
+     - +129.6 ps
+     - 130.4 ps
+     - +80.9 ps
+   * - sign-off (this run)
+     - over +82.1 ps (its worst at ``u_bridge.stall_count[30]`` starts at ``stall_sum[0]``)
+     - not read
+     - +80.2 ps
+
+The load (14.9 fF) and the output slew (147.1 ps) are the same in both
+readings; the allowances double the register's delay into the long wire. By
+the tables alone the flow's reading of the worst setup slack lies 0.7 ps
+from sign-off's, so the negative figure comes from the flow's allowances and
+not from the layout.
+
 Layers that changed
 -------------------
 

@@ -181,5 +181,6 @@ Open after this release
 - The slice's clock skew (36.7 ps against 18.0 ps) and the top's mean clock
   latency (435.2 ps against 400 ps), missed as in release 1.2.
 - The threshold recovery spends setup slack that a later metal-only fix may
-  want: the flow's own report of the top trial reads -42.2 ps where sign-off
-  reads +80.2 ps (``runs/eco_indexer_004.rst``).
+  want. The flow's own report of the top trial reads -42.2 ps where sign-off
+  reads +80.2 ps; by the libraries' tables alone the flow reads +80.9 ps
+  (``runs/eco_indexer_004.rst``).

@@ -93,8 +93,12 @@ Open in release 1.3.2:
   judged marker; 1,224 are unchecked (`runs/release_005.rst`; the layout is
   unchanged since).
 - The threshold recovery spends setup slack that a later metal-only fix may
-  want: the top trial's patch reads -42.2 ps in the flow's own report of its
-  layout, where sign-off reads +80.2 ps (`runs/eco_indexer_004.rst`).
+  want. The flow's own report of an ECO layout reads a long patch net far
+  worse than sign-off does: the top trial's patch path reads -42.2 ps there,
+  +129.6 ps by the libraries' tables alone on the same SPEF, and sign-off
+  reads the layout at +80.2 ps (`runs/eco_indexer_004.rst`,
+  `make indexer-trial-eco-paths`). ECO layouts are judged by their sign-off
+  run.
 
 Release 1.2 is commit `9226a0d`, tagged `v1.2` (`runs/release_003.rst`), with
 the layouts of runs slice_009 and indexer_017. A clean clone of its tag
@@ -170,6 +174,7 @@ is specific to those tools. The ASAP7 kit is read where it is installed
 | `make sizes` | cells of both final layouts by class, their hold buffers by the endpoint that each protects, and the SRAMs placed |
 | `make handoff` | the hand-off views of both levels, with a manifest, into `build/handoff` |
 | `make slice-scan-shift`, `make indexer-scan-shift` | shift through every chain of the final netlists |
+| `make indexer-trial-eco-paths` | a probe that judges nothing: the top trial's patch paths as the flow times them and by the libraries' tables alone |
 | `make flat-paths` | a probe that judges nothing: the worst path to chosen top ports in flat timing with both clock paths expanded (`FLAT_PATHS_PORTS`, `_MODE`, `_CORNER`, `_CHECK`) |
 | `python3 scripts/gds_compare.py A B` | passes when two GDS files differ at most in their header dates |
 
