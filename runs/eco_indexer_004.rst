@@ -111,7 +111,7 @@ allowances for sign-off, which the database keeps (``tools/README.rst``):
      - 130.4 ps
      - +80.9 ps
    * - sign-off (this run)
-     - over +82.1 ps (its worst at ``u_bridge.stall_count[30]`` starts at ``stall_sum[0]``)
+     - not less than +82.1 ps to ``u_bridge.stall_count[30]``, whose worst path in sign-off starts at ``stall_sum[0]``
      - not read
      - +80.2 ps
 
