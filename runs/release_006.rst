@@ -94,7 +94,7 @@ Both layouts are those of release 1.3.1, byte for byte in their DEFs, and the
 release run's DRC read the same default windows as before (404 of the top's
 2,016, 42 of the slice's 210), all passing with no judged marker. The top's
 two further draws (``--seed 1`` and ``--seed 2``, ``runs/release_005.rst``)
-stand: 792 of 2,016 windows read over the three runs, 1,224 unchecked.
+stand: 792 of 2,016 windows read over the three runs.
 
 The slice's draws of release 1.3 had left no window layouts to count from,
 so seeds 1 and 2 were drawn again on the development tree's slice, and four
@@ -173,11 +173,70 @@ seven runs, 105 of the slice's 210 windows were read, and 105 were read by no
 run and are unchecked. Later seeds added few new windows (3 to 9 each), so
 more draws were not run; how sign-off chooses its windows was not read.
 
+Two more top draws, ``--seed 3`` and ``--seed 4``, ran to the end on the
+development tree's top (whose DEF equals the release's), side by side at
+``-j 4``, each with its own ``--out``, after the release run::
+
+    signoff run signoff/indexer.toml --only drc --seed N -j 4 --out build/so_drc_indexer_sN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Seed
+     - Windows read
+     - Not read by an earlier row
+     - Verdict, markers judged
+     - Markers not judged (rules)
+     - Time
+   * - release run (this release)
+     - default
+     - 404 of 2,016
+     - 404
+     - pass, 0
+     - 410,076 (17)
+     - 4,380 s
+   * - ``build/so_drc_indexer_s1`` (release 1.3.1)
+     - 1
+     - 403
+     - 220
+     - pass, 0
+     - 407,052 (17)
+     - 4,109 s
+   * - ``build/so_drc_indexer_s2`` (release 1.3.1)
+     - 2
+     - 403
+     - 168
+     - pass, 0
+     - 409,785 (16)
+     - 7,120 s
+   * - ``build/so_drc_indexer_s3``
+     - 3
+     - 404
+     - 127
+     - pass, 0
+     - 410,836 (17)
+     - 8,057 s
+   * - ``build/so_drc_indexer_s4``
+     - 4
+     - 404
+     - 117
+     - pass, 0
+     - 412,671 (16)
+     - 8,047 s
+
+The two new draws shared the machine with two probes and a CI dry run for
+part of their time. ``scripts/drc_windows.py 559.872 350.46`` on the five
+folders, in the order above, counts 1,036 of the top's 2,016 windows read;
+980 were read by no run and are unchecked. Sign-off states 404 windows for
+each draw; for seeds 1 and 2 the script places two windows in one grid cell
+and counts 403 (``runs/release_005.rst``).
+
 Open after this release
 -----------------------
 
-- DRC windows that no run read: 105 of the slice's 210 and 1,224 of the
-  top's 2,016, above.
+- DRC windows that no run read: 105 of the slice's 210 and 980 of the top's
+  2,016, above.
 - The slice's clock skew (36.7 ps against 18.0 ps) and the top's mean clock
   latency (435.2 ps against 400 ps), missed as in release 1.2.
 - The threshold recovery spends setup slack that a later metal-only fix may

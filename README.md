@@ -88,10 +88,10 @@ Open in release 1.3.2:
   in release 1.2). Both were missed in release 1.2 too.
 - DRC reads a sample of windows. On the slice, the release run and six
   further seeds read 105 of its 210 windows, all passing with no judged
-  marker; 105 are unchecked (`runs/release_006.rst`). On the top, the release
-  run and two further seeds read 792 of its 2,016 windows, all passing with no
-  judged marker; 1,224 are unchecked (`runs/release_005.rst`; the layout is
-  unchanged since).
+  marker; 105 are unchecked. On the top, the release run and four further
+  seeds read 1,036 of its 2,016 windows, all passing with no judged marker;
+  980 are unchecked (`runs/release_005.rst`, `runs/release_006.rst`; the
+  layout is unchanged since release 1.3.1).
 - The threshold recovery spends setup slack that a later metal-only fix may
   want. The flow's own report of an ECO layout reads a long patch net far
   worse than sign-off does: the top trial's patch path reads -42.2 ps there,
