@@ -155,7 +155,9 @@ Indexer ports
      - 18
      - scan chain outputs
 
-Every input is registered before any logic. Every output comes from a flop,
+Every input is registered before any logic, except that in the ECO revision
+``apb_paddr[11:2]`` passes the decode of offset 0x01C on its way into the APB
+block's address register. Every output comes from a flop,
 except that ``query_ready``, ``key_ready`` and ``index_valid`` also pass a gate
 with the raw reset of their domain. ``index_ready`` is registered on entry, so
 the index output has a skid buffer.
@@ -253,7 +255,10 @@ APB registers
 -------------
 
 The registers are 32 bits wide at word addresses. Reserved bits read as zero
-and are ignored on write.
+and are ignored on write. The indexer exists in two revisions with one set of
+ports. The base revision is release 1.3.2's layout. The ECO revision adds
+LAST_QUERY_CYCLES in the metal and via layers of the top alone, and ID tells
+the two apart.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +272,8 @@ and are ignored on write.
    * - 0x000
      - ID
      - RO
-     - 0x54534901
-     - identification constant
+     - 0x54534901 (base), 0x54534902 (ECO)
+     - identification constant of the revision
    * - 0x004
      - CONTROL
      - RW
@@ -302,25 +307,65 @@ and are ignored on write.
      - 0
      - sum over the slices of the cycles in which a slice's select unit or
        drain lost a candidate bank
+   * - 0x01C
+     - LAST_QUERY_CYCLES
+     - RO
+     - 0
+     - ECO revision only. Bits [15:0] the time of the latest query whose
+       last beat has been sent, in ``core_clk`` cycles, saturating at
+       0xFFFF
 
 The counters are 32 bits wide and wrap. PASS_COUNT counts a pass once for the
 whole indexer, when its command goes to the slices, and a query with T = 0
-runs no pass. The counters belong to the core domain. A core reset clears
-them and an APB reset leaves them.
+runs no pass. The counters and LAST_QUERY_CYCLES belong to the core domain. A
+core reset clears them and an APB reset leaves them.
 
-An access to an address above 0x018, or a write to a read-only register, ends
+An access to an address above the last register (0x018 in the base revision,
+0x01C in the ECO revision), or a write to a read-only register, ends
 with ``apb_pslverr`` and has no effect. A write to VALID_TOKENS whose
 ``apb_pwdata``, taken as an unsigned number, is above 8,192 ends with
 ``apb_pslverr`` and leaves the register unchanged.
 
 Reads of ID, CONTROL and VALID_TOKENS are served from the APB side. A read of
-STATUS or a counter asks the core for a snapshot, and ``apb_pready`` stays low
-until it comes back. A write to CONTROL or VALID_TOKENS ends only after the
+STATUS, a counter or LAST_QUERY_CYCLES asks the core for a snapshot, and
+``apb_pready`` stays low until it comes back. The core takes the snapshot at
+one rising edge of ``core_clk`` that lies after the ``apb_clk`` edge at which
+the access phase (``apb_psel`` and ``apb_penable`` high) is first sampled, and
+before the ``apb_clk`` edge at which ``apb_pready`` is first sampled high. An
+event at or before the first of these edges is always seen in the value read,
+and one at or after the second never is. An event between them may be seen or
+not. A write to CONTROL or VALID_TOKENS ends only after the
 core has acknowledged the new value. A query whose handshake comes after such
 a write has ended uses the new value, and one whose handshake comes before the
 write starts uses the old one. A handshake while the write is pending may use
 either. ``apb_prdata`` carries no meaning in an access that ends with
 ``apb_pslverr``.
+
+Query time
+~~~~~~~~~~
+
+LAST_QUERY_CYCLES gives the time per query at the ports, so that software can
+measure the sustained rate without a counter of its own. A query's time starts
+at the later of two rising edges of ``core_clk``, the edge of its handshake at
+the query port and the edge at which the previous query's last beat
+(``index_last`` high) is taken at the index port. It ends at the edge at which
+its own last beat is taken. The figure is the number of cycles between the
+two edges, so a query whose last beat is taken 200 cycles after its handshake,
+with no query ahead of it, reads 200.
+
+Queries overlap in the indexer, since the next query is accepted once the
+running one has finished its score pass. On the sustained workload each
+query's time starts at its predecessor's last beat, and the figure is the time
+per query. A query that arrives while nothing is outstanding starts at its
+handshake, and its figure includes the whole latency.
+
+The register takes the new figure at the edge after the last beat is taken,
+and keeps it until the next query's last beat. A read while a query runs
+returns the figure of the query before it. A figure above 65,535 reads
+0xFFFF. A query with T = 0 sends one beat with ``index_count`` = 0 and
+``index_last`` set, and its figure counts to that beat like any other. A query
+that a core reset cuts off leaves no figure, and the count starts again with
+the first handshake after the reset.
 
 Resets
 ------
