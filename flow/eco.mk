@@ -47,11 +47,11 @@ define eco_synth
 endef
 
 # Take the changed cones from that netlist, map them onto the spare cells alone, and write the patch
-# Arguments: trial, top module, LEF views of the hardened blocks
+# Arguments: trial, top module, LEF views of the hardened blocks, and the change's folder if not a trial
 define eco_patch
 	@echo "$(1): cones"
 	cd $(ECO_BUILD)/$(1) && ROOT=$(ROOT) ECO_NETLIST=synth/synth.v ECO_TOP=$(2) ECO_LEFS="$(3)" \
-		ECO_CONFIG=$(ECO_TRIALS)/$(1)/patch.cfg ECO_CONE=cone.v ECO_CONE_SDC=cone.sdc ECO_CONE_PORTS=cone_ports.txt \
+		ECO_CONFIG=$(if $(4),$(4),$(ECO_TRIALS)/$(1))/patch.cfg ECO_CONE=cone.v ECO_CONE_SDC=cone.sdc ECO_CONE_PORTS=cone_ports.txt \
 		$(PNR_RUN) $(ROOT)/flow/common/eco_cone.tcl > cone.log 2>&1 || { tail -20 cone.log; exit 1; }
 	@grep '^eco_cone:' $(ECO_BUILD)/$(1)/cone.log
 	@echo "$(1): cones on the spare cells"
@@ -165,3 +165,63 @@ indexer-trial-eco-paths: $(INDEXER_TRIAL)/eco.gds
 	@grep '^eco paths: .*slack' $(INDEXER_TRIAL)/eco_paths.log
 
 .PHONY: indexer-trial-eco indexer-trial-eco-paths
+
+# ECO changes
+# A change in eco/changes/NAME also patches the testbench, and its results are the ECO revision's layout.
+ECO_CHANGES := $(ROOT)/eco/changes
+QUERY_CYCLES := $(ECO_BUILD)/query_cycles
+QUERY_CYCLES_DIR := $(ECO_CHANGES)/query_cycles
+QUERY_CYCLES_ENV = $(INDEXER_BACKEND_ENV) INDEXER_RESULTS=$(QUERY_CYCLES) ECO_BASE=$(indexer_eco_base) \
+	ECO_PATCH=$(QUERY_CYCLES)/patch.txt
+eco_tb_sources = $(sort $(wildcard $(ROOT)/tb/*.sv))
+
+# Copy the RTL and the testbench and apply the change's patches
+$(QUERY_CYCLES)/rtl.stamp: $(eco_rtl_sources) $(eco_tb_sources) $(QUERY_CYCLES_DIR)/rtl.patch $(wildcard $(QUERY_CYCLES_DIR)/tb.patch)
+	@echo "query_cycles: RTL and testbench patches"
+	rm -rf $(QUERY_CYCLES)/rtl $(QUERY_CYCLES)/tb
+	mkdir -p $(QUERY_CYCLES)
+	cp -r $(ROOT)/rtl $(QUERY_CYCLES)/rtl
+	cp -r $(ROOT)/tb $(QUERY_CYCLES)/tb
+	patch -p1 -d $(QUERY_CYCLES)/rtl --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/rtl.patch > $(QUERY_CYCLES)/patch.log
+	if [ -f $(QUERY_CYCLES_DIR)/tb.patch ]; then \
+		patch -p1 -d $(QUERY_CYCLES)/tb --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/tb.patch >> $(QUERY_CYCLES)/patch.log; fi
+	touch $@
+
+$(QUERY_CYCLES)/synth/synth.v: $(QUERY_CYCLES)/rtl.stamp $(ROOT)/tools/synth.tcl $(ROOT)/constraints/indexer_func.sdc
+	$(call eco_synth,query_cycles,indexer)
+
+$(QUERY_CYCLES)/patch.txt: $(QUERY_CYCLES)/synth/synth.v $(indexer_eco_base)/final.def \
+		$(QUERY_CYCLES_DIR)/patch.cfg $(ROOT)/flow/common/eco_cone.tcl $(ROOT)/tools/eco_synth.tcl \
+		$(ROOT)/flow/common/eco_patch.tcl
+	$(call eco_spare_cells,query_cycles,$(indexer_eco_base)/final.def)
+	$(call eco_patch,query_cycles,tsi_indexer,$(SLICE_VIEWS)/tsi_slice.lef,$(QUERY_CYCLES_DIR))
+
+# Rewire the spares and route the changed nets, then extract, time and stream the layout
+$(QUERY_CYCLES)/eco.def: $(QUERY_CYCLES)/patch.txt $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
+		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl
+	@echo "query_cycles: ECO on $(indexer_eco_base)/final.odb"
+	mkdir -p $(QUERY_CYCLES)/reports
+	cd $(QUERY_CYCLES) && start=$$(date +%s) && $(QUERY_CYCLES_ENV) PNR_EDIT_HOOKS=$(ECO_EDIT_HOOKS) \
+		$(PNR_RUN) $(ROOT)/flow/indexer/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }; \
+		echo "query_cycles: ECO stage took $$(( $$(date +%s) - start )) s" | tee eco.time
+	@grep -E '^eco: [0-9a-z]' $(QUERY_CYCLES)/eco.log | grep -v ' on spare_' | grep -v '^eco:   '
+	cd $(QUERY_CYCLES) && EXTRACT_DEF=eco.def EXTRACT_SPEF=eco.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
+		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
+	cd $(QUERY_CYCLES) && $(QUERY_CYCLES_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/eco_report.tcl \
+		> report.log 2>&1 || { tail -20 report.log; exit 1; }
+	@cat $(QUERY_CYCLES)/reports/eco_base_summary.txt $(QUERY_CYCLES)/reports/eco_summary.txt
+
+$(QUERY_CYCLES)/eco.gds: $(QUERY_CYCLES)/eco.def
+	@echo "query_cycles: GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+		--output $(QUERY_CYCLES)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		$(SLICE_VIEWS)/tsi_slice.lef --reference-dir $(QUERY_CYCLES) > $(QUERY_CYCLES)/gds.log 2>&1
+	cd $(QUERY_CYCLES) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsi_indexer -rd in_def=eco.def \
+		-rd in_files="$(indexer_trial_cell_gds)" -rd seal_file= -rd out_file=eco.gds -rd tech_file=klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+
+query-cycles-copy: $(QUERY_CYCLES)/rtl.stamp
+query-cycles-synth: $(QUERY_CYCLES)/synth/synth.v
+query-cycles-eco: $(QUERY_CYCLES)/eco.gds
+
+.PHONY: query-cycles-copy query-cycles-synth query-cycles-eco

@@ -1,0 +1,54 @@
+# LAST_QUERY_CYCLES at 0x01C and ID 0x54534902
+
+# New registers, all on core_clk
+register u_bridge.query_outstanding*
+register u_bridge.query_cycles*
+register u_bridge.query_carry*
+register u_bridge.query_overflow
+register u_bridge.last_query_cycles*
+
+# Address decode and read marker at the APB bus registers
+endpoint u_apb.word_q[2]
+endpoint u_apb.write_data_q[0]
+endpoint u_apb.request_control
+cut u_apb.request_control_base u_apb.request_control/D
+
+# ID of the ECO revision
+endpoint u_apb.apb_prdata[0]
+endpoint u_apb.apb_prdata[1]
+cut u_apb.read_data_base[0] u_apb.apb_prdata[0]/D
+cut u_apb.read_data_base[1] u_apb.apb_prdata[1]/D
+
+# Snapshot of LAST_QUERY_CYCLES on the low half of the response
+endpoint u_bridge.response_data[0]
+endpoint u_bridge.response_data[1]
+endpoint u_bridge.response_data[2]
+endpoint u_bridge.response_data[3]
+endpoint u_bridge.response_data[4]
+endpoint u_bridge.response_data[5]
+endpoint u_bridge.response_data[6]
+endpoint u_bridge.response_data[7]
+endpoint u_bridge.response_data[8]
+endpoint u_bridge.response_data[9]
+endpoint u_bridge.response_data[10]
+endpoint u_bridge.response_data[11]
+endpoint u_bridge.response_data[12]
+endpoint u_bridge.response_data[13]
+endpoint u_bridge.response_data[14]
+endpoint u_bridge.response_data[15]
+cut u_bridge.response_base[0] u_bridge.response_data[0]/D
+cut u_bridge.response_base[1] u_bridge.response_data[1]/D
+cut u_bridge.response_base[2] u_bridge.response_data[2]/D
+cut u_bridge.response_base[3] u_bridge.response_data[3]/D
+cut u_bridge.response_base[4] u_bridge.response_data[4]/D
+cut u_bridge.response_base[5] u_bridge.response_data[5]/D
+cut u_bridge.response_base[6] u_bridge.response_data[6]/D
+cut u_bridge.response_base[7] u_bridge.response_data[7]/D
+cut u_bridge.response_base[8] u_bridge.response_data[8]/D
+cut u_bridge.response_base[9] u_bridge.response_data[9]/D
+cut u_bridge.response_base[10] u_bridge.response_data[10]/D
+cut u_bridge.response_base[11] u_bridge.response_data[11]/D
+cut u_bridge.response_base[12] u_bridge.response_data[12]/D
+cut u_bridge.response_base[13] u_bridge.response_data[13]/D
+cut u_bridge.response_base[14] u_bridge.response_data[14]/D
+cut u_bridge.response_base[15] u_bridge.response_data[15]/D
