@@ -34,7 +34,7 @@ test:
 
 .PHONY: test slice-check
 
-# Every level to GDS, then sign-off and the project's own checks
+# Every level to GDS with the ECO revision's top, then sign-off and the project's own checks
 # The slice is built in a make call of its own, because the top's synthesis
 # takes the slice's timing view once it exists, and a stamp read before it
 # existed would build the top a second time. Sign-off runs one level at a time,
@@ -45,15 +45,17 @@ SIGNOFF := signoff
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory indexer-gds
+	$(MAKE) --no-print-directory query-cycles-eco
 	@failed=0; \
-	for level in slice indexer; do \
+	for level in slice indexer indexer_query_cycles; do \
 		echo "signoff: whole run of $$level"; \
 		$(SIGNOFF) run signoff/$$level.toml --release > $(BUILD)/signoff_$$level.log 2>&1; \
 		tail -1 $(BUILD)/signoff_$$level.log; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || failed=$$((failed + 1)); \
 	done; \
 	for step in slice-scan-shift indexer-scan-shift slice-equiv-final indexer-equiv check-targets \
-		indexer-final-check reset-sim flat-timing slice-trial-eco indexer-trial-eco; do \
+		indexer-final-check reset-sim flat-timing slice-trial-eco indexer-trial-eco \
+		query-cycles-scan-shift query-cycles-equiv query-cycles-final-check query-cycles-flat-timing; do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step > $(BUILD)/signoff_$$step.log 2>&1 \
 			&& echo "signoff: $$step passed" \

@@ -1084,6 +1084,99 @@ flat run flat_009 (runs slice_011 and indexer_020, release 1.3.1) at 538.2,
      - 408 / 262 / 138
      - 383 / 279 / 166
 
+Register map
+------------
+
+The APB block holds CONTROL and VALID_TOKENS and answers ID, and the register
+bridge in the core domain holds the counters. Reads of core registers cross
+as a request toggle with held fields and return as a response toggle with a
+held snapshot (Clocking and resets). The interface specification, section APB
+registers, gives every field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Offset
+     - Register
+     - Domain
+     - Revision
+   * - 0x000
+     - ID
+     - APB
+     - 0x54534901 in the base, 0x54534902 in the ECO revision
+   * - 0x004, 0x008
+     - CONTROL, VALID_TOKENS
+     - APB, copied to core
+     - both
+   * - 0x00C to 0x018
+     - STATUS and the three counters
+     - core
+     - both
+   * - 0x01C
+     - LAST_QUERY_CYCLES
+     - core
+     - ECO revision only, refused in the base
+
+The ECO revision adds LAST_QUERY_CYCLES in the metal and via layers of the top,
+so its design follows from what the spare pool offers. The pool has no flop
+on ``apb_clk``, so nothing is added on the APB side but logic ahead of
+existing registers:
+
+* The address register takes word 3 (STATUS) for offset 0x01C. The access
+  then runs through the unchanged STATUS path, so the access state machine,
+  the refusal of a write and the request hold gate keep their logic. Offsets
+  above 0x01C stay unmapped.
+* Bit 0 of the write data register carries a marker for a read of 0x01C,
+  because a read never uses that register. At the launch of an access,
+  ``request_control`` takes the marker, since the core reads that field only
+  with a write. A refresh launch, the only launch with ``refresh_pending``
+  high, still sends CONTROL.
+* The bridge answers a STATUS read with the marker set with LAST_QUERY_CYCLES
+  in bits [15:0]. Bits [31:16] of a STATUS snapshot are zero in both
+  revisions.
+* ``apb_prdata[1:0]`` take the new ID on an ID read.
+
+The crossing keeps its qualified fields and its toggles, and both clock gates
+keep their enables. The new state sits in the bridge on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Register
+     - Bits
+     - Function
+   * - ``query_outstanding``
+     - 3
+     - queries past their handshake whose last beat is not yet taken
+   * - ``query_cycles``
+     - 16
+     - running count, four nibbles
+   * - ``query_carry``
+     - 3
+     - carry into nibbles 1 to 3, registered a cycle ahead
+   * - ``query_overflow``
+     - 1
+     - the count has passed 0xFFFF
+   * - ``last_query_cycles``
+     - 16
+     - the register, captured at each last beat
+
+The query port's accept and the index port's ``query_done`` each come one
+cycle after their port edges, so the running count is loaded with 1 when a
+query starts and holds the distance between the two edges when it is
+captured. A query starts at the last beat of the one ahead of it, or at its
+own handshake when no query is outstanding. Up to six queries can be
+outstanding at the ports, four with a last beat in the index port and its
+drain pipeline, one running and one waiting, so the outstanding count has 3
+bits. The count never stops. Once it passes 0xFFFF the overflow bit forces
+the captured figure to 0xFFFF, so no compare of 16 bits lies on the count's
+own path. Each nibble increments on its carry bit, which is set a cycle ahead
+from the nibbles below, so the longest carry chain is 4 bits and the widest
+compare 12 bits. The spares have no reset pin, so every new register clears
+synchronously on the core reset.
+
 Spare cells and ECOs
 --------------------
 

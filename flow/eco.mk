@@ -225,3 +225,37 @@ query-cycles-synth: $(QUERY_CYCLES)/synth/synth.v
 query-cycles-eco: $(QUERY_CYCLES)/eco.gds
 
 .PHONY: query-cycles-copy query-cycles-synth query-cycles-eco
+
+# Project checks of the ECO revision
+# Scan shift through all 18 chains of the ECO netlist, whose chains the change must leave as the base has them
+query-cycles-scan-shift: $(QUERY_CYCLES)/eco.def $(BUILD)/slice/final.def
+	@echo "query_cycles: scan shift"
+	rm -rf $(QUERY_CYCLES)/scan_shift
+	$(ROOT)/scripts/scan_shift.sh $(BUILD)/slice/final.v $(QUERY_CYCLES)/scan_shift $(QUERY_CYCLES)/eco.v
+	cd $(ROOT) && $(call scan_sim_run,$(QUERY_CYCLES)/scan_shift/files.f,indexer_scan_shift_tb,\
+		$$(cat $(QUERY_CYCLES)/scan_shift/plusargs),$(QUERY_CYCLES)/scan_shift/cache) \
+		> $(QUERY_CYCLES)/scan_shift/sim.log 2>&1 || true
+	@grep -E '^(scan:|SCAN (PASS|FAIL)$$)' $(QUERY_CYCLES)/scan_shift/sim.log || true
+	@grep -qx 'SCAN PASS' $(QUERY_CYCLES)/scan_shift/sim.log || { tail -20 $(QUERY_CYCLES)/scan_shift/sim.log; exit 1; }
+
+# Equivalence of the ECO netlist and the patched RTL, with scan shift off
+query_cycles_rtl = $(sort $(wildcard $(QUERY_CYCLES)/rtl/common/*.v $(QUERY_CYCLES)/rtl/top/*.v)) \
+	$(QUERY_CYCLES)/rtl/slice/tsi_slice.v
+query-cycles-equiv: $(QUERY_CYCLES)/eco.def
+	@echo "query_cycles: equivalence of the ECO netlist"
+	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $(QUERY_CYCLES)/eco.v \
+		| perl -0pe 's/,\s*scan_out\);/);/; s/output \[17:0\] scan_out;/wire [17:0] scan_out;/' \
+		> $(QUERY_CYCLES)/eco_functional.v
+	$(call equiv_check,tsi_indexer,$(query_cycles_rtl),$(QUERY_CYCLES)/eco_functional.v,$(QUERY_CYCLES)/synth/stages,$(realpath $(BUILD))/eco/query_cycles/equiv,{scan_en: 0},['core_clk'$(comma) 'apb_clk'],--blackbox tsi_slice --remove-port scan_out)
+	@echo "query_cycles: ECO netlist equals the patched RTL"
+
+# Channel widths, pin order and chains of the ECO layout, and flat timing with the ECO top at all eight slices,
+# from the views that the ECO revision's whole sign-off run leaves
+query-cycles-final-check:
+	$(MAKE) --no-print-directory indexer-final-check \
+		FINAL_INDEXER_DEF=$(SIGNOFF_BUILD)/indexer_query_cycles/layout/final.def
+query-cycles-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(SIGNOFF_BUILD)/indexer_query_cycles/layout/final.v \
+		FLAT_TOP_PARASITICS=$(SIGNOFF_BUILD)/indexer_query_cycles/parasitics FLAT_BUILD=$(CHECKS_BUILD)/flat_query_cycles
+
+.PHONY: query-cycles-scan-shift query-cycles-equiv query-cycles-final-check query-cycles-flat-timing

@@ -45,6 +45,10 @@ check cases make cases-check
 check indexer-function signoff_checked build/signoff/ci_indexer signoff/indexer.toml --only lock,design,bench,coverage,mutants
 check slice-function signoff_checked build/signoff/ci_slice signoff/slice.toml --only lock,design,bench,coverage,mutants
 
+# Testbench of the ECO revision on the patched copies of the RTL and the testbench
+check query-cycles-copy make query-cycles-copy
+check query-cycles-function signoff_checked build/signoff/ci_query_cycles signoff/indexer_query_cycles.toml --only lock,design,bench
+
 # Slice flow through global placement, then equivalence
 check slice-place make slice-place
 check slice-equiv make slice-equiv
