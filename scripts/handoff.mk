@@ -11,6 +11,13 @@ handoff_flat_files := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS_setup_paths.rpt
 	summary.txt ports.txt
 handoff_spef = $(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef)
 
+# The top's views come from the ECO revision's layout, whose outline, pins and base layers are the base's
+HANDOFF_TOP_SIGNOFF := indexer_query_cycles
+HANDOFF_TOP_GDS := $(QUERY_CYCLES)/eco.gds
+HANDOFF_TOP_NETLIST := $(QUERY_CYCLES)/eco.v
+HANDOFF_TOP_ODB := $(QUERY_CYCLES)/eco.odb
+HANDOFF_FLAT := $(CHECKS_BUILD)/flat_query_cycles
+
 # Views copied as built, each as view=source
 handoff_copies := slice/tsi_slice.gds=$(SLICE_BUILD)/final.gds \
 	slice/tsi_slice.lef=$(SLICE_BUILD)/abstract/tsi_slice.lef \
@@ -18,12 +25,12 @@ handoff_copies := slice/tsi_slice.gds=$(SLICE_BUILD)/final.gds \
 	slice/tsi_slice.v=$(SLICE_BUILD)/final.v \
 	$(foreach corner,SS FF,slice/tsi_slice_$(corner).spef=$(SIGNOFF_BUILD)/slice/parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),slice/tsi_slice_$(mode).sdc=$(ROOT)/constraints/slice_$(mode).sdc) \
-	indexer/tsi_indexer.gds=$(INDEXER_BUILD)/final.gds \
-	indexer/tsi_indexer.v=$(INDEXER_BUILD)/final.v \
-	$(foreach corner,SS FF,indexer/tsi_indexer_$(corner).spef=$(SIGNOFF_BUILD)/indexer/parasitics/$(corner).spef) \
+	indexer/tsi_indexer.gds=$(HANDOFF_TOP_GDS) \
+	indexer/tsi_indexer.v=$(HANDOFF_TOP_NETLIST) \
+	$(foreach corner,SS FF,indexer/tsi_indexer_$(corner).spef=$(SIGNOFF_BUILD)/$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),indexer/tsi_indexer_$(mode).sdc=$(ROOT)/constraints/indexer_$(mode).sdc) \
 	$(foreach mode,$(HANDOFF_MODES),indexer/tsi_indexer_context_$(mode).sdc=$(ROOT)/constraints/indexer_context_$(mode).sdc) \
-	$(foreach file,$(handoff_flat_files),flat/$(file)=$(FLAT_BUILD)/$(file))
+	$(foreach file,$(handoff_flat_files),flat/$(file)=$(HANDOFF_FLAT)/$(file))
 handoff_views := $(foreach copy,$(handoff_copies),$(firstword $(subst =, ,$(copy)))) indexer/tsi_indexer.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),indexer/tsi_indexer_$(corner).lib)
 
@@ -43,21 +50,28 @@ define handoff_recipe
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "handoff: indexer views at the $$corner corner"; \
 		spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
-		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner INDEXER_RESULTS=$(INDEXER_BUILD) \
+		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner INDEXER_NETLIST=$(HANDOFF_TOP_NETLIST) \
 			INDEXER_SDC=$(HANDOFF_BUILD)/work/indexer_func_undriven.sdc HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
 			SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SIGNOFF_BUILD)/slice/parasitics/$$spef.spef \
-			TOP_SPEF=$(SIGNOFF_BUILD)/indexer/parasitics/$$spef.spef \
+			TOP_SPEF=$(SIGNOFF_BUILD)/$(HANDOFF_TOP_SIGNOFF)/parasitics/$$spef.spef \
 			$(PNR_RUN) $(ROOT)/flow/indexer/views.tcl > indexer_$$corner.log 2>&1 \
 			|| { tail -20 indexer_$$corner.log; exit 1; }; \
 	done
-	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_RESULTS=$(INDEXER_BUILD) HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
+	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_ODB=$(HANDOFF_TOP_ODB) HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
 		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef $(PNR_RUN) $(ROOT)/flow/indexer/views_lef.tcl > indexer_lef.log 2>&1 \
 		|| { tail -20 indexer_lef.log; exit 1; }
+	mkdir -p $(HANDOFF_BUILD)/work/base
+	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_ODB=$(INDEXER_BUILD)/final.odb HANDOFF_INDEXER=$(HANDOFF_BUILD)/work/base \
+		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef $(PNR_RUN) $(ROOT)/flow/indexer/views_lef.tcl > base_lef.log 2>&1 \
+		|| { tail -20 base_lef.log; exit 1; }
+	cmp $(HANDOFF_BUILD)/work/base/tsi_indexer.lef $(HANDOFF_BUILD)/indexer/tsi_indexer.lef \
+		&& echo "handoff: the top's LEF equals the base layout's" \
+		|| { echo "handoff: the top's LEF differs from the base layout's"; exit 1; }
 	$(ROOT)/scripts/check_handoff.sh $(HANDOFF_BUILD) $(handoff_views)
 endef
 
-handoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/abstract/tsi_slice.lef $(INDEXER_BUILD)/final.gds \
-	$(call handoff_spef,slice) $(call handoff_spef,indexer) $(addprefix $(FLAT_BUILD)/,$(handoff_flat_files))
+handoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/abstract/tsi_slice.lef $(INDEXER_BUILD)/final.gds $(HANDOFF_TOP_GDS) \
+	$(call handoff_spef,slice) $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF)) $(addprefix $(HANDOFF_FLAT)/,$(handoff_flat_files))
 	$(handoff_recipe)
 
 # The same views from the files as they stand, without rebuilding any
@@ -75,11 +89,16 @@ $(call handoff_spef,slice) &: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/abstract/t
 	$(call handoff_signoff,slice)
 $(call handoff_spef,indexer) &: $(INDEXER_BUILD)/final.gds $(call handoff_spef,slice)
 	$(call handoff_signoff,indexer)
+$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF)) &: $(HANDOFF_TOP_GDS) $(call handoff_spef,slice)
+	$(call handoff_signoff,$(HANDOFF_TOP_SIGNOFF))
 
 # Flat timing of the signed-off layouts
 # Its verdict is judged by make signoff too. A run that stops leaves reports missing, which the view check fails.
 $(addprefix $(FLAT_BUILD)/,$(handoff_flat_files)) &: $(call handoff_spef,slice) $(call handoff_spef,indexer)
 	$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing not passed, see $(FLAT_BUILD)/summary.txt"
+$(addprefix $(HANDOFF_FLAT)/,$(handoff_flat_files)) &: $(call handoff_spef,slice) $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF))
+	$(MAKE) --no-print-directory query-cycles-flat-timing \
+		|| echo "handoff: flat timing not passed, see $(HANDOFF_FLAT)/summary.txt"
 
 .PHONY: handoff handoff-views
 
