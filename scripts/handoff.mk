@@ -50,18 +50,18 @@ define handoff_recipe
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "handoff: indexer views at the $$corner corner"; \
 		spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
-		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner INDEXER_NETLIST=$(HANDOFF_TOP_NETLIST) \
+		cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) FLOW_CORNERS=$$corner VIEWS_NETLIST=$(HANDOFF_TOP_NETLIST) \
 			INDEXER_SDC=$(HANDOFF_BUILD)/work/indexer_func_undriven.sdc HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
 			SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SIGNOFF_BUILD)/slice/parasitics/$$spef.spef \
 			TOP_SPEF=$(SIGNOFF_BUILD)/$(HANDOFF_TOP_SIGNOFF)/parasitics/$$spef.spef \
 			$(PNR_RUN) $(ROOT)/flow/indexer/views.tcl > indexer_$$corner.log 2>&1 \
 			|| { tail -20 indexer_$$corner.log; exit 1; }; \
 	done
-	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_ODB=$(HANDOFF_TOP_ODB) HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
+	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) VIEWS_ODB=$(HANDOFF_TOP_ODB) HANDOFF_INDEXER=$(HANDOFF_BUILD)/indexer \
 		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef $(PNR_RUN) $(ROOT)/flow/indexer/views_lef.tcl > indexer_lef.log 2>&1 \
 		|| { tail -20 indexer_lef.log; exit 1; }
 	mkdir -p $(HANDOFF_BUILD)/work/base
-	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) INDEXER_ODB=$(INDEXER_BUILD)/final.odb HANDOFF_INDEXER=$(HANDOFF_BUILD)/work/base \
+	cd $(HANDOFF_BUILD)/work && ROOT=$(ROOT) VIEWS_ODB=$(INDEXER_BUILD)/final.odb HANDOFF_INDEXER=$(HANDOFF_BUILD)/work/base \
 		SLICE_LEF=$(SLICE_VIEWS)/tsi_slice.lef $(PNR_RUN) $(ROOT)/flow/indexer/views_lef.tcl > base_lef.log 2>&1 \
 		|| { tail -20 base_lef.log; exit 1; }
 	cmp $(HANDOFF_BUILD)/work/base/tsi_indexer.lef $(HANDOFF_BUILD)/indexer/tsi_indexer.lef \

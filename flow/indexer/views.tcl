@@ -9,7 +9,7 @@ set views $::env(HANDOFF_INDEXER)
 # because those views fold each slice's clock into its arcs and the top's wires into its pins. Read flat, the
 # view sees what sign-off and the flat run see.
 read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(INDEXER_NETLIST)
+read_verilog $::env(VIEWS_NETLIST)
 link_design -hier tsi_indexer
 
 # Read the extracted wires of this corner, the top's and each slice's at its instance
