@@ -165,3 +165,72 @@ the self-checking testbench with that plusarg.
        standard deviations of the sample rank. The workload run then gives
        908 cycles.
      - ``+test=workload`` (``FIGURE query_cycles``)
+
+ECO revision
+------------
+
+The query time change of the ECO revision was reviewed in the same way, on its
+specification (Penobscot-TSI interface, APB registers) and on the plan's
+register map, before its patch was written. Rows E1 to E5 are its findings.
+A run named ``sign-off`` is the whole sign-off run of the ECO configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The next query is accepted once the running one has scored, so two
+       queries overlap. A count per query, or one that starts at each
+       handshake, charges the next query with the running query's drain. With
+       ``index_ready`` held low and short queries, up to six queries are
+       outstanding at the ports, and a 2-bit count of them wraps.
+     - serious
+     - One running count starts at the later of the query's handshake and the
+       previous last beat, and one capture register takes it at each last
+       beat. A 3-bit count of outstanding queries tells the two starts apart.
+     - every run reads LAST_QUERY_CYCLES after each last beat,
+       ``+test=back_to_back``, ``+test=backpressure``
+   * - E2
+     - The pool has no flop on ``apb_clk``. A decode of 0x01C behind the
+       address register changes the refusal, the launch and the request hold
+       gate's enable, which are the access state machine's own logic.
+     - serious
+     - 0x01C is folded onto the STATUS word ahead of the address register and
+       marked in the write data and ``request_control``, which a read leaves
+       unused. Both clock gates keep their enables, and the crossing keeps
+       its qualified fields.
+     - ``+test=apb_regs``, ``+test=query_time``, sign-off crossings, equiv and
+       frozen
+   * - E3
+     - An edit of ``rtl/`` or ``tb/`` for the change alters the base's
+       synthesis, so make no longer rebuilds the released base database.
+     - serious
+     - The change is a patch in ``eco/changes/query_cycles`` that make applies
+       to copies of ``rtl/`` and ``tb/``. The specification's lock holds
+       ``rtl/``.
+     - ``signoff lock``, the release run's byte compare of ``final.def``
+   * - E4
+     - A 16-bit ripple increment of x1 spares spread over 340 um of the strip
+       does not meet 889 ps at SS. The ID's read data and the counter's carry
+       bits have cones of 15 to 23 leaves, which a mapper that lists every row
+       of the truth table cannot take.
+     - serious
+     - Four nibbles step on carry bits registered a cycle ahead, so the
+       longest carry chain is 4 bits, and an overflow bit takes the
+       saturation off the count's path. The stage writes each cone from the
+       cells' functions, with a limit of 64 leaves.
+     - the stage's patch timing report, sign-off slack
+   * - E5
+     - The saturation run needs a stall of over 65,535 cycles, which the
+       bench's watchdog of 30,000 cycles stops. Two queries that end close
+       together race the snapshot of a read.
+     - minor
+     - The watchdog is raised for the saturation run alone. The snapshot rule
+       lets a read see either figure when a last beat falls within the
+       access, and the bench accepts either.
+     - ``+test=query_time``, every run's reads
