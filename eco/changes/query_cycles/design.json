@@ -71,7 +71,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=ties",
+   "+test=ties +next=pivot_samples",
    "+test=back_to_back",
    "+test=corner_k",
    "+test=reset_core",
@@ -81,7 +81,7 @@
    "+test=backpressure",
    "+test=single_slice",
    "+test=sample_timing",
-   "+test=pivot_samples"
+   "+test=query_time"
   ]
  },
  "spec": "doc/plan.rst",
