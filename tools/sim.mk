@@ -37,6 +37,18 @@ bench-%: $(BENCH_BINARY)
 	cd $(ROOT) && $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/bench-$*.log
 	@$(call bench_verdict,$(BENCH_BUILD)/bench-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(BENCH_BUILD)/bench-$*.log; exit 1; }
 
+# Four-state run of the ECO revision's testbench on the patched copies
+query_cycles_bench_sources = $(sort $(wildcard $(QUERY_CYCLES)/rtl/common/*.v $(QUERY_CYCLES)/rtl/slice/*.v \
+	$(QUERY_CYCLES)/rtl/top/*.v)) $(sort $(wildcard $(ROOT)/tests/models/*.v)) $(QUERY_CYCLES)/tb/tsi_indexer_tb.sv
+query-cycles-sim-%: $(QUERY_CYCLES)/rtl.stamp
+	@echo "sim: ECO revision, run $*"
+	@mkdir -p $(QUERY_CYCLES)/sim
+	printf '%s\n' $(query_cycles_bench_sources) > $(QUERY_CYCLES)/sim/sources.f
+	cd $(ROOT) && $(SIM) sim -f $(QUERY_CYCLES)/sim/sources.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+		--timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(QUERY_CYCLES)/sim/poppy \
+		+test=$(subst +, +,$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(QUERY_CYCLES)/sim/sim-$*.log
+	@$(call bench_verdict,$(QUERY_CYCLES)/sim/sim-$*.log) || { grep -m 20 -E '^ERROR|%Error|[Aa]ssert' $(QUERY_CYCLES)/sim/sim-$*.log; exit 1; }
+
 # Slice testbench: a run name is the test, then the seed after a dash (random-2)
 slice_bench_args = +test=$(word 1,$(subst -, ,$(1))) $(addprefix +seed=,$(word 2,$(subst -, ,$(1))))
 SLICE_BENCH_BINARY := $(SLICE_BENCH_BUILD)/verilator/V$(SLICE_BENCH_TOP)
