@@ -359,8 +359,8 @@ query's time starts at its predecessor's last beat, and the figure is the time
 per query. A query that arrives while nothing is outstanding starts at its
 handshake, and its figure includes the whole latency.
 
-The register takes the new figure at the edge after the last beat is taken,
-and keeps it until the next query's last beat. This update is the event that
+The register takes the new figure at the second edge after the last beat is
+taken, and keeps it until the next query's figure. This update is the event that
 the snapshot rule of a read applies to. A read while a query runs
 returns the figure of the query before it. A figure above 65,535 reads
 0xFFFF. A query with T = 0 sends one beat with ``index_count`` = 0 and

@@ -1150,6 +1150,9 @@ keep their enables. The new state sits in the bridge on ``core_clk``:
    * - ``query_outstanding``
      - 3
      - queries past their handshake whose last beat is not yet taken
+   * - ``query_start_q``, ``query_done_q``
+     - 2
+     - a query starts, a last beat was taken, a cycle late
    * - ``query_cycles``
      - 16
      - running count, four nibbles
@@ -1164,9 +1167,12 @@ keep their enables. The new state sits in the bridge on ``core_clk``:
      - the register, captured at each last beat
 
 The query port's accept and the index port's ``query_done`` each come one
-cycle after their port edges, so the running count is loaded with 1 when a
-query starts and holds the distance between the two edges when it is
-captured. A query starts at the last beat of the one ahead of it, or at its
+cycle after their port edges. The start and the capture are registered once
+more, because the spares of the count and the capture register lie across
+the strip and their enables need a whole cycle to reach them. The running
+count is therefore loaded with 1 two cycles after the start and holds the
+distance between the two port edges when it is captured, and the register
+takes its figure at the second edge after the last beat. A query starts at the last beat of the one ahead of it, or at its
 own handshake when no query is outstanding. Up to six queries can be
 outstanding at the ports, four with a last beat in the index port and its
 drain pipeline, one running and one waiting, so the outstanding count has 3

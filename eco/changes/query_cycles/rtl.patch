@@ -184,11 +184,13 @@
    input  wire        pass_started,
    input  wire [7:0]  slice_stall
  );
-@@ -32,6 +33,11 @@
+@@ -32,6 +33,13 @@
    reg [31:0] stall_count;
    reg [7:0]  stall_q;
    reg [3:0]  stall_sum;
 +  reg [2:0]  query_outstanding;
++  reg        query_start_q;
++  reg        query_done_q;
 +  reg [15:0] query_cycles;
 +  reg [2:0]  query_carry;
 +  reg        query_overflow;
@@ -196,7 +198,7 @@
  
    wire request_synced;
    wire response_clock;
-@@ -88,17 +94,25 @@
+@@ -88,17 +96,25 @@
      .gated_clock (response_clock)
    );
  
@@ -232,22 +234,29 @@
    end
  
    // Count queries, passes and stalls
-@@ -127,4 +141,47 @@
+@@ -127,4 +143,54 @@
      end
    end
  
 +  // Time each query at the ports
-+  // accept and query_done each come a cycle after their port edges, so a
-+  // count loaded with 1 holds the distance between the edges at the capture.
-+  // A query starts at the last beat of the one ahead of it, or at its own
-+  // handshake when none is outstanding.
++  // accept and query_done each come a cycle after their port edges, and the
++  // start and capture are registered once more, so that their nets have a
++  // whole cycle to reach spares across the strip. A count loaded with 1 then
++  // holds the distance between the port edges at the capture. A query starts
++  // at the last beat of the one ahead of it, or at its own handshake when
++  // none is outstanding.
 +  wire query_start = query_done | (query_accept & (query_outstanding == 3'd0));
 +
 +  always @(posedge core_clk) begin
-+    if (!core_reset_n)
++    if (!core_reset_n) begin
 +      query_outstanding <= 3'd0;
-+    else
++      query_start_q <= 1'b0;
++      query_done_q <= 1'b0;
++    end else begin
 +      query_outstanding <= query_outstanding + {2'd0, query_accept} - {2'd0, query_done};
++      query_start_q <= query_start;
++      query_done_q <= query_done;
++    end
 +  end
 +
 +  // Step each nibble on a registered carry, set a cycle ahead from the nibbles
@@ -255,7 +264,7 @@
 +  wire low_nibble_next_full = (query_cycles[3:0] == 4'd14);
 +
 +  always @(posedge core_clk) begin
-+    if (!core_reset_n | query_start) begin
++    if (!core_reset_n | query_start_q) begin
 +      query_cycles <= {15'd0, core_reset_n};
 +      query_carry <= 3'd0;
 +      query_overflow <= 1'b0;
@@ -271,11 +280,11 @@
 +    end
 +  end
 +
-+  // Capture the figure at the last beat, saturated at 0xFFFF
++  // Capture the figure, saturated at 0xFFFF
 +  always @(posedge core_clk) begin
 +    if (!core_reset_n)
 +      last_query_cycles <= 16'd0;
-+    else if (query_done)
++    else if (query_done_q)
 +      last_query_cycles <= query_cycles | {16{query_overflow}};
 +  end
 +
