@@ -54,7 +54,7 @@
    logic [31:0] random_state = 32'h2f6e_2b1d;
    int valid_tokens_now = TOKENS;
  
-@@ -162,8 +172,35 @@
+@@ -162,8 +172,38 @@
    longint last_beat_cycle [MAX_QUERIES];
    int returned [MAX_QUERIES];
    int must_returned [MAX_QUERIES];
@@ -66,6 +66,9 @@
 +  bit figure_due = 1'b0;
 +  int figure_due_value = 0;
 +  int figure_due_query = -1;
++  bit figure_staged = 1'b0;
++  int figure_staged_value = 0;
++  int figure_staged_query = -1;
 +  bit figure_cleared = 1'b0;
 +  real update_time [$];
 +  int update_value [$];
@@ -90,7 +93,7 @@
    // Outputs sampled between edges
    logic query_ready_seen = 1'b0;
    logic key_ready_seen = 1'b0;
-@@ -278,7 +315,7 @@
+@@ -278,7 +318,7 @@
    // APB clock, started off the core clock's grid
    initial begin : apb_clock
      #3.7;
@@ -99,7 +102,7 @@
    end
  
    // Sample outputs half a cycle after the edge
-@@ -364,6 +401,7 @@
+@@ -364,6 +404,7 @@
      case (ready_mode)
        READY_LOW: index_ready = 1'b0;
        READY_RANDOM: index_ready = next_random() > 32'h8000_0000;
@@ -107,7 +110,7 @@
        default: index_ready = 1'b1;
      endcase
    end
-@@ -371,18 +409,28 @@
+@@ -371,18 +412,31 @@
    // Transfers at the rising edge
    always @(posedge core_clk) begin
      cycle = cycle + 1;
@@ -117,9 +120,12 @@
        finish_bench();
      end
  
-+    // The register takes a figure one edge after its last beat
-+    if (figure_due && core_rst_n === 1'b1)
-+      note_update(figure_due_value, figure_due_query);
++    // The register takes a figure at the second edge after its last beat
++    if (figure_staged && core_rst_n === 1'b1)
++      note_update(figure_staged_value, figure_staged_query);
++    figure_staged = figure_due && core_rst_n === 1'b1;
++    figure_staged_value = figure_due_value;
++    figure_staged_query = figure_due_query;
 +    figure_due = 1'b0;
 +
      if (core_rst_n !== 1'b1) begin
@@ -137,7 +143,7 @@
        if (watch_ready_rise && query_ready_seen === 1'b1) begin
          if (test_mode)
            $display("bench: query_ready rose %0d cycles after the core reset ended, in test mode", cycle - core_release_cycle);
-@@ -484,6 +532,7 @@
+@@ -484,6 +538,7 @@
    endfunction
  
    function automatic void complete_query(input int query);
@@ -145,7 +151,7 @@
      if (returned[query] != total_of(query))
        fail($sformatf("query %0d: %0d indices returned, expected T = %0d", query, returned[query],
                       total_of(query)));
-@@ -493,12 +542,65 @@
+@@ -493,12 +548,65 @@
      done[query] = 1'b1;
      last_beat_cycle[query] = cycle;
      void'(outstanding.pop_front());
@@ -211,7 +217,7 @@
    function automatic void abandon_outstanding();
      foreach (outstanding[position]) begin
        abandoned[outstanding[position]] = 1'b1;
-@@ -565,6 +667,11 @@
+@@ -565,6 +673,11 @@
      error = 1'b0;
      aborted = 1'b0;
  
@@ -223,7 +229,7 @@
      // Setup and access phases
      @(negedge apb_clk);
      apb_paddr = address;
-@@ -572,12 +679,15 @@
+@@ -572,12 +685,15 @@
      apb_pwdata = write ? write_data : 32'h0;
      apb_psel = 1'b1;
      apb_penable = 1'b0;
@@ -239,7 +245,7 @@
  
      // Take the response, or give up in reset
      if (apb_rst_n !== 1'b1) begin
-@@ -598,6 +708,72 @@
+@@ -598,6 +714,72 @@
      apb_pwrite = 1'b0;
      if (write && !error && !aborted && address[11:2] == ADDR_VALID_TOKENS[11:2])
        valid_tokens_now = int'(write_data[13:0]);
@@ -312,7 +318,7 @@
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error);
-@@ -847,6 +1023,7 @@
+@@ -847,6 +1029,7 @@
        next_cycle();
  
      // Reset the core while a write of VALID_TOKENS waits for its acknowledge
@@ -320,7 +326,7 @@
      fork
        begin
          apb_access(1'b1, ADDR_VALID_TOKENS, 5000, data, error, aborted);
-@@ -861,6 +1038,7 @@
+@@ -861,6 +1044,7 @@
          $display("bench: core reset asserted at cycle %0d", cycle);
        end
      join
@@ -328,7 +334,7 @@
      offer_query(4);
      #100.0;
      release_core_reset();
-@@ -894,12 +1072,14 @@
+@@ -894,12 +1078,14 @@
      // Release the core reset just after an APB edge in functional mode. A read of
      // CONTROL then reaches the APB side two edges later, before its synchronizer
      // has passed the release, and must be refused.
@@ -343,7 +349,7 @@
      while (watch_ready_rise)
        next_cycle();
  
-@@ -924,12 +1104,14 @@
+@@ -924,12 +1110,14 @@
        fail("query 5 was not abandoned by the core reset in test mode");
  
      // Read CONTROL as above, which the bypass lets through
@@ -358,7 +364,7 @@
  
      // Run the query again before leaving test mode
      forget_query(5);
-@@ -955,6 +1137,7 @@
+@@ -955,6 +1143,7 @@
      write_register(ADDR_CONTROL, 0, "CONTROL");
  
      // Reset the APB side inside a write of VALID_TOKENS
@@ -366,7 +372,7 @@
      fork
        begin
          apb_access(1'b1, ADDR_VALID_TOKENS, 6000, data, error, aborted);
-@@ -978,6 +1161,7 @@
+@@ -978,6 +1167,7 @@
  
      // Write N in the first APB cycle after the reset
      write_register(ADDR_VALID_TOKENS, 7000, "VALID_TOKENS");
@@ -374,7 +380,7 @@
      expect_register(ADDR_VALID_TOKENS, 7000, 32'h0000_3fff, "VALID_TOKENS after the APB reset");
      expect_register(ADDR_CONTROL, 1, 32'h0000_0001, "CONTROL after the APB reset");
  
-@@ -1000,6 +1184,8 @@
+@@ -1000,6 +1190,8 @@
      expect_register(ADDR_QUERY_COUNT, 0, 32'hffff_ffff, "QUERY_COUNT");
      expect_register(ADDR_PASS_COUNT, 0, 32'hffff_ffff, "PASS_COUNT");
      expect_register(ADDR_STALL_COUNT, 0, 32'hffff_ffff, "STALL_COUNT");
@@ -383,7 +389,7 @@
  
      // Refuse writes to read-only registers and unmapped addresses
      expect_refused(1'b1, ADDR_ID, 32'h1234_5678, "ID");
-@@ -1007,12 +1193,14 @@
+@@ -1007,12 +1199,14 @@
      expect_refused(1'b1, ADDR_QUERY_COUNT, 32'h55, "QUERY_COUNT");
      expect_refused(1'b1, ADDR_PASS_COUNT, 32'h55, "PASS_COUNT");
      expect_refused(1'b1, ADDR_STALL_COUNT, 32'h55, "STALL_COUNT");
@@ -400,7 +406,7 @@
  
      // Refuse N above 8192
      expect_refused(1'b1, ADDR_VALID_TOKENS, 8193, "N above 8192");
-@@ -1046,6 +1234,15 @@
+@@ -1046,6 +1240,15 @@
      check_counters();
      expect_register(ADDR_STATUS, 32'h5, 32'h0000_0007, "STATUS after the query");
      run_in_turn(3, 3);
@@ -416,7 +422,7 @@
    endtask
  
    // Require stall cycles since the last counter check
-@@ -1096,6 +1293,7 @@
+@@ -1096,6 +1299,7 @@
      last_beat_cycle[query] = -1;
      returned[query] = 0;
      must_returned[query] = 0;
@@ -424,7 +430,7 @@
    endfunction
  
    // Sweep the cycle at which a query's sample pass meets the refine passes
-@@ -1124,28 +1322,138 @@
+@@ -1124,28 +1328,138 @@
      check_counters();
    endtask
  
@@ -582,7 +588,7 @@
      $readmemh(file, query_mem);
      query_total = int'(query_mem[0][15:0]);
      key_set = int'(query_mem[1][15:0]);
-@@ -1155,30 +1463,21 @@
+@@ -1155,30 +1469,21 @@
        fail($sformatf("cannot read %s", file));
        finish_bench();
      end
@@ -619,7 +625,7 @@
        "workload": run_workload();
        "back_to_back": run_back_to_back();
        "backpressure": run_backpressure();
-@@ -1191,15 +1490,65 @@
+@@ -1191,15 +1496,65 @@
        "single_slice": run_single_slice();
        "sample_timing": run_sample_timing();
        "pivot_samples": run_in_turn_all();
