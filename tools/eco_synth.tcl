@@ -4,7 +4,7 @@ lassign $argv cone_file sdc_file out_file
 puts "eco_synth: $cone_file onto [join $::env(SYNTH_CELLS)]"
 
 # Read the slow corner and bar every cell but the spares' masters
-# Tie cells stay free for constants, and the patch step refuses a cone that needs a constant 1.
+# Tie cells stay free for constants, which the patch step takes from the spares' tie nets and spare inverters.
 foreach library $::env(LIBS_SLOW) {
     read_liberty $library
 }
