@@ -7,7 +7,8 @@ change is wired from the spare cells that the flow places at both levels
 after global placement. The frozen RTL and flow scripts stay as they are, so
 that make can rebuild the base.
 
-Each change lives in a folder of its own under ``eco/trials/``:
+Each trial lives in a folder of its own under ``eco/trials/``, and each
+change for a revision under ``eco/changes/``:
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,9 @@ Each change lives in a folder of its own under ``eco/trials/``:
      - Contents
    * - ``rtl.patch``
      - unified diff against ``rtl/``, with paths counted from that folder
+   * - ``tb.patch``
+     - unified diff against ``tb/`` (changes only, and only where the
+       testbench must change)
    * - ``patch.cfg``
      - the registers that the change adds, the registers whose next state
        changes, and the cut points
@@ -25,15 +29,15 @@ Each change lives in a folder of its own under ``eco/trials/``:
 Running a change
 ----------------
 
-You run the slice trial with::
+You run a change with its own make target, for instance::
 
-    make slice-trial-eco THREADS=4
-    signoff run signoff/slice_trial.toml --only frozen,equiv,timing,layout,drc,lvs \
-        --out build/eco/so_slice
+    make query-cycles-eco THREADS=8
 
-and the indexer trial with ``indexer-trial-eco`` and
-``signoff/indexer_trial.toml`` in the same way. The base is the level's own
-final layout (``build/slice`` or ``build/indexer``). ``SLICE_ECO_BASE`` or
+and the trials with ``slice-trial-eco`` and ``indexer-trial-eco``. Each has
+its own sign-off configuration (``signoff/indexer_query_cycles.toml``,
+``signoff/slice_trial.toml``, ``signoff/indexer_trial.toml``), which you run
+with an ``--out`` folder of its own. The base is the level's own final layout
+(``build/slice`` or ``build/indexer``). ``SLICE_ECO_BASE`` or
 ``INDEXER_ECO_BASE`` on make's command line, and ``-D base=`` on the sign-off
 command line, name another folder that holds ``final.odb``, ``final.def`` and
 ``final.spef``. For the indexer, the slices must be the ones that the base
@@ -41,25 +45,76 @@ holds: ``SLICE_VIEWS`` names their views for make, with the slice's
 ``final.gds`` in the folder above, and ``-D slice=`` names that folder for
 sign-off.
 
-The stage works in ``build/eco/NAME``. It copies ``rtl/`` and applies the
-patch, synthesizes the copy as the flow does (``synth/synth.v``, which
-sign-off proves the layout against), and takes the cone of every changed
-register back to the cut points (``cone.v``). It maps each cone onto the
-masters of the base's spare cells alone (``cone_spare.v``), writes the patch
-(``patch.txt``) and rewires the nearest free spares in the base. The wires of
-the nets whose pins changed are taken off and routed again. Left to itself,
-the router moves a neighbour's segment to make room, so for the detailed
-route every other routed net is made a special net whose wiring the router
-takes as fixed. Each keeps its own wire aside and gets it back unchanged after
-the route. The clock trunks, whose non-default spacing special wiring can't
-carry, stay routed nets. The stage then checks the whole layout for markers
-and ends by comparing every net's wiring in the NETS sections of the base's
-DEF (``reports/eco_base.def``) and ``eco.def``. It prints the nets rerouted,
-with those whose pins did not change by name, and that count should be 0.
-Check that line before you hand the change on. The results are ``eco.odb``,
-``eco.def``,
-``eco.v``, ``eco.spef`` and ``eco.gds``, with the timing before and after in
-``reports/eco_base_summary.txt`` and ``reports/eco_summary.txt``.
+The stage works in ``build/eco/NAME``. It copies ``rtl/`` (and ``tb/`` for a
+change) and applies the patches, synthesizes the copy as the flow does
+(``synth/synth.v``, which sign-off proves the layout against), and takes the
+cone of every changed register back to the cut points (``cone.v``). The cone
+is written as one assignment for each net, from the Liberty function of the
+cell that drives it, so a net that several cells read stays shared. Synthesis
+then rebuilds the cone on the masters of the base's spare cells alone
+(``cone_spare.v``), with a fanout limit of 8, so that a net that reaches many
+spares gets buffers. The patch step writes ``patch.txt``.
+
+The stage then rewires free spares of the base. Each patch cell first takes
+the nearest free spare of its master, and two passes then move every cell to
+the free spare nearest the middle of all that it joins. A module gives at
+most 8 of its gates to one patch, because its spares sit side by side and the
+router could not reach the pins of 12 in the busy north edge of the strip. The stage prints the spares that it used,
+by master and by module, and the free spares left at that level, by master
+(``reports/eco_spares.txt`` lists each cell's spare).
+
+The wires of the nets whose pins changed are taken off and routed again.
+Left to itself, the router moves a neighbour's segment to make room, so for
+the detailed route every other routed net is made a special net whose wiring
+the router takes as fixed. Each keeps its own wire aside and gets it back
+unchanged after the route. The clock nets, whose non-default spacing
+special wiring can't carry, stay routed nets, and the router may move them to
+make room. Each clock net that it moved gets its wire back, built again from
+its record in the base's DEF, and is then held like the others while the
+patch nets that meet it are routed again. Where the router finds no access
+point on a patch spare's pin, because the held wires cover it, the cell moves
+to the nearest free spare of its master and the edit is routed again, up to
+eight times. Where router markers remain, a patch cell on a spare under a
+marker moves the same way, and the changed nets at other markers are taken
+off and routed again inside their guides. A script then measures every
+changed net's wires against the clock nets' wider spacing
+(``scripts/eco_clock_spacing.py``), and the stage fails on any wire closer
+than the rule. The stage then checks the whole
+layout for markers and ends by comparing every net's wiring in the NETS
+sections of the base's DEF (``reports/eco_base.def``) and ``eco.def``. It
+prints the nets rerouted, with those whose pins did not change by name, and
+that count should be 0. Check that line before you hand the change on. The
+results are ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef`` and ``eco.gds``.
+
+Patch timing
+~~~~~~~~~~~~
+
+The stage times the ECO layout on its extracted wires (``eco.spef``) by the
+libraries' tables, with the constraints' 5% derates and clock uncertainty
+(27 ps setup, 8 ps hold), as sign-off does. Each mode (``func`` and
+``shift``) and corner (SS and FF) is timed in a session of its own, because
+with both corners loaded the fast corner takes slow delays on some paths and
+hides hold misses. A path counts for the patch when it passes an output of a
+patch spare or ends at a patch flop. ``reports/eco_timing.txt`` holds the
+table and the worst patch paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Value
+   * - Setup, patch and Hold, patch
+     - worst slack of the paths through the patch
+   * - Setup, design and Hold, design
+     - worst slack of the whole layout
+
+Every patch slack must be 0 or more at both corners in both modes. The paths
+themselves are in ``reports/eco_patch_MODE_CORNER.rpt``.
+``reports/eco_summary.txt`` is the layout's summary in the functional mode at
+SS on the same basis. ``reports/eco_base_summary.txt`` is the base as the
+place-and-route tool reads it with its own allowances for sign-off, both
+corners loaded, which reads a long patch net slower than sign-off does
+(``tools/README.rst``).
 
 Patch settings
 --------------
@@ -101,16 +156,32 @@ Limits
 The stage stops with an error, and writes no layout, where:
 
 - a pattern, endpoint or cut matches nothing, or a cut is not reached;
-- the new registers sit on more than one clock, or a cone needs a constant 1;
-- a register input or endpoint depends on more than 12 cut points and
-  registers, or the patch needs more than 60 cells;
+- the new registers sit on more than one clock;
+- a register input or endpoint reaches more than 64 cut points and
+  registers in the new netlist, or the patch needs more than 300 cells;
 - no free spare of a master is left, counting as free only the spare flops
   whose clock tree comes from the new registers' clock port;
 - a net would have two drivers, or loads and no driver;
+- the router finds no access point on a pin that is not a patch spare's, or
+  stops on pins without access more than eight times in one route;
 - any instance is added, removed, moved or given another master;
 - router markers remain after three more detailed routes, or the layout has
-  markers once the held nets have their wires back.
+  markers once the held nets have their wires back;
+- the router still moves a clock net after three rounds of giving clock nets
+  their wires back, or markers remain around the restored clock nets;
+- a changed net's wire lies closer to a clock net than the clock net's rule
+  allows.
+
+The leaves are counted as the new netlist reaches them, before synthesis
+drops the logic that never matters. The read data of the bus registers
+(``u_apb.apb_prdata[0]``) reaches 55 that way, and 23 once rebuilt.
+
+A constant 0 is the spare's own tie net. A constant 1 is a free spare
+inverter whose input stays on its module's tie net, one for each pin that
+takes it. No tie cell is ever added.
 
 New registers take spare scan flops of the same drive and threshold, with
 the scan input and enable left tied low, and keep the clock that the spare
 already has. A patch therefore serves only logic on the functional clock.
+Every module holds two flops and 19 gates, and only the modules in the south
+strip hold flops, so a patch of many registers spreads across the strip.

@@ -8,7 +8,7 @@
 
 ECO_BUILD := $(BUILD)/eco
 ECO_TRIALS := $(ROOT)/eco/trials
-ECO_PATCH_LIMIT := 60
+ECO_PATCH_LIMIT := 300
 SLICE_ECO_BASE ?= $(SLICE_BUILD)
 slice_eco_base = $(abspath $(SLICE_ECO_BASE))
 INDEXER_ECO_BASE ?= $(INDEXER_BUILD)
@@ -83,18 +83,25 @@ $(SLICE_TRIAL)/patch.txt: $(SLICE_TRIAL)/synth/synth.v $(slice_eco_base)/final.d
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
 $(SLICE_TRIAL)/eco.def: $(SLICE_TRIAL)/patch.txt $(slice_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
-		$(ROOT)/flow/slice/eco.tcl $(ROOT)/flow/slice/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl
+		$(ROOT)/flow/slice/eco.tcl $(ROOT)/flow/slice/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl
 	@echo "slice_trial: ECO on $(slice_eco_base)/final.odb"
 	mkdir -p $(SLICE_TRIAL)/reports
 	cd $(SLICE_TRIAL) && start=$$(date +%s) && $(SLICE_TRIAL_ENV) PNR_EDIT_HOOKS=$(ECO_EDIT_HOOKS) \
 		$(PNR_RUN) $(ROOT)/flow/slice/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }; \
 		echo "slice_trial: ECO stage took $$(( $$(date +%s) - start )) s" | tee eco.time
 	@grep -E '^eco: [0-9a-z]' $(SLICE_TRIAL)/eco.log | grep -v ' on spare_' | grep -v '^eco:   '
+	python3 $(ROOT)/scripts/eco_clock_spacing.py $(SLICE_TRIAL)/reports/eco_base.def $(SLICE_TRIAL)/eco.def
 	cd $(SLICE_TRIAL) && EXTRACT_DEF=eco.def EXTRACT_SPEF=eco.spef EXTRACT_LEFS= \
 		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
-	cd $(SLICE_TRIAL) && $(SLICE_TRIAL_ENV) $(PNR_RUN) $(ROOT)/flow/slice/eco_report.tcl \
-		> report.log 2>&1 || { tail -20 report.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+		echo "slice_trial: timing, $$mode mode, $$corner corner"; \
+		cd $(SLICE_TRIAL) && $(SLICE_TRIAL_ENV) PNR_HOOKS=$(ROOT)/tools/eco_report_hooks.tcl FLOW_CORNERS=$$corner \
+			ECO_MODE=$$mode $(PNR_RUN) $(ROOT)/flow/slice/eco_report.tcl > report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	@cat $(SLICE_TRIAL)/reports/eco_base_summary.txt $(SLICE_TRIAL)/reports/eco_summary.txt
+	tclsh $(ROOT)/flow/common/eco_timing_table.tcl $(SLICE_TRIAL)/reports
 
 $(SLICE_TRIAL)/eco.gds: $(SLICE_TRIAL)/eco.def
 	@echo "slice_trial: GDS"
@@ -132,18 +139,25 @@ $(INDEXER_TRIAL)/patch.txt: $(INDEXER_TRIAL)/synth/synth.v $(indexer_eco_base)/f
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
 $(INDEXER_TRIAL)/eco.def: $(INDEXER_TRIAL)/patch.txt $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
-		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl
+		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl
 	@echo "indexer_trial: ECO on $(indexer_eco_base)/final.odb"
 	mkdir -p $(INDEXER_TRIAL)/reports
 	cd $(INDEXER_TRIAL) && start=$$(date +%s) && $(INDEXER_TRIAL_ENV) PNR_EDIT_HOOKS=$(ECO_EDIT_HOOKS) \
 		$(PNR_RUN) $(ROOT)/flow/indexer/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }; \
 		echo "indexer_trial: ECO stage took $$(( $$(date +%s) - start )) s" | tee eco.time
 	@grep -E '^eco: [0-9a-z]' $(INDEXER_TRIAL)/eco.log | grep -v ' on spare_' | grep -v '^eco:   '
+	python3 $(ROOT)/scripts/eco_clock_spacing.py $(INDEXER_TRIAL)/reports/eco_base.def $(INDEXER_TRIAL)/eco.def
 	cd $(INDEXER_TRIAL) && EXTRACT_DEF=eco.def EXTRACT_SPEF=eco.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
 		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
-	cd $(INDEXER_TRIAL) && $(INDEXER_TRIAL_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/eco_report.tcl \
-		> report.log 2>&1 || { tail -20 report.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+		echo "indexer_trial: timing, $$mode mode, $$corner corner"; \
+		cd $(INDEXER_TRIAL) && $(INDEXER_TRIAL_ENV) PNR_HOOKS=$(ROOT)/tools/eco_report_hooks.tcl FLOW_CORNERS=$$corner \
+			ECO_MODE=$$mode $(PNR_RUN) $(ROOT)/flow/indexer/eco_report.tcl > report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	@cat $(INDEXER_TRIAL)/reports/eco_base_summary.txt $(INDEXER_TRIAL)/reports/eco_summary.txt
+	tclsh $(ROOT)/flow/common/eco_timing_table.tcl $(INDEXER_TRIAL)/reports
 
 $(INDEXER_TRIAL)/eco.gds: $(INDEXER_TRIAL)/eco.def
 	@echo "indexer_trial: GDS"
@@ -198,18 +212,25 @@ $(QUERY_CYCLES)/patch.txt: $(QUERY_CYCLES)/synth/synth.v $(indexer_eco_base)/fin
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
 $(QUERY_CYCLES)/eco.def: $(QUERY_CYCLES)/patch.txt $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
-		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl
+		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
+		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl
 	@echo "query_cycles: ECO on $(indexer_eco_base)/final.odb"
 	mkdir -p $(QUERY_CYCLES)/reports
 	cd $(QUERY_CYCLES) && start=$$(date +%s) && $(QUERY_CYCLES_ENV) PNR_EDIT_HOOKS=$(ECO_EDIT_HOOKS) \
 		$(PNR_RUN) $(ROOT)/flow/indexer/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }; \
 		echo "query_cycles: ECO stage took $$(( $$(date +%s) - start )) s" | tee eco.time
 	@grep -E '^eco: [0-9a-z]' $(QUERY_CYCLES)/eco.log | grep -v ' on spare_' | grep -v '^eco:   '
+	python3 $(ROOT)/scripts/eco_clock_spacing.py $(QUERY_CYCLES)/reports/eco_base.def $(QUERY_CYCLES)/eco.def
 	cd $(QUERY_CYCLES) && EXTRACT_DEF=eco.def EXTRACT_SPEF=eco.spef EXTRACT_LEFS=$(SLICE_VIEWS)/tsi_slice.lef \
 		$(EXTRACT_RUN) $(ROOT)/flow/common/extract.tcl > extract.log 2>&1 || { tail -20 extract.log; exit 1; }
-	cd $(QUERY_CYCLES) && $(QUERY_CYCLES_ENV) $(PNR_RUN) $(ROOT)/flow/indexer/eco_report.tcl \
-		> report.log 2>&1 || { tail -20 report.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+		echo "query_cycles: timing, $$mode mode, $$corner corner"; \
+		cd $(QUERY_CYCLES) && $(QUERY_CYCLES_ENV) PNR_HOOKS=$(ROOT)/tools/eco_report_hooks.tcl FLOW_CORNERS=$$corner \
+			ECO_MODE=$$mode $(PNR_RUN) $(ROOT)/flow/indexer/eco_report.tcl > report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	@cat $(QUERY_CYCLES)/reports/eco_base_summary.txt $(QUERY_CYCLES)/reports/eco_summary.txt
+	tclsh $(ROOT)/flow/common/eco_timing_table.tcl $(QUERY_CYCLES)/reports
 
 $(QUERY_CYCLES)/eco.gds: $(QUERY_CYCLES)/eco.def
 	@echo "query_cycles: GDS"

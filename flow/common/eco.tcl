@@ -220,36 +220,100 @@ foreach cell $patch_cells {
     dict set cell_pins $name $pins
 }
 set order [lsort -command {apply {{a b} {expr {[assign_rank $b] - [assign_rank $a]}}}} [dict keys $fixed_points]]
-set assigned [dict create]
-foreach name $order {
-    set points [dict get $fixed_points $name]
-    foreach {pin reference} [dict get $cell_pins $name] {
+
+# Give the middle of what a cell joins, counting the neighbours' spares taken so far
+proc cell_target {name} {
+    set points [dict get $::fixed_points $name]
+    foreach {pin reference} [dict get $::cell_pins $name] {
         if {[lindex $reference 0] ne "net"} continue
-        foreach neighbour [dict get $net_cells [lindex $reference 1]] {
-            if {[dict exists $assigned $neighbour]} {
-                lappend points [[dict get $assigned $neighbour] getLocation]
+        foreach neighbour [dict get $::net_cells [lindex $reference 1]] {
+            if {$neighbour ne $name && [dict exists $::assigned $neighbour]} {
+                lappend points [[dict get $::assigned $neighbour] getLocation]
             }
         }
     }
-    lassign [expr {[llength $points] ? [centroid $points] : $patch_center}] x y
-    set master [spare_master [dict get $cell_masters $name]]
-    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-        error "eco: no free spare $master left for $name"
-    }
+    return [expr {[llength $points] ? [centroid $points] : $::patch_center}]
+}
+
+# Take the free spare of a master nearest a point, in a module that has room
+# A module gives at most module_limit gates to the patch, because the router could not reach every pin where a
+# patch took 13 to 17 of a module's 19 gates side by side, and 12 still left more nets than tracks at three modules
+# of the strip's north edge. The flops are left out of the count, since they are
+# the scarcer spares.
+set module_limit 6
+set module_use [dict create]
+proc spare_module_name {spare} {
+    regexp {^(spare_[0-9]+)_} [$spare getName] -> module
+    return $module
+}
+proc take_spare {master x y weight} {
+    global free module_use module_limit patch_center
+    set gate [expr {![string match SDF* $master]}]
     set best ""
     foreach spare [dict get $free $master] {
+        set module [spare_module_name $spare]
+        if {$gate && [dict exists $module_use $module] && [dict get $module_use $module] >= $module_limit} continue
         lassign [$spare getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y) \
-            + abs($spare_x - [lindex $patch_center 0]) + abs($spare_y - [lindex $patch_center 1])}]
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y) + $weight \
+            * (abs($spare_x - [lindex $patch_center 0]) + abs($spare_y - [lindex $patch_center 1]))}]
         if {$best eq "" || $distance < $best_distance} {
             set best $spare
             set best_distance $distance
         }
     }
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-    dict set assigned $name $best
-    lassign [$best getLocation] spare_x spare_y
-    puts [format "eco: %s (%s) on %s, %.1f um from its target" $name [dict get $cell_masters $name] [$best getName] \
+    if {$best ne ""} {
+        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+        if {$gate} {
+            dict incr module_use [spare_module_name $best]
+        }
+    }
+    return $best
+}
+proc give_back {spare} {
+    set master [[$spare getMaster] getName]
+    dict lappend ::free $master $spare
+    if {![string match SDF* $master]} {
+        dict incr ::module_use [spare_module_name $spare] -1
+    }
+}
+
+# Assign each cell in turn
+set assigned [dict create]
+foreach name $order {
+    lassign [cell_target $name] x y
+    set master [spare_master [dict get $cell_masters $name]]
+    if {![dict exists $free $master]} {
+        error "eco: no free spare $master left for $name"
+    }
+    set spare [take_spare $master $x $y 1]
+    if {$spare eq ""} {
+        error "eco: no free spare $master left for $name in a module with room"
+    }
+    dict set assigned $name $spare
+}
+
+# Move each cell to the free spare nearest the middle of all that it joins
+# The first pass aims the early cells at neighbours that were not yet placed, so the patch is refined twice with
+# every neighbour known and without the pull to the middle of the patch.
+foreach pass {1 2} {
+    set moved 0
+    foreach name $order {
+        set spare [dict get $assigned $name]
+        give_back $spare
+        lassign [cell_target $name] x y
+        set best [take_spare [[$spare getMaster] getName] $x $y 0]
+        dict set assigned $name $best
+        if {$best ne $spare} {
+            incr moved
+        }
+    }
+    puts "eco: refinement pass $pass moved $moved cells"
+}
+foreach name $order {
+    set spare [dict get $assigned $name]
+    lassign [cell_target $name] x y
+    lassign [$spare getLocation] spare_x spare_y
+    puts [format "eco: %s (%s) on %s, %.1f um from its target" $name [dict get $cell_masters $name] [$spare getName] \
         [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -403,8 +467,8 @@ proc destroy_wires {nets} {
 # Hold every other routed net as special wiring
 # Make each net whose pins did not change special for the detailed route, with its shapes copied as special
 # wiring, because the router moves routed neighbours and re-leads long wires whatever their wire type or
-# dont_touch. Its own wire is set aside and put back unchanged. Clock trunks keep their non-default spacing only
-# as routed nets, so they stay routed.
+# dont_touch. Its own wire is set aside and put back unchanged. Clock nets keep their wider spacing only as
+# routed nets, so they stay routed.
 proc hold_net {net} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -439,10 +503,13 @@ proc release_net {net} {
 }
 set holds [dict create]
 
+
+# Nets to route again after cells moved, all changed nets if none
+set reroute {}
 proc route_edit {} {
     set result [flow_hook eco_global_route]
     if {$result eq ""} {
-        destroy_wires [dict keys $::changed]
+        destroy_wires [expr {[llength $::reroute] ? $::reroute : [dict keys $::changed]}]
         global_route -end_incremental
         set result "incremental"
     }
@@ -454,71 +521,406 @@ proc route_edit {} {
         }
     }
     puts "eco: [dict size $::holds] routed nets held as special wiring"
+    set ::reroute {}
     detailed_route {*}$::eco_route_args
     return "by the detailed router"
 }
 
+# Move a patch cell off a spare whose pin the router cannot reach
+# A free spare's output has no net in the base, so routed neighbours may cover the pin. The cell takes the free
+# spare of its master nearest the blocked one, whose inputs go back to their tie net.
+proc move_off_spare {name} {
+    global assigned changed
+    set old [dict get $assigned $name]
+    lassign [$old getLocation] x y
+    set new [take_spare [[$old getMaster] getName] $x $y 0]
+    if {$new eq ""} {
+        error "eco: no free spare left to replace [$old getName]"
+    }
+    set low [$::block findNet [spare_module_name $old]_low]
+    foreach object [list $old $new $low [$::block findNet [spare_module_name $new]_low]] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend ::held $object
+        }
+    }
+    foreach iterm [$old getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [$net getName] eq [$low getName]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        set pin [[$iterm getMTerm] getName]
+        set target [$new findITerm $pin]
+        dict set changed $net 1
+        lappend ::reroute $net
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+            $iterm connect $low
+        }
+        if {[$target getNet] ne "NULL"} {
+            $target disconnect
+        }
+        $target connect $net
+    }
+    dict set assigned $name $new
+    dict set ::spare_names [$new getName] $name
+    puts "eco: $name moved from [$old getName] to [$new getName], whose pin the router could not reach"
+}
+
 # Route again where the router found a pin without access point
 # On a routed ASAP7 block the router can stop on such a pin (DRT-1231) of a net that the edit did not touch. The
-# wires of that net are taken off as well, and the router runs again, up to three times.
-set round 0
-while {1} {
-    set route_log $reports/eco_router_$round.log
-    log_begin $route_log
-    if {$round == 0} {
-        set failed [catch {route_edit} result]
-    } else {
-        set failed [catch {detailed_route {*}$eco_route_args} result]
-        if {!$failed} {
-            set result "by the detailed router, round [expr {$round + 1}]"
+# wires of that net are taken off as well, and the router runs again, up to eight times. A patch spare's pin
+# without any access point (DRT-0073) moves the cell to another spare, and the edit is routed again from the
+# global route.
+# Note each clock net's wire before the edit's routes
+proc wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            lappend shapes [list via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
-    log_end
-    if {!$failed} break
-    set channel [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $channel]]
-    close $channel
-    if {![llength $pins] || [incr round] > 3} {
-        error "eco: the router stopped: $result"
-    }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-        if {$net eq "NULL"} {
-            error "eco: the router stopped on $pin, which has no net"
-        }
-        puts "eco: no access point at $pin, rerouting [$net getName] too"
-        if {[dict exists $holds $net]} {
-            release_net $net
-        }
-        destroy_wires [list $net]
-        dict set changed $net 1
-    }
+    return [lsort $shapes]
 }
+set clock_shapes [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed $net]} {
+        continue
+    }
+    dict set clock_shapes $net [wire_shapes [$net getWire]]
+}
+
+# Route the edit, moving patch cells off spares whose pins the router cannot reach
+# A router stop on a base pin without access point (DRT-1231) takes that net's wires off too, and one on a patch
+# spare's pin (DRT-0073) moves the cell, up to eight times in all.
+proc route_with_access {global_again} {
+    global reports eco_route_args assigned changed holds block spare_names
+    set round 0
+    while {1} {
+        set route_log $reports/eco_router_[incr ::route_calls].log
+        log_begin $route_log
+        if {$global_again} {
+            set failed [catch {route_edit} result]
+        } else {
+            set failed [catch {detailed_route {*}$eco_route_args} result]
+            if {!$failed} {
+                set result "by the detailed router, round [expr {$round + 1}]"
+            }
+        }
+        log_end
+        if {!$failed} break
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
+        set blocked [regexp -all -inline {DRT-0073\] No access point for (\S+)/\S+ } $text]
+        if {(![llength $pins] && ![llength $blocked]) || [incr round] > 8} {
+            error "eco: the router stopped: $result"
+        }
+        set global_again [llength $blocked]
+        if {$global_again} {
+
+            # Move every patch cell with a pin that the router left without an access point
+            # The router stops on the first such pin and warns of the others (DRT-0074).
+            set shut {}
+            foreach {line inst_name} [regexp -all -inline {DRT-007[34]\] No access point for (\S+)/\S+ } $text] {
+                if {![dict exists $spare_names $inst_name]} {
+                    error "eco: the router found no access point on $inst_name, which is no patch spare"
+                }
+                set name [dict get $spare_names $inst_name]
+                if {$name ni $shut} {
+                    lappend shut $name
+                }
+            }
+            puts "eco: [llength $shut] patch cells have a pin without access point"
+            if {[flow_hook eco_open] eq ""} {
+                global_route -start_incremental
+            }
+            foreach name $shut {
+                move_off_spare $name
+            }
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL"} {
+                error "eco: the router stopped on $pin, which has no net"
+            }
+            puts "eco: no access point at $pin, rerouting [$net getName] too"
+            if {[dict exists $holds $net]} {
+                release_net $net
+            }
+            destroy_wires [list $net]
+            dict set changed $net 1
+        }
+    }
+    return $result
+}
+set route_calls 0
+set spare_names [dict create]
+dict for {name spare} $assigned {
+    dict set spare_names [$spare getName] $name
+}
+set result [route_with_access 1]
 puts "eco: routed $result"
 
-# Go on from the wires left while markers remain
+# Report the spares taken, by master and by module, and the pool left
+set used_masters [dict create]
+set used_modules [dict create]
+set channel [open $reports/eco_spares.txt w]
+foreach name $order {
+    set spare [dict get $assigned $name]
+    dict incr used_masters [[$spare getMaster] getName]
+    regexp {^(spare_[0-9]+)_} [$spare getName] -> module
+    dict incr used_modules $module
+    puts $channel [list $name [$spare getName] [[$spare getMaster] getName]]
+}
+close $channel
+dict for {master count} $used_masters {
+    puts "eco: spares used, $count $master"
+}
+set module_counts {}
+foreach module [lsort -dictionary [dict keys $used_modules]] {
+    lappend module_counts "$module [dict get $used_modules $module]"
+}
+puts "eco: spares used in [dict size $used_modules] modules: [join $module_counts {, }]"
+dict for {master insts} $free {
+    puts "eco: spares left, [llength $insts] $master"
+}
+
+# Route the marked nets again while markers remain
+# The router goes on from the wires left and can stay stuck at a spare whose pins lie close to fixed wiring. A
+# patch cell on a spare under a marker moves to another spare, and the edit is routed again from the global
+# route. Other marked nets that the edit changed lose their wires and are led afresh inside their guides. A held
+# net is never taken off.
 proc route_markers {report} {
     if {![file exists $report]} {
         error "eco: the router wrote no report $report"
     }
     set channel [open $report]
-    set count [regexp -all -line {^violation type} [read $channel]]
+    set text [read $channel]
     close $channel
-    return $count
+    set nets [dict create]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                dict set nets $name 1
+            }
+        }
+    }
+    set boxes [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    return [list [regexp -all -line {^violation type} $text] [dict keys $nets] $boxes]
 }
 set drc_report [lindex $eco_route_args [expr {[lsearch -exact $eco_route_args -output_drc] + 1}]]
-foreach round {1 2 3} {
-    set markers [route_markers $drc_report]
+set units [$block getDbUnitsPerMicron]
+foreach round {1 2 3 4 5 6} {
+    lassign [route_markers $drc_report] markers names boxes
     if {$markers == 0} break
-    puts "eco: $markers markers, routing again"
+    set under [dict create]
+    foreach {line x0 y0 x1 y1} $boxes {
+        dict for {name spare} $assigned {
+            set box [$spare getBBox]
+            if {[$box xMin] <= $x1 * $units && [$box xMax] >= $x0 * $units \
+                    && [$box yMin] <= $y1 * $units && [$box yMax] >= $y0 * $units} {
+                dict set under $name 1
+            }
+        }
+    }
+    if {[dict size $under]} {
+        puts "eco: $markers markers, moving [dict size $under] patch cells off the spares under them"
+        if {[flow_hook eco_open] eq ""} {
+            global_route -start_incremental
+        }
+        foreach name [dict keys $under] {
+            move_off_spare $name
+        }
+        route_with_access 1
+        continue
+    }
+    set marked {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [dict exists $changed $net] && ![dict exists $holds $net]} {
+            lappend marked $net
+        }
+    }
+    destroy_wires $marked
+    puts "eco: $markers markers, routing [llength $marked] marked nets again"
     detailed_route {*}$eco_route_args
 }
-set markers [route_markers $drc_report]
+set markers [lindex [route_markers $drc_report] 0]
 if {$markers} {
     error "eco: $markers router markers remain"
+}
+
+# Read nets' records from a DEF's NETS section
+proc def_net_record {path names} {
+    set records [dict create]
+    set channel [open $path]
+    set inside 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            set inside [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        set text [string trim $line]
+        if {[string match "- *" $text]} {
+            set name [lindex [split $text] 1]
+            set record $text
+        } else {
+            append record " " $text
+        }
+        if {$name ne "" && [string index $text end] eq ";"} {
+            if {$name in $names} {
+                dict set records $name $record
+            }
+            set name ""
+        }
+    }
+    close $channel
+    return $records
+}
+# Build a net's wire again from its record, as a DEF reader does
+proc restore_wire {net record} {
+    set tech [[ord::get_db] getTech]
+    set rule [$net getNonDefaultRule]
+    set start [string first "+ ROUTED " $record]
+    if {$start < 0} {
+        error "restore: no routed wire in the record of [$net getName]"
+    }
+    set text [string range $record [expr {$start + 9}] end]
+    set text [regsub {\s*;\s*$} $text ""]
+    set text [regsub -all {\+ [A-Z].*$} $text ""]
+    set tokens [regexp -all -inline {\S+} $text]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set index 0
+    set count [llength $tokens]
+    set x ""
+    set y ""
+    set new_path 1
+    while {$index < $count} {
+        set token [lindex $tokens $index]
+        if {$token eq "NEW"} {
+            set new_path 1
+            incr index
+            continue
+        }
+        if {$new_path} {
+            set layer [$tech findLayer $token]
+            incr index
+            set taper 0
+            if {[lindex $tokens $index] eq "TAPER"} {
+                set taper 1
+                incr index
+            }
+            if {$rule ne "NULL" && !$taper} {
+                $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+            } else {
+                $encoder newPath $layer ROUTED
+            }
+            set new_path 0
+            continue
+        }
+        if {$token eq "("} {
+            set close [lsearch -start $index $tokens ")"]
+            set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+            set px [lindex $values 0]
+            set py [lindex $values 1]
+            if {$px eq "*"} { set px $x }
+            if {$py eq "*"} { set py $y }
+            if {[llength $values] == 3} {
+                $encoder addPoint $px $py [lindex $values 2]
+            } else {
+                $encoder addPoint $px $py
+            }
+            set x $px
+            set y $py
+            set index [expr {$close + 1}]
+            continue
+        }
+        if {$token eq "RECT"} {
+            set values [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+            $encoder addRect {*}$values
+            set index [expr {$index + 7}]
+            continue
+        }
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+            $encoder addTechVia $via
+        } else {
+            set via [[$net getBlock] findVia $token]
+            if {$via eq "NULL"} {
+                error "restore: unknown word $token in the record of [$net getName]"
+            }
+            $encoder addVia $via
+        }
+        incr index
+    }
+    $encoder end
+}
+
+# Give each clock net that the router moved its own wire back, and lead the patch around it
+# The router moves a clock net's segments to make room, since a clock net keeps its wider spacing only as a routed
+# net. Its wire is built again from the base's DEF and held as special wiring, and the patch nets at the markers
+# that it then meets are taken off and routed again, up to three times.
+proc moved_clocks {} {
+    set moved {}
+    dict for {net shapes} $::clock_shapes {
+        if {![dict exists $::holds $net] && [wire_shapes [$net getWire]] ne $shapes} {
+            lappend moved $net
+        }
+    }
+    return $moved
+}
+foreach round {1 2 3} {
+    set moved [moved_clocks]
+    if {![llength $moved]} break
+    set names [lmap net $moved {$net getName}]
+    puts "eco: the router moved [llength $moved] clock nets, which get their own wires back: $names"
+    set records [def_net_record $reports/eco_base.def $names]
+    foreach net $moved {
+        restore_wire $net [dict get $records [$net getName]]
+        hold_net $net
+    }
+    drt::check_drc -output_file $reports/eco_clock_check_$round.rpt
+    lassign [route_markers $reports/eco_clock_check_$round.rpt] markers names boxes
+    set marked {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [dict exists $changed $net] && ![dict exists $holds $net]} {
+            lappend marked $net
+        }
+    }
+    puts "eco: $markers markers at the restored clock nets, routing [llength $marked] patch nets again"
+    destroy_wires $marked
+    log_begin $reports/eco_router_clocks_$round.log
+    set failed [catch {detailed_route {*}$eco_route_args} result]
+    log_end
+    if {$failed} {
+        error "eco: the router stopped: $result"
+    }
+    set markers [lindex [route_markers $drc_report] 0]
+    if {$markers} {
+        error "eco: $markers router markers remain around the restored clock nets"
+    }
+}
+set moved [moved_clocks]
+if {[llength $moved]} {
+    error "eco: the router still moves [llength $moved] clock nets: [lmap net $moved {$net getName}]"
 }
 
 # Put back the held nets' own wires and check the whole layout
@@ -527,7 +929,7 @@ foreach net [dict keys $holds] {
     release_net $net
 }
 drt::check_drc -output_file $reports/eco_check.rpt
-set markers [route_markers $reports/eco_check.rpt]
+set markers [lindex [route_markers $reports/eco_check.rpt] 0]
 puts "eco: $held_count held nets put back, $markers markers on the whole layout"
 if {$markers} {
     error "eco: $markers markers on the layout with the held nets put back"

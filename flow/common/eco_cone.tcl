@@ -175,14 +175,14 @@ if {$clock_net ne ""} {
     }
 }
 
-# Give a cell's output as a Tcl expression of its input signals, from the cell's Liberty function
+# Give a cell's output as a list of terms, from the cell's Liberty function
 proc cell_expression {master pin signals} {
     set pins [get_lib_pins */$master/$pin]
     if {![llength $pins]} {
         error "eco_cone: no Liberty pin $master/$pin"
     }
     set function [get_property [lindex $pins 0] function]
-    set operators {* && + || ! ! ^ ^ ( ( ) )}
+    set operators {* & & & + | | | ! ~ ^ ^ ( ( ) )}
     set expression {}
     foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|\S} $function] {
         if {[dict exists $signals $token]} {
@@ -216,7 +216,7 @@ dict for {inst pins} $cells {
                     dict set drivers $signal [list [list signal $register]]
                 }
                 QN {
-                    dict set drivers $signal [list {operator !} [list signal $register]]
+                    dict set drivers $signal [list {operator ~} [list signal $register]]
                 }
                 default {
                     error "eco_cone: register [$inst getName] ($master) has a pin $pin"
@@ -241,13 +241,17 @@ dict for {name endpoint} $outputs {
 }
 
 # Find the leaves below a signal
+set leaf_sets [dict create]
 proc leaves {signal} {
-    global drivers
+    global drivers leaf_sets
     if {$signal in {1'b0 1'b1}} {
         return {}
     }
     if {![dict exists $drivers $signal]} {
         return [list $signal]
+    }
+    if {[dict exists $leaf_sets $signal]} {
+        return [dict get $leaf_sets $signal]
     }
     set found {}
     foreach term [dict get $drivers $signal] {
@@ -255,43 +259,42 @@ proc leaves {signal} {
             set found [concat $found [leaves [lindex $term 1]]]
         }
     }
-    return [lsort -unique $found]
+    set found [lsort -unique $found]
+    dict set leaf_sets $signal $found
+    return $found
 }
 
-# Evaluate a signal for one value of each leaf
-proc signal_value {signal values} {
-    global drivers
-    switch -- $signal {
-        1'b0 {
-            return 0
-        }
-        1'b1 {
-            return 1
-        }
+# Bound the cones
+# The leaves are counted as the netlist reaches them, so a leaf that the logic around it masks counts as well.
+# The read data of the bus registers reaches 55 this way (about 24 by their function), because the released
+# decode brings in the write data.
+set leaf_limit 64
+dict for {target signal} $targets {
+    set support [leaves $signal]
+    if {[llength $support] > $leaf_limit} {
+        error "eco_cone: $target depends on [llength $support] leaves, more than $leaf_limit"
     }
-    if {[dict exists $values $signal]} {
-        return [dict get $values $signal]
-    }
-    set expression ""
-    foreach term [dict get $drivers $signal] {
-        lassign $term kind text
-        if {$kind eq "signal"} {
-            append expression [signal_value $text $values]
-        } else {
-            append expression " $text "
-        }
-    }
-    return [expr ($expression) ? 1 : 0]
 }
 
-# Write each target as the list of leaf values that set it, so that synthesis builds the cone from its function
-# and not from the shape that the full netlist gave it
-set leaf_limit 12
+# Write the cone as one assignment a net, from the cells' functions
+# A net that several cells read stays one wire, so that synthesis shares it and is free to restructure the rest.
 proc port_name {signal} {
-    if {[string match in_* $signal]} {
+    if {[string match in_* $signal] || [string match n_* $signal] || $signal in {1'b0 1'b1}} {
         return $signal
     }
     return "\\$signal "
+}
+proc verilog_expression {terms} {
+    set text ""
+    foreach term $terms {
+        lassign $term kind value
+        if {$kind eq "signal"} {
+            append text [port_name $value]
+        } else {
+            append text $value
+        }
+    }
+    return $text
 }
 set channel [open $::env(ECO_CONE) w]
 set ports [concat clock [dict keys $inputs] [dict keys $outputs]]
@@ -306,36 +309,18 @@ foreach name [dict keys $outputs] {
 dict for {register flag} $registers_out {
     puts $channel "  reg [port_name $register];"
 }
-set index 0
+foreach net [dict keys $drivers] {
+    puts $channel "  wire $net;"
+}
+dict for {net terms} $drivers {
+    puts $channel "  assign $net = [verilog_expression $terms];"
+}
 dict for {target signal} $targets {
-    set support [leaves $signal]
-    if {[llength $support] > $leaf_limit} {
-        error "eco_cone: $target depends on [llength $support] leaves, more than $leaf_limit"
-    }
-    set width [llength $support]
-    set terms {}
-    for {set row 0} {$row < (1 << $width)} {incr row} {
-        set values [dict create]
-        for {set bit 0} {$bit < $width} {incr bit} {
-            dict set values [lindex $support $bit] [expr {($row >> ($width - 1 - $bit)) & 1}]
-        }
-        if {[signal_value $signal $values]} {
-            lappend terms $row
-        }
-    }
-    set name [expr {[dict exists $outputs $target] ? $target : "next_$index"}]
-    if {![dict exists $outputs $target]} {
-        puts $channel "  wire $name;"
-        puts $channel "  always @(posedge clock) [port_name $target] <= $name;"
-    }
-    if {![llength $terms]} {
-        puts $channel "  assign $name = 1'b0;"
+    if {[dict exists $outputs $target]} {
+        puts $channel "  assign $target = [port_name $signal];"
     } else {
-        set select "{[join [lmap leaf $support {port_name $leaf}] {, }]}"
-        set compares [lmap row $terms {format "(%s == %d'd%d)" $select $width $row}]
-        puts $channel "  assign $name = [join $compares { | }];"
+        puts $channel "  always @(posedge clock) [port_name $target] <= [port_name $signal];"
     }
-    incr index
 }
 puts $channel "endmodule"
 close $channel
@@ -345,6 +330,9 @@ close $channel
 # starts at registers. The figures only rank the inputs.
 set channel [open $::env(ECO_CONE_SDC) w]
 puts $channel "create_clock -name clock -period 1000 \[get_ports clock\]"
+
+# Bound the fanout, so that a net that reaches spares across several modules gets buffers
+puts $channel "set_max_fanout 8 \[current_design\]"
 dict for {name reference} $inputs {
     set delay [expr {[lindex $reference 0] eq "pin" ? 900 : 0}]
     puts $channel "set_input_delay -clock clock $delay \[get_ports $name\]"
