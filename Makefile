@@ -45,8 +45,10 @@ SIGNOFF := signoff
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory indexer-gds
-	$(MAKE) --no-print-directory query-cycles-eco
 	@failed=0; \
+	echo "signoff: query-cycles-eco"; \
+	$(MAKE) --no-print-directory query-cycles-eco > $(BUILD)/signoff_query-cycles-eco.log 2>&1 \
+		|| { failed=$$((failed + 1)); echo "signoff: query-cycles-eco FAILED"; tail -5 $(BUILD)/signoff_query-cycles-eco.log; }; \
 	for level in slice indexer indexer_query_cycles; do \
 		echo "signoff: whole run of $$level"; \
 		$(SIGNOFF) run signoff/$$level.toml --release > $(BUILD)/signoff_$$level.log 2>&1; \

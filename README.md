@@ -21,6 +21,21 @@ layers, equivalence with the trial's RTL, timing, DRC and LVS included
 (`runs/eco_slice_003.rst`, `runs/eco_indexer_004.rst`, with the stage that
 holds the other nets fixed).
 
+Release 1.4 is in progress and not signed off. It adds LAST_QUERY_CYCLES at
+0x01C and the revision ID 0x54534902 as a metal-only ECO of the release 1.3.2
+top (interface specification, APB registers; design plan, Register map). The
+change is specified, and its RTL and testbench patches are in
+`eco/changes/query_cycles/`, with the sign-off configuration
+`signoff/indexer_query_cycles.toml`. The ECO configuration's bench passes at
+RTL (`bench_query_cycles` 908), with 100% line and branch coverage and 29 of
+30 mutants caught (20 of 20 in control). The ECO stage was reworked to map
+cones of over 20 leaves, take a constant 1 from the pool, give moved clock
+nets their own wires back and time the patch as sign-off does, and both
+trials rebuild with it. The change itself does not yet route clean on the
+spares: the last runs left 30 to 47 router markers at the spares' pins
+(`runs/eco_query_cycles_001.rst`), so its layout, sign-off, flat timing and
+hand-off views are still open.
+
 Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
 It is release 1.3.1 with the ECO stage that holds every other routed net
 fixed while the router works, so that both trials reroute only the nets
@@ -92,6 +107,10 @@ Open in release 1.3.2:
   seeds read 1,036 of its 2,016 windows, all passing with no judged marker;
   980 are unchecked (`runs/release_005.rst`, `runs/release_006.rst`; the
   layout is unchanged since release 1.3.1).
+- The APB reset can leave `query_ready` high into a fourth `core_clk` cycle,
+  against the interface specification's three, in three of nine phases of
+  `apb_rst_n` (`make query-cycles-sim-apb_phase`, kept as a listed miss
+  outside the sign-off runs; release 1.3.2's RTL does the same).
 - The threshold recovery spends setup slack that a later metal-only fix may
   want. The flow's own report of an ECO layout reads a long patch net far
   worse than sign-off does: the top trial's patch path reads -42.2 ps there,
@@ -169,11 +188,13 @@ is specific to those tools. The ASAP7 kit is read where it is installed
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make slice` | slice to GDS, and its abstract for the top |
 | `make indexer-gds` | indexer to GDS with the slices' abstract and GDS |
-| `make signoff` | both levels from their sources to GDS, each level's whole sign-off with the release bars, then the project's own checks |
+| `make signoff` | both levels from their sources to GDS and the ECO revision's top on them, each whole sign-off with the release bars, then the project's own checks |
 | `make checks` | target checks, floorplan check of the final top, four-state reset test and flat timing |
 | `make sizes` | cells of both final layouts by class, their hold buffers by the endpoint that each protects, and the SRAMs placed |
-| `make handoff` | the hand-off views of both levels, with a manifest, into `build/handoff` |
+| `make handoff` | the hand-off views of the slice and of the ECO revision's top, with a manifest, into `build/handoff` |
 | `make slice-scan-shift`, `make indexer-scan-shift` | shift through every chain of the final netlists |
+| `make query-cycles-eco` | the release 1.4 change built as a metal-only ECO on the base top, with its patch timing in `build/eco/query_cycles/reports/eco_timing.txt` |
+| `make query-cycles-copy`, `make query-cycles-sim-NAME` | the patched copies of the RTL and testbench, and a run of the patched testbench in the four-state simulator |
 | `make indexer-trial-eco-paths` | a probe that judges nothing: the top trial's patch paths as the flow times them and by the libraries' tables alone |
 | `make flat-paths` | a probe that judges nothing: the worst path to chosen top ports in flat timing with both clock paths expanded (`FLAT_PATHS_PORTS`, `_MODE`, `_CORNER`, `_CHECK`) |
 | `python3 scripts/gds_compare.py A B` | passes when two GDS files differ at most in their header dates |
