@@ -1221,6 +1221,14 @@ Classes of change
 The kit has no multiplexer cell. ``AO22x1`` with an inverter on the select
 serves as one.
 
+The first change of the top's class, the query time register of the ECO
+revision (Register map), maps onto 263 spares, 41 of them flops, against the
+148 planned. The count needs 7 more flops than the class for its carries,
+overflow, outstanding queries and registered enables, and synthesis builds
+the carry compares, the sync clear and the read leg from two-input gates. It
+fits the pool (955 spares, 62 flops), but its flops take 21 of the 31
+modules with flops, so the patch spans about 400 um of the strip.
+
 Module
 ~~~~~~
 
