@@ -58,7 +58,7 @@ spares gets buffers. The patch step writes ``patch.txt``.
 The stage then rewires free spares of the base. Each patch cell first takes
 the nearest free spare of its master, and two passes then move every cell to
 the free spare nearest the middle of all that it joins. A module gives at
-most 8 of its gates to one patch, because its spares sit side by side and the
+most 6 of its gates to one patch, because its spares sit side by side and the
 router could not reach the pins of 12 in the busy north edge of the strip. The stage prints the spares that it used,
 by master and by module, and the free spares left at that level, by master
 (``reports/eco_spares.txt`` lists each cell's spare).
