@@ -196,9 +196,9 @@ $(QUERY_CYCLES)/rtl.stamp: $(eco_rtl_sources) $(eco_tb_sources) $(QUERY_CYCLES_D
 	mkdir -p $(QUERY_CYCLES)
 	cp -r $(ROOT)/rtl $(QUERY_CYCLES)/rtl
 	cp -r $(ROOT)/tb $(QUERY_CYCLES)/tb
-	patch -p1 -d $(QUERY_CYCLES)/rtl --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/rtl.patch > $(QUERY_CYCLES)/patch.log
+	patch -p1 -d $(QUERY_CYCLES)/rtl --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/rtl.patch > $(QUERY_CYCLES)/copy.log
 	if [ -f $(QUERY_CYCLES_DIR)/tb.patch ]; then \
-		patch -p1 -d $(QUERY_CYCLES)/tb --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/tb.patch >> $(QUERY_CYCLES)/patch.log; fi
+		patch -p1 -d $(QUERY_CYCLES)/tb --no-backup-if-mismatch < $(QUERY_CYCLES_DIR)/tb.patch >> $(QUERY_CYCLES)/copy.log; fi
 	touch $@
 
 $(QUERY_CYCLES)/synth/synth.v: $(QUERY_CYCLES)/rtl.stamp $(ROOT)/tools/synth.tcl $(ROOT)/constraints/indexer_func.sdc
