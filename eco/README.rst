@@ -135,6 +135,9 @@ comments.
        rewired
    * - ``cut NET REGISTER/PIN``
      - a net of the new netlist that equals the base's net at that pin
+   * - ``avoid MASTER``
+     - a spare master that the change does not use (changes in
+       ``eco/changes/`` only)
 
 Registers are named by their source names (``u_bridge.stall_q[3]``), without
 the suffix that synthesis adds for the kind of register. A cone stops at

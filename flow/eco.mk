@@ -27,13 +27,15 @@ define eco_rtl
 	touch $(ECO_BUILD)/$(1)/rtl.stamp
 endef
 
-# List the masters of the base's spare cells, with each scan flop's plain twin
-# Arguments: trial, base DEF
+# List the masters of the base's spare cells, with each scan flop's plain twin, less those the change avoids
+# Arguments: trial, base DEF, and the change's patch settings if not a trial's
 define eco_spare_cells
 	@echo "$(1): spare cells of $(2)"
+	{ echo '-'; awk '$$1 == "avoid" {print $$2}' $(if $(3),$(3),/dev/null); } > $(ECO_BUILD)/$(1)/avoid.txt
 	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
 		inside && $$1 == "-" && $$2 ~ /^spare_/ && $$3 !~ /^TIE/ {print $$3}' $(2) | sort -u \
-		| sed -E 's/^SDFHx([1-3])_ASAP7_75t_(L|SL)$$/DFFHQNx\1_ASAP7_75t_\2/' > $(ECO_BUILD)/$(1)/spare_cells.txt
+		| sed -E 's/^SDFHx([1-3])_ASAP7_75t_(L|SL)$$/DFFHQNx\1_ASAP7_75t_\2/' \
+		| grep -vxF -f $(ECO_BUILD)/$(1)/avoid.txt > $(ECO_BUILD)/$(1)/spare_cells.txt
 	@test -s $(ECO_BUILD)/$(1)/spare_cells.txt || { echo "$(1): the base holds no spare cells"; exit 1; }
 	@echo "$(1): spares of" $$(cat $(ECO_BUILD)/$(1)/spare_cells.txt)
 endef
@@ -207,7 +209,7 @@ $(QUERY_CYCLES)/synth/synth.v: $(QUERY_CYCLES)/rtl.stamp $(ROOT)/tools/synth.tcl
 $(QUERY_CYCLES)/patch.txt: $(QUERY_CYCLES)/synth/synth.v $(indexer_eco_base)/final.def \
 		$(QUERY_CYCLES_DIR)/patch.cfg $(ROOT)/flow/common/eco_cone.tcl $(ROOT)/tools/eco_synth.tcl \
 		$(ROOT)/flow/common/eco_patch.tcl
-	$(call eco_spare_cells,query_cycles,$(indexer_eco_base)/final.def)
+	$(call eco_spare_cells,query_cycles,$(indexer_eco_base)/final.def,$(QUERY_CYCLES_DIR)/patch.cfg)
 	$(call eco_patch,query_cycles,tsi_indexer,$(SLICE_VIEWS)/tsi_slice.lef,$(QUERY_CYCLES_DIR))
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout

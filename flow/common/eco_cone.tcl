@@ -27,6 +27,8 @@ while {[gets $channel line] >= 0} {
         cut {
             dict set cuts [lindex $words 1] [lindex $words 2]
         }
+        avoid {
+        }
         default {
             error "eco_cone: unknown line '$line' in $::env(ECO_CONFIG)"
         }

@@ -54,3 +54,8 @@ cut u_bridge.response_base[12] u_bridge.response_data[12]/D
 cut u_bridge.response_base[13] u_bridge.response_data[13]/D
 cut u_bridge.response_base[14] u_bridge.response_data[14]/D
 cut u_bridge.response_base[15] u_bridge.response_data[15]/D
+
+# Spare masters the change does not use
+# The router left markers at the pins of AO22 spares in the strip's north edge in every run, and moving the
+# cells under them used up the free AO22 spares within the gate limit of a module.
+avoid AO22x1_ASAP7_75t_L
