@@ -56,11 +56,20 @@ then rebuilds the cone on the masters of the base's spare cells alone
 spares gets buffers. The patch step writes ``patch.txt``.
 
 The stage then rewires free spares of the base. Each patch cell first takes
-the nearest free spare of its master, and two passes then move every cell to
-the free spare nearest the middle of all that it joins. A module gives at
-most 6 of its gates to one patch, because its spares sit side by side and the
-router could not reach the pins of 12 in the busy north edge of the strip. The stage prints the spares that it used,
-by master and by module, and the free spares left at that level, by master
+the nearest free spare of its master: the cells at the endpoints and cut
+points go first, and after them the cell with the most neighbours already
+placed, so that a register and the gates that serve it follow one another.
+A spare within 100 um of the cell's target is taken before any farther one.
+Annealing (``scripts/eco_assign.py``) then moves cells between free spares
+of their masters, and swaps them, to shorten the patch: a net costs the sum
+of its loads' distances from its driver, and a length above 60 um adds the
+square of its excess, divided by 60 um. A module gives at most 6 of its
+gates to one patch (``module_gates`` sets another limit for a change),
+because its spares sit side by side and the router could not reach the pins
+where a patch took 12 to 17 of a module's 19 gates. A patch net whose pins
+span more than 100 um takes a free buffer spare within 25 um of its driver
+as its driver. The stage prints the spares that it used, by master and by
+module, and the free spares left at that level, by master
 (``reports/eco_spares.txt`` lists each cell's spare).
 
 The wires of the nets whose pins changed are taken off and routed again.
@@ -73,13 +82,16 @@ make room. Each clock net that it moved gets its wire back, built again from
 its record in the base's DEF, and is then held like the others while the
 patch nets that meet it are routed again. Where the router finds no access
 point on a patch spare's pin, because the held wires cover it, the cell moves
-to the nearest free spare of its master and the edit is routed again, up to
+to the free spare of its master nearest the middle of what it joins, both
+modules' tie nets are routed again, and the edit is routed again, up to
 eight times. Where router markers remain, a patch cell on a spare under a
 marker moves the same way, and the changed nets at other markers are taken
 off and routed again inside their guides. A script then measures every
 changed net's wires against the clock nets' wider spacing
-(``scripts/eco_clock_spacing.py``), and the stage fails on any wire closer
-than the rule. The stage then checks the whole
+(``scripts/eco_clock_spacing.py``). The changed nets that it finds too close
+are routed again with every other net held and the clock nets held on
+shapes widened by their rule's extra spacing within 5 um of each fault, up
+to four times, and the stage fails on any wire still closer than the rule. The stage then checks the whole
 layout for markers and ends by comparing every net's wiring in the NETS
 sections of the base's DEF (``reports/eco_base.def``) and ``eco.def``. It
 prints the nets rerouted, with those whose pins did not change by name, and
@@ -138,6 +150,11 @@ comments.
    * - ``avoid MASTER``
      - a spare master that the change does not use (changes in
        ``eco/changes/`` only)
+   * - ``module_gates N``
+     - the gates that a module may give to the change, 6 if not given
+       (changes only)
+   * - ``region X0 Y0 X1 Y1``
+     - the area, in um, that the change's spares must lie in (changes only)
 
 Registers are named by their source names (``u_bridge.stall_q[3]``), without
 the suffix that synthesis adds for the kind of register. A cone stops at

@@ -98,6 +98,15 @@ proc clock_port {net} {
 }
 
 # Keep the free spares, and of the flops only those on the new registers' clock
+# The region that the change's spares must lie in, if its patch settings name one (in um)
+set spare_region {}
+if {[info exists ::env(ECO_REGION)] && [llength $::env(ECO_REGION)]} {
+    if {[llength $::env(ECO_REGION)] != 4} {
+        error "eco: region '$::env(ECO_REGION)' is not four figures"
+    }
+    set spare_region [lmap value $::env(ECO_REGION) {expr {round($value * [$block getDbUnitsPerMicron])}}]
+}
+set outside_region 0
 set free [dict create]
 set spare_count 0
 set other_clock 0
@@ -121,9 +130,20 @@ foreach inst [$block getInsts] {
         set is_free 0
         incr other_clock
     }
+    if {$is_free && [llength $spare_region]} {
+        lassign [$inst getLocation] x y
+        lassign $spare_region x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            set is_free 0
+            incr outside_region
+        }
+    }
     if {$is_free} {
         dict lappend free [[$inst getMaster] getName] $inst
     }
+}
+if {[llength $spare_region]} {
+    puts "eco: $outside_region free spares outside the change's region [lmap value $spare_region {expr {$value / [$block getDbUnitsPerMicron]}}] um left out"
 }
 puts "eco: $spare_count spares in [dict size $tie_nets] modules, $other_clock flops on another clock, free by master:"
 dict for {master insts} $free {
@@ -219,13 +239,64 @@ foreach cell $patch_cells {
     dict set cell_masters $name $master
     dict set cell_pins $name $pins
 }
-set order [lsort -command {apply {{a b} {expr {[assign_rank $b] - [assign_rank $a]}}}} [dict keys $fixed_points]]
+set ranked [lsort -command {apply {{a b} {expr {[assign_rank $b] - [assign_rank $a]}}}} [dict keys $fixed_points]]
+
+# Grow the patch from the cells at the endpoints and cut points
+# After them, the next cell is the one with the most neighbours already in the order, counting the base points
+# that it joins, so that a register and the gates that serve it alone follow one another and take spares side by
+# side, rather than each taking the free spare nearest the middle of the patch.
+set cell_neighbours [dict create]
+foreach name [dict keys $fixed_points] {
+    set neighbours {}
+    foreach {pin reference} [dict get $cell_pins $name] {
+        if {[lindex $reference 0] ne "net"} continue
+        foreach neighbour [dict get $net_cells [lindex $reference 1]] {
+            if {$neighbour ne $name && $neighbour ni $neighbours} {
+                lappend neighbours $neighbour
+            }
+        }
+    }
+    dict set cell_neighbours $name $neighbours
+}
+set order {}
+foreach name $ranked {
+    if {[assign_rank $name] >= 100} {
+        lappend order $name
+    }
+}
+set in_order [dict create]
+foreach name $order {
+    dict set in_order $name 1
+}
+set links [dict create]
+foreach name $ranked {
+    dict set links $name [llength [dict get $fixed_points $name]]
+}
+foreach name $order {
+    foreach neighbour [dict get $cell_neighbours $name] {
+        dict incr links $neighbour
+    }
+}
+while {[llength $order] < [llength $ranked]} {
+    set best ""
+    foreach name $ranked {
+        if {[dict exists $in_order $name]} continue
+        if {$best eq "" || [dict get $links $name] > [dict get $links $best]} {
+            set best $name
+        }
+    }
+    lappend order $best
+    dict set in_order $best 1
+    foreach neighbour [dict get $cell_neighbours $best] {
+        dict incr links $neighbour
+    }
+}
 
 # Give the middle of what a cell joins, counting the neighbours' spares taken so far
 proc cell_target {name} {
     set points [dict get $::fixed_points $name]
     foreach {pin reference} [dict get $::cell_pins $name] {
-        if {[lindex $reference 0] ne "net"} continue
+        if {[lindex $reference 0] ne "net" || ![dict exists $::net_cells [lindex $reference 1]]} continue
         foreach neighbour [dict get $::net_cells [lindex $reference 1]] {
             if {$neighbour ne $name && [dict exists $::assigned $neighbour]} {
                 lappend points [[dict get $::assigned $neighbour] getLocation]
@@ -241,25 +312,42 @@ proc cell_target {name} {
 # of the strip's north edge. The flops are left out of the count, since they are
 # the scarcer spares.
 set module_limit 6
+if {[info exists ::env(ECO_MODULE_GATES)] && $::env(ECO_MODULE_GATES) ne ""} {
+    set module_limit $::env(ECO_MODULE_GATES)
+}
+puts "eco: at most $module_limit gates a module"
 set module_use [dict create]
 proc spare_module_name {spare} {
     regexp {^(spare_[0-9]+)_} [$spare getName] -> module
     return $module
 }
+# A spare within the reach of the plan's placement rule (60 um) plus the legalization margin of a module is
+# preferred to any farther one, so that a cell never lands in a module across the slice rows while the strip
+# has room near its target.
+set spare_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 proc take_spare {master x y weight} {
-    global free module_use module_limit patch_center
+    global free module_use module_limit patch_center spare_reach
     set gate [expr {![string match SDF* $master]}]
     set best ""
+    set best_near ""
     foreach spare [dict get $free $master] {
         set module [spare_module_name $spare]
         if {$gate && [dict exists $module_use $module] && [dict get $module_use $module] >= $module_limit} continue
         lassign [$spare getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y) + $weight \
+        set reach [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        set distance [expr {$reach + $weight \
             * (abs($spare_x - [lindex $patch_center 0]) + abs($spare_y - [lindex $patch_center 1]))}]
         if {$best eq "" || $distance < $best_distance} {
             set best $spare
             set best_distance $distance
         }
+        if {$reach <= $spare_reach && ($best_near eq "" || $distance < $near_distance)} {
+            set best_near $spare
+            set near_distance $distance
+        }
+    }
+    if {$best_near ne ""} {
+        set best $best_near
     }
     if {$best ne ""} {
         dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
@@ -292,23 +380,109 @@ foreach name $order {
     dict set assigned $name $spare
 }
 
-# Move each cell to the free spare nearest the middle of all that it joins
-# The first pass aims the early cells at neighbours that were not yet placed, so the patch is refined twice with
-# every neighbour known and without the pull to the middle of the patch.
-foreach pass {1 2} {
-    set moved 0
-    foreach name $order {
-        set spare [dict get $assigned $name]
-        give_back $spare
-        lassign [cell_target $name] x y
-        set best [take_spare [[$spare getMaster] getName] $x $y 0]
-        dict set assigned $name $best
-        if {$best ne $spare} {
-            incr moved
+# Refine the assignment by annealing (scripts/eco_assign.py)
+# The cells taken in turn leave the logic of one register spread over modules far apart wherever nearer modules
+# filled first. The annealing moves cells between free spares of their master, and swaps them, to shorten the
+# patch nets and its links to the base, most of all the nets longer than long_net, within the modules' gate
+# limit.
+set long_net [expr {60 * [$block getDbUnitsPerMicron]}]
+set assign_in $folder/reports/eco_assign_in.txt
+set assign_out $folder/reports/eco_assign_out.txt
+set channel [open $assign_in w]
+puts $channel "cap $module_limit"
+puts $channel "long $long_net"
+puts $channel "seed 1"
+set spare_list [dict values $assigned]
+dict for {master insts} $free {
+    set spare_list [concat $spare_list $insts]
+}
+foreach spare $spare_list {
+    lassign [$spare getLocation] x y
+    set master [[$spare getMaster] getName]
+    puts $channel [list spare [$spare getName] $master $x $y [spare_module_name $spare] \
+        [expr {![string match SDF* $master]}]]
+}
+set cell_index [dict create]
+foreach name $order {
+    dict set cell_index $name [dict size $cell_index]
+    set spare [dict get $assigned $name]
+    puts $channel [list cell [dict get $cell_index $name] [[$spare getMaster] getName] [$spare getName]]
+}
+set net_points [dict create]
+foreach endpoint $patch_endpoints {
+    lassign $endpoint register pin reference
+    if {[lindex $reference 0] eq "net"} {
+        dict lappend net_points [lindex $reference 1] {*}[[[base_iterm $register/$pin] getInst] getLocation]
+    }
+}
+set net_drivers [dict create]
+foreach name $order {
+    foreach {pin reference} [dict get $cell_pins $name] {
+        if {[lindex $reference 0] eq "net" && $pin in {Y QN}} {
+            dict set net_drivers [lindex $reference 1] $name
         }
     }
-    puts "eco: refinement pass $pass moved $moved cells"
 }
+dict for {net names} $net_cells {
+    set driver [expr {[dict exists $net_drivers $net] ? [dict get $cell_index [dict get $net_drivers $net]] : -1}]
+    set loads [lsearch -all -inline -not -exact [lsort -unique [lmap name $names {dict get $cell_index $name}]] $driver]
+    set points [expr {[dict exists $net_points $net] ? [dict get $net_points $net] : {}}]
+    if {[llength $loads] + [llength $points] / 2 + ($driver >= 0) > 1} {
+        puts $channel "net $driver $loads ; $points"
+    }
+}
+foreach name $order {
+    foreach {pin reference} [dict get $cell_pins $name] {
+        set point [reference_point $reference]
+        if {[llength $point]} {
+            puts $channel "net -1 [dict get $cell_index $name] ; $point"
+        }
+    }
+}
+close $channel
+if {[catch {exec python3 $::env(ROOT)/scripts/eco_assign.py $assign_in $assign_out} text]} {
+    error "eco: the assignment's annealing failed: $text"
+}
+puts "eco: $text"
+set spare_by_name [dict create]
+foreach spare $spare_list {
+    dict set spare_by_name [$spare getName] $spare
+}
+set channel [open $assign_out]
+set refined [dict create]
+while {[gets $channel line] >= 0} {
+    lassign $line index spare_name
+    dict set refined $index [dict get $spare_by_name $spare_name]
+}
+close $channel
+if {[dict size $refined] != [llength $order]} {
+    error "eco: the annealing gave [dict size $refined] of [llength $order] cells"
+}
+set moved 0
+foreach name $order {
+    set spare [dict get $refined [dict get $cell_index $name]]
+    if {$spare ne [dict get $assigned $name]} {
+        incr moved
+    }
+    dict set assigned $name $spare
+}
+set free [dict create]
+set module_use [dict create]
+set taken [dict create]
+foreach spare [dict values $assigned] {
+    dict set taken $spare 1
+}
+foreach spare $spare_list {
+    set master [[$spare getMaster] getName]
+    if {[dict exists $taken $spare]} {
+        if {![string match SDF* $master]} {
+            dict incr module_use [spare_module_name $spare]
+        }
+    } else {
+        dict lappend free $master $spare
+    }
+}
+puts "eco: the annealing moved $moved cells"
 foreach name $order {
     set spare [dict get $assigned $name]
     lassign [cell_target $name] x y
@@ -316,6 +490,88 @@ foreach name $order {
     puts [format "eco: %s (%s) on %s, %.1f um from its target" $name [dict get $cell_masters $name] [$spare getName] \
         [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Drive each long patch net from a spare buffer next to its driver
+# A spare gate has the smallest drive, and a patch net may run across much of the strip, where a gate of x1
+# drive gave slews of 600 ps and more. A net whose pins span more than buffer_span takes a free buffer spare
+# within buffer_reach of its driver as its driver, and the gate drives that buffer alone. A buffer farther away
+# would lengthen the net, so such a net keeps its gate as driver. The buffer is not counted against the
+# module's gate limit, since a module holds one.
+set buffer_span [expr {100 * [$block getDbUnitsPerMicron]}]
+set buffer_reach [expr {25 * [$block getDbUnitsPerMicron]}]
+proc take_buffer {master x y} {
+    global free buffer_reach
+    set best ""
+    foreach spare [dict get $free $master] {
+        lassign [$spare getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $buffer_reach && ($best eq "" || $distance < $best_distance)} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    }
+    return $best
+}
+set buffer_master ""
+foreach master [dict keys $free] {
+    if {[string match BUF* $master]} {
+        set buffer_master $master
+    }
+}
+set net_points [dict create]
+set net_driver [dict create]
+foreach name $order {
+    set spare [dict get $assigned $name]
+    foreach {pin reference} [dict get $cell_pins $name] {
+        if {[lindex $reference 0] ne "net"} continue
+        dict lappend net_points [lindex $reference 1] [$spare getLocation]
+        if {$pin in {Y QN}} {
+            dict set net_driver [lindex $reference 1] [list $name $pin]
+        }
+    }
+}
+foreach endpoint $patch_endpoints {
+    lassign $endpoint register pin reference
+    if {[lindex $reference 0] ne "net"} continue
+    dict lappend net_points [lindex $reference 1] [[[base_iterm $register/$pin] getInst] getLocation]
+}
+set buffered 0
+dict for {net points} $net_points {
+    if {![dict exists $net_driver $net]} continue
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$span <= $buffer_span} continue
+    lassign [dict get $net_driver $net] driver pin
+    if {[string match BUF* [dict get $cell_masters $driver]]} continue
+    if {$buffer_master eq ""} {
+        error "eco: net $net spans [expr {$span / [$block getDbUnitsPerMicron]}] um, and the pool has no buffer"
+    }
+    lassign [[dict get $assigned $driver] getLocation] x y
+    set buffer [take_buffer $buffer_master $x $y]
+    if {$buffer eq ""} {
+        puts [format "eco: net %s, %.1f um across, keeps its driver %s, with no free buffer near it" $net \
+            [expr {$span / double([$block getDbUnitsPerMicron])}] [[dict get $assigned $driver] getName]]
+        continue
+    }
+    set name eco_buffer_[incr buffered]
+    set pins [dict get $cell_pins $driver]
+    lset pins [expr {[lsearch -exact $pins $pin] + 1}] [list net ${net}_buffered]
+    dict set cell_pins $driver $pins
+    dict set cell_pins $name [list A [list net ${net}_buffered] Y [list net $net]]
+    dict set cell_masters $name $buffer_master
+    dict set assigned $name $buffer
+    lappend order $name
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "eco: %s drives net %s, %.1f um across, from %s, %.1f um from %s" $name $net \
+        [expr {$span / double([$block getDbUnitsPerMicron])}] [$buffer getName] \
+        [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double([$block getDbUnitsPerMicron])}] \
+        [[dict get $assigned $driver] getName]]
+}
+puts "eco: $buffered long patch nets driven from spare buffers"
 
 # Open the edit with every cell fixed, so that nothing moves and the fillers stay
 set statuses [dict create]
@@ -469,7 +725,26 @@ proc destroy_wires {nets} {
 # wiring, because the router moves routed neighbours and re-leads long wires whatever their wire type or
 # dont_touch. Its own wire is set aside and put back unchanged. Clock nets keep their wider spacing only as
 # routed nets, so they stay routed.
-proc hold_net {net} {
+# A clock net held with its rule is held on shapes widened by the rule's extra spacing on each layer, so that the
+# router keeps a patch wire as far from it as the rule asks while it sees only the default spacing. Only shapes
+# that meet one of the windows given are widened, since a widened shape near a cell's pin can shut the pin in.
+proc rule_bloats {net} {
+    set bloats [dict create]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return $bloats
+    }
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} {
+            dict set bloats [$layer getName] $extra
+        }
+    }
+    return $bloats
+}
+proc hold_net {net {windows {}}} {
+    set bloats [expr {[llength $windows] ? [rule_bloats $net] : [dict create]}]
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
     set iterator [odb::dbWireShapeItr]
@@ -487,7 +762,18 @@ proc hold_net {net} {
             odb::dbSBox_create $swire $via $x $y NONE
         } else {
             set layer [$shape getTechLayer]
-            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set bloat 0
+            if {[dict exists $bloats [$layer getName]]} {
+                foreach window $windows {
+                    lassign $window x0 y0 x1 y1
+                    if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+                        set bloat [dict get $bloats [$layer getName]]
+                        break
+                    }
+                }
+            }
+            odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
+                [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}] NONE
         }
     }
     $wire detach
@@ -528,21 +814,37 @@ proc route_edit {} {
 
 # Move a patch cell off a spare whose pin the router cannot reach
 # A free spare's output has no net in the base, so routed neighbours may cover the pin. The cell takes the free
-# spare of its master nearest the blocked one, whose inputs go back to their tie net.
+# spare of its master nearest the middle of what it joins, and the blocked spare's inputs go back to their tie
+# net.
 proc move_off_spare {name} {
     global assigned changed
     set old [dict get $assigned $name]
-    lassign [$old getLocation] x y
+    if {[dict exists $::fixed_points $name]} {
+        lassign [cell_target $name] x y
+    } else {
+        lassign [$old getLocation] x y
+    }
     set new [take_spare [[$old getMaster] getName] $x $y 0]
     if {$new eq ""} {
         error "eco: no free spare left to replace [$old getName]"
     }
     set low [$::block findNet [spare_module_name $old]_low]
-    foreach object [list $old $new $low [$::block findNet [spare_module_name $new]_low]] {
+    set new_low [$::block findNet [spare_module_name $new]_low]
+    foreach object [list $old $new $low $new_low] {
         if {[$object isDoNotTouch]} {
             $object setDoNotTouch 0
             lappend ::held $object
         }
+    }
+
+    # Both tie nets change their pins, so neither may stay held with its old wires on the spares' pins
+    foreach tie [list $low $new_low] {
+        if {[dict exists $::holds $tie]} {
+            release_net $tie
+        }
+        destroy_wires [list $tie]
+        dict set changed $tie 1
+        lappend ::reroute $tie
     }
     foreach iterm [$old getITerms] {
         set net [$iterm getNet]
@@ -877,6 +1179,34 @@ proc restore_wire {net record} {
 # The router moves a clock net's segments to make room, since a clock net keeps its wider spacing only as a routed
 # net. Its wire is built again from the base's DEF and held as special wiring, and the patch nets at the markers
 # that it then meets are taken off and routed again, up to three times.
+# Count the markers on a net that the router may move
+# A held clock net lies on its widened shapes, which meet other held wires and the width rules wherever the base
+# placed them by the rule itself. Such markers name held nets alone and are left to the check of the whole layout
+# once every net has its own wires back.
+proc patch_markers {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set count 0
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$::block findNet $name]
+                if {$net ne "NULL" && ![dict exists $::holds $net]} {
+                    incr count
+                    break
+                }
+            }
+        }
+    }
+    if {$count == 0 && [regexp -all -line {^violation type} $text] && ![regexp -line {^\s*srcs:} $text]} {
+        error "eco: $report lists markers without sources"
+    }
+    return $count
+}
 proc moved_clocks {} {
     set moved {}
     dict for {net shapes} $::clock_shapes {
@@ -913,9 +1243,9 @@ foreach round {1 2 3} {
     if {$failed} {
         error "eco: the router stopped: $result"
     }
-    set markers [lindex [route_markers $drc_report] 0]
+    set markers [patch_markers $drc_report]
     if {$markers} {
-        error "eco: $markers router markers remain around the restored clock nets"
+        error "eco: $markers router markers on patch nets remain around the restored clock nets"
     }
 }
 set moved [moved_clocks]
@@ -933,6 +1263,72 @@ set markers [lindex [route_markers $reports/eco_check.rpt] 0]
 puts "eco: $held_count held nets put back, $markers markers on the whole layout"
 if {$markers} {
     error "eco: $markers markers on the layout with the held nets put back"
+}
+
+# Keep the patch wires at the clock nets' rule spacing
+# The router keeps a clock net's wider spacing only from wires that it routes as that clock net's. A patch net
+# routed beside a held clock net sees the default spacing alone. scripts/eco_clock_spacing.py measures every
+# changed net against the clock nets' rule, and the changed nets that it finds too close lose their wires and are
+# routed again with every other net held, each clock net on shapes widened within 5 um of a fault, up to four
+# times.
+proc clock_spacing_faults {def} {
+    write_def $def
+    set failed [catch {exec python3 $::env(ROOT)/scripts/eco_clock_spacing.py $::reports/eco_base.def $def} text]
+    set faults {}
+    foreach {line net clock layer distance rule x y} [regexp -all -inline -line \
+            {^clock spacing: (\S+) to (\S+) on (\S+), (\d+) against (\d+), at \((-?\d+), (-?\d+)\)$} $text] {
+        lappend faults [list $net $clock $layer $rule $x $y]
+    }
+    if {$failed != [expr {[llength $faults] > 0}]} {
+        error "eco: the clock spacing check gave no reading: $text"
+    }
+    return $faults
+}
+foreach round {1 2 3 4 5} {
+    set faults [clock_spacing_faults $reports/eco_spacing.def]
+    puts "eco: [llength $faults] patch wires closer to a clock net than its rule, round $round"
+    if {![llength $faults]} break
+    if {$round == 5} {
+        error "eco: [llength $faults] patch wires stay closer to a clock net than its rule"
+    }
+    set again {}
+    set windows {}
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    foreach fault $faults {
+        lassign $fault name clock layer_name rule x y
+        lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+        set net [$block findNet [lindex $fault 0]]
+        if {$net eq "NULL" || ![dict exists $changed $net]} {
+            error "eco: [lindex $fault 0] is too close to a clock net, and the edit did not change it"
+        }
+        if {$net ni $again} {
+            lappend again $net
+        }
+    }
+    foreach net [$block getNets] {
+        if {$net in $again || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        hold_net $net $windows
+    }
+    puts "eco: routing [llength $again] patch nets again beside the clock nets held on their rule within 5 um"
+    destroy_wires $again
+    log_begin $reports/eco_router_spacing_$round.log
+    set failed [catch {detailed_route {*}$eco_route_args} result]
+    log_end
+    foreach net [dict keys $holds] {
+        release_net $net
+    }
+    if {$failed} {
+        error "eco: the router stopped: $result"
+    }
+    drt::check_drc -output_file $reports/eco_spacing_check_$round.rpt
+    set markers [lindex [route_markers $reports/eco_spacing_check_$round.rpt] 0]
+    if {$markers} {
+        error "eco: $markers markers after routing the patch nets away from the clock wires"
+    }
+}
+set moved [moved_clocks]
+if {[llength $moved]} {
+    error "eco: the clock nets moved while the patch nets were kept at their spacing: [lmap net $moved {$net getName}]"
 }
 
 # Extract the routed edit for its timing report

@@ -27,7 +27,7 @@ while {[gets $channel line] >= 0} {
         cut {
             dict set cuts [lindex $words 1] [lindex $words 2]
         }
-        avoid {
+        avoid - module_gates - region {
         }
         default {
             error "eco_cone: unknown line '$line' in $::env(ECO_CONFIG)"

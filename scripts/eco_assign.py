@@ -1,0 +1,188 @@
+"""Refine an ECO's assignment of patch cells to spare cells by annealing
+
+Usage: python3 scripts/eco_assign.py IN OUT
+
+The ECO stage writes IN, one record a line:
+  spare NAME MASTER X Y MODULE GATE    a free or assigned spare (GATE 1 for a gate, 0 for a flop)
+  cell INDEX MASTER SPARE              a patch cell and the spare it starts on
+  net DRIVER LOAD... ; X Y ...         a net's driving patch cell (-1 for a base point), its loads among the
+                                       patch cells and its fixed points in the base (database units)
+  cap N                                the gates a module may give to the patch
+  long L                               the net length beyond which a net costs more (database units)
+  seed S                               the random seed
+and reads back OUT, one line 'INDEX SPARE' a cell.
+
+Each move takes a cell to a free spare of its master or swaps two cells of one master, and a module never holds
+more than N patch gates. A net with a driving patch cell costs the sum of its loads' distances from the driver,
+which its wire delay to each load follows, and a net without one its half-perimeter length. A length above L
+adds the square of its excess over L, divided by L, so that the long nets that x1 spares drive slowly are
+shortened first. Exits 1 on a record it can't read or an assignment that breaks the cap.
+"""
+import math
+import random
+import sys
+
+
+def fail(message):
+    print(f"eco_assign: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: eco_assign.py IN OUT")
+    spares = {}
+    cells = {}
+    nets = []
+    cap = long = seed = None
+    with open(sys.argv[1]) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if words[0] == 'spare' and len(words) == 7:
+                    spares[words[1]] = (words[2], int(words[3]), int(words[4]), words[5], words[6] == '1')
+                elif words[0] == 'cell' and len(words) == 4:
+                    cells[int(words[1])] = [words[2], words[3]]
+                elif words[0] == 'net' and ';' in words:
+                    split = words.index(';')
+                    members = [int(word) for word in words[1:split]]
+                    values = [int(word) for word in words[split + 1:]]
+                    if len(values) % 2 or not members:
+                        raise ValueError
+                    nets.append((members[0], members[1:], list(zip(values[0::2], values[1::2]))))
+                elif words[0] == 'cap' and len(words) == 2:
+                    cap = int(words[1])
+                elif words[0] == 'long' and len(words) == 2:
+                    long = int(words[1])
+                elif words[0] == 'seed' and len(words) == 2:
+                    seed = int(words[1])
+                else:
+                    raise ValueError
+            except ValueError:
+                fail(f"{sys.argv[1]}:{number}: can't read '{line.strip()}'")
+    if cap is None or long is None or seed is None or not cells or not spares:
+        fail(f"{sys.argv[1]} lacks the cap, the length, the seed, the cells or the spares")
+    for index, (master, spare) in cells.items():
+        if spare not in spares or spares[spare][0] != master:
+            fail(f"cell {index} starts on {spare}, which is no spare of {master}")
+        if any(cells[other][1] == spare for other in cells if other != index):
+            fail(f"two cells start on {spare}")
+    for driver, members, points in nets:
+        for member in members + ([driver] if driver >= 0 else []):
+            if member not in cells:
+                fail(f"a net names cell {member}, which the file does not list")
+
+    rng = random.Random(seed)
+    taken = {cells[index][1]: index for index in cells}
+    module_gates = {}
+    for index, (master, spare) in cells.items():
+        if spares[spare][4]:
+            module_gates[spares[spare][3]] = module_gates.get(spares[spare][3], 0) + 1
+    if any(count > cap for count in module_gates.values()):
+        fail("the starting assignment breaks the cap")
+    by_master = {}
+    for name, (master, x, y, module, gate) in spares.items():
+        by_master.setdefault(master, []).append(name)
+    for names in by_master.values():
+        names.sort()
+    # Each spare's nearest spares of its master, for the short moves
+    nearest = {}
+    for names in by_master.values():
+        for name in names:
+            x, y = spares[name][1], spares[name][2]
+            nearest[name] = sorted(names, key=lambda other: (abs(spares[other][1] - x) + abs(spares[other][2] - y),
+                                                            other))[1:17]
+    cell_nets = {index: [] for index in cells}
+    for number, (driver, members, points) in enumerate(nets):
+        for member in set(members + ([driver] if driver >= 0 else [])):
+            cell_nets[member].append(number)
+
+    def length_cost(length):
+        excess = max(0, length - long)
+        return length + excess * excess / long
+
+    def net_cost(number):
+        driver, members, points = nets[number]
+        places = [(spares[cells[member][1]][1], spares[cells[member][1]][2]) for member in members] + points
+        if driver >= 0:
+            x, y = spares[cells[driver][1]][1], spares[cells[driver][1]][2]
+            return sum(length_cost(abs(px - x) + abs(py - y)) for px, py in places)
+        xs = [px for px, py in places]
+        ys = [py for px, py in places]
+        return length_cost(max(xs) - min(xs) + max(ys) - min(ys))
+
+    costs = [net_cost(number) for number in range(len(nets))]
+    total = sum(costs)
+    start = total
+    order = sorted(cells)
+
+    def try_move(index, temperature):
+        nonlocal total
+        master, spare = cells[index]
+        if rng.random() < 0.7 and nearest[spare]:
+            target = rng.choice(nearest[spare])
+        else:
+            target = rng.choice(by_master[master])
+        if target == spare:
+            return
+        other = taken.get(target)
+        gate = spares[spare][4]
+        if other is None and gate:
+            module = spares[target][3]
+            if spares[spare][3] != module and module_gates.get(module, 0) >= cap:
+                return
+        touched = set(cell_nets[index])
+        if other is not None:
+            touched |= set(cell_nets[other])
+        cells[index][1] = target
+        if other is not None:
+            cells[other][1] = spare
+        new_costs = {number: net_cost(number) for number in touched}
+        delta = sum(new_costs[number] - costs[number] for number in touched)
+        if delta <= 0 or rng.random() < math.exp(-delta / temperature):
+            for number, cost in new_costs.items():
+                costs[number] = cost
+            total += delta
+            if other is None:
+                del taken[spare]
+                if gate:
+                    module_gates[spares[spare][3]] -= 1
+                    module_gates[spares[target][3]] = module_gates.get(spares[target][3], 0) + 1
+            else:
+                taken[spare] = other
+            taken[target] = index
+        else:
+            cells[index][1] = spare
+            if other is not None:
+                cells[other][1] = target
+
+    # Start hot enough to take most moves that cost about a net's typical length
+    temperature = max(1.0, start / max(1, len(nets)))
+    moves = 20 * len(cells)
+    for stage in range(150):
+        for _ in range(moves):
+            try_move(rng.choice(order), temperature)
+        temperature *= 0.93
+    # Finish with moves that only improve
+    for _ in range(moves * 10):
+        try_move(rng.choice(order), 1e-9)
+
+    module_gates_check = {}
+    for index, (master, spare) in cells.items():
+        if spares[spare][4]:
+            module_gates_check[spares[spare][3]] = module_gates_check.get(spares[spare][3], 0) + 1
+    if any(count > cap for count in module_gates_check.values()):
+        fail("the assignment breaks the cap")
+    if len({spare for master, spare in cells.values()}) != len(cells):
+        fail("two cells share a spare")
+    final = sum(net_cost(number) for number in range(len(nets)))
+    with open(sys.argv[2], 'w') as handle:
+        for index in order:
+            handle.write(f"{index} {cells[index][1]}\n")
+    print(f"eco_assign: cost {start:.0f} to {final:.0f}, {len(cells)} cells, {len(nets)} nets")
+
+
+if __name__ == '__main__':
+    main()
