@@ -221,9 +221,11 @@ A run named ``sign-off`` is the whole sign-off run of the ECO configuration.
        of the truth table cannot take.
      - serious
      - Four nibbles step on carry bits registered a cycle ahead, so the
-       longest carry chain is 4 bits, and an overflow bit takes the
-       saturation off the count's path. The stage writes each cone from the
-       cells' functions, with a limit of 64 leaves.
+       longest carry chain is 4 bits, and the count stops at 0xFFFF with no
+       compare of 16 bits on its path. The start, the clear and the capture
+       are registered, with the core reset folded into the clear. The stage
+       writes each cone from the cells' functions, with a limit of 64
+       leaves.
      - the stage's patch timing report, sign-off slack
    * - E5
      - The saturation run needs a stall of over 65,535 cycles, which the

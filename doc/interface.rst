@@ -338,8 +338,9 @@ not. A write to CONTROL or VALID_TOKENS ends only after the
 core has acknowledged the new value. A query whose handshake comes after such
 a write has ended uses the new value, and one whose handshake comes before the
 write starts uses the old one. A handshake while the write is pending may use
-either. ``apb_prdata`` carries no meaning in an access that ends with
-``apb_pslverr``.
+either. ``apb_prdata`` carries meaning only where a read ends without
+``apb_pslverr``, as APB3 has it: in the ECO revision its bits [1:0] may change in
+the cycle after ``apb_paddr`` holds ID's offset, outside a read too.
 
 Query time
 ~~~~~~~~~~

@@ -1134,8 +1134,14 @@ existing registers:
   high, still sends CONTROL.
 * The bridge answers a STATUS read with the marker set with LAST_QUERY_CYCLES
   in bits [15:0]. Bits [31:16] of a STATUS snapshot are zero in both
-  revisions.
-* ``apb_prdata[1:0]`` take the new ID on an ID read.
+  revisions, and so are bits [15:3], so those bits join the released leg with
+  an exclusive OR of the register's bit and the read select (a NOR2 and an
+  XOR2 a bit), and only bits [2:0] need a multiplexer.
+* ``apb_prdata[1:0]`` take the new ID whenever the address register holds
+  the ID's offset. An ID read loads the ID in its access phase and holds it,
+  and the register carries no meaning outside a read, nor in a write to ID,
+  which ends with ``apb_pslverr``. The decode is then the address compare
+  alone, without the access state machine's terms.
 
 The crossing keeps its qualified fields and its toggles, and both clock gates
 keep their enables. The new state sits in the bridge on ``core_clk``:
@@ -1150,18 +1156,22 @@ keep their enables. The new state sits in the bridge on ``core_clk``:
    * - ``query_outstanding``
      - 3
      - queries past their handshake whose last beat is not yet taken
-   * - ``query_start_q``, ``query_done_q``
-     - 2
-     - a query starts, a last beat was taken, a cycle late
+   * - ``query_start_q``, ``query_clear_q``, ``query_done_q``
+     - 3
+     - a query starts; a query starts or the core is in reset; a last beat
+       was taken or the core is in reset; each a cycle late
    * - ``query_cycles``
      - 16
      - running count, four nibbles
    * - ``query_carry``
      - 3
      - carry into nibbles 1 to 3, registered a cycle ahead
-   * - ``query_overflow``
+   * - ``query_full``
      - 1
-     - the count has passed 0xFFFF
+     - the count has reached 0xFFFF and stops
+   * - ``query_nibble_full``
+     - 3
+     - each upper nibble of the count is 0xF, a cycle late
    * - ``last_query_cycles``
      - 16
      - the register, captured at each last beat
@@ -1176,12 +1186,20 @@ takes its figure at the second edge after the last beat. A query starts at the l
 own handshake when no query is outstanding. Up to six queries can be
 outstanding at the ports, four with a last beat in the index port and its
 drain pipeline, one running and one waiting, so the outstanding count has 3
-bits. The count never stops. Once it passes 0xFFFF the overflow bit forces
-the captured figure to 0xFFFF, so no compare of 16 bits lies on the count's
-own path. Each nibble increments on its carry bit, which is set a cycle ahead
-from the nibbles below, so the longest carry chain is 4 bits and the widest
-compare 12 bits. The spares have no reset pin, so every new register clears
-synchronously on the core reset.
+bits. Each nibble increments on its carry bit, which is set a cycle ahead
+from the nibbles below, so the longest carry chain is 4 bits. Each upper
+nibble's compare with 0xF is registered too (``query_nibble_full``): a
+nibble changes only as the low nibble wraps, and the carries read the
+compares only with the low nibble at 14, thirteen cycles or more later, so
+no compare wider than 4 bits lies on a path. The count stops at 0xFFFF: as it goes from 0xFFFE to
+0xFFFF no carry is set and ``query_full`` is set, which holds the low nibble,
+so the captured figure needs no gate of its own for the saturation. The
+spares have no reset pin, so every new register clears synchronously.
+``query_clear_q`` folds the core reset into the registered start, so the
+reset's net stays off the count's spares, and ``query_done_q`` is held high
+through a core reset, in which the count is zero, so the register takes zero
+without a clear of its own (a core reset lasts at least 16 cycles, section
+Resets of the interface specification).
 
 Spare cells and ECOs
 --------------------
@@ -1222,11 +1240,14 @@ The kit has no multiplexer cell. ``AO22x1`` with an inverter on the select
 serves as one.
 
 The first change of the top's class, the query time register of the ECO
-revision (Register map), maps onto 263 spares, 41 of them flops, against the
-148 planned. The count needs 7 more flops than the class for its carries,
-overflow, outstanding queries and registered enables, and synthesis builds
-the carry compares, the sync clear and the read leg from two-input gates. It
-fits the pool (955 spares, 62 flops), but its flops take 21 of the 31
+revision (Register map), maps onto 252 spares, 45 of them flops, against the
+148 planned. The count needs 13 more flops than the class for its carries,
+its nibble compares, its stop at 0xFFFF, the outstanding queries and the
+registered start, clear and capture, and synthesis builds the carry compares, the sync clear and the
+address decodes from two-input gates. Its first form took 263 to 272 spares,
+with an overflow bit on every captured bit, a clear of its own on the
+capture register and the whole access state machine in the ID decode. It
+fits the pool (955 spares, 62 flops), but its flops take 23 of the 31
 modules with flops, so the patch spans about 400 um of the strip.
 
 Module

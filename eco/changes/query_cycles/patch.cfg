@@ -4,7 +4,9 @@
 register u_bridge.query_outstanding*
 register u_bridge.query_cycles*
 register u_bridge.query_carry*
-register u_bridge.query_overflow
+register u_bridge.query_full
+register u_bridge.query_nibble_full*
+register u_bridge.query_clear_q
 register u_bridge.query_start_q
 register u_bridge.query_done_q
 register u_bridge.last_query_cycles*
@@ -55,7 +57,19 @@ cut u_bridge.response_base[13] u_bridge.response_data[13]/D
 cut u_bridge.response_base[14] u_bridge.response_data[14]/D
 cut u_bridge.response_base[15] u_bridge.response_data[15]/D
 
+# Gates a module may give to the change
+# The router could not reach every pin where a patch took 12 to 17 of a module's 19 gates, and at 6 the change
+# did not fit the strip's 31 modules with flops (ECO run eco_query_cycles_001).
+module_gates 8
+
+# Region of the spares that the change may take, in um (x0 y0 x1 y1)
+# The change lies in the strip's control logic, south of the slice rows. The modules of the channel between the
+# rows lie 150 um north, across the slices, and hold no flops.
+region 0 0 1000 60
+
 # Spare masters the change does not use
-# The router left markers at the pins of AO22 spares in the strip's north edge in every run, and moving the
-# cells under them used up the free AO22 spares within the gate limit of a module.
-avoid AO22x1_ASAP7_75t_L
+# A module holds one AOI21 and one OAI21, so a cone mapped onto them puts each of its gates in a module of its
+# own, wherever the logic that it serves lies. The change maps onto NAND2, NOR2, inverters, XOR2 and AO22, which
+# each module holds two or three of, and onto OAI22 for the capture, one a bit beside the bit's flops.
+avoid AOI21x1_ASAP7_75t_L
+avoid OAI21x1_ASAP7_75t_L

@@ -108,7 +108,7 @@
              end
            end
          end
-@@ -195,4 +203,39 @@
+@@ -195,4 +203,43 @@
      end
    end
  
@@ -141,7 +141,11 @@
 +  (* keep *) wire [31:0] read_data_base = read_data_next;
 +
 +  // Answer an ID read with the ECO revision's ID
-+  wire id_read = apb_reset_n & idle & access & hit_id & !write_q & !launch;
++  // The ID's low bits are forced whenever the address is ID's. An ID read
++  // loads the ID in its access phase and holds it, and the register carries
++  // no meaning outside a read, nor in a write to ID, which ends with
++  // apb_pslverr.
++  wire id_read = apb_reset_n & hit_id;
 +
 +  always @(posedge apb_clk) begin
 +    apb_prdata <= id_read ? {read_data_base[31:2], ID_VALUE[1:0]} : read_data_base;
@@ -184,21 +188,23 @@
    input  wire        pass_started,
    input  wire [7:0]  slice_stall
  );
-@@ -32,6 +33,13 @@
+@@ -32,6 +33,15 @@
    reg [31:0] stall_count;
    reg [7:0]  stall_q;
    reg [3:0]  stall_sum;
 +  reg [2:0]  query_outstanding;
 +  reg        query_start_q;
++  reg        query_clear_q;
 +  reg        query_done_q;
 +  reg [15:0] query_cycles;
 +  reg [2:0]  query_carry;
-+  reg        query_overflow;
++  reg        query_full;
++  reg [2:0]  query_nibble_full;
 +  reg [15:0] last_query_cycles;
  
    wire request_synced;
    wire response_clock;
-@@ -88,17 +96,25 @@
+@@ -88,17 +98,32 @@
      .gated_clock (response_clock)
    );
  
@@ -219,6 +225,11 @@
 +  (* keep *) wire [31:0] response_base = core_crossing_reset_n ? response_select : 32'd0;
 +  wire last_cycles_read = core_crossing_reset_n & !request_write & request_control;
 +
++  // The figure read. Such a read carries the STATUS word, whose bits [15:3]
++  // are zero, so those bits join the released leg with an exclusive OR, and
++  // only bits [2:0] need a multiplexer.
++  wire [15:0] last_cycles_value = {16{last_cycles_read}} & last_query_cycles;
++
    always @(posedge response_clock) begin
 -    if (!core_crossing_reset_n) begin
 -      response_data <= 32'd0;
@@ -230,11 +241,13 @@
 -        default: response_data <= stall_count;
 -      endcase
 -    end
-+    response_data <= {response_base[31:16], last_cycles_read ? last_query_cycles : response_base[15:0]};
++    response_data <= {response_base[31:16],
++                      response_base[15:3] ^ last_cycles_value[15:3],
++                      last_cycles_read ? last_cycles_value[2:0] : response_base[2:0]};
    end
  
    // Count queries, passes and stalls
-@@ -127,4 +143,54 @@
+@@ -127,4 +152,68 @@
      end
    end
  
@@ -244,48 +257,62 @@
 +  // whole cycle to reach spares across the strip. A count loaded with 1 then
 +  // holds the distance between the port edges at the capture. A query starts
 +  // at the last beat of the one ahead of it, or at its own handshake when
-+  // none is outstanding.
++  // none is outstanding. The clear is registered with the core reset folded
++  // in, so that the reset's net stays off the count's spares.
 +  wire query_start = query_done | (query_accept & (query_outstanding == 3'd0));
 +
 +  always @(posedge core_clk) begin
 +    if (!core_reset_n) begin
 +      query_outstanding <= 3'd0;
 +      query_start_q <= 1'b0;
-+      query_done_q <= 1'b0;
++      query_clear_q <= 1'b1;
++      query_done_q <= 1'b1;
 +    end else begin
 +      query_outstanding <= query_outstanding + {2'd0, query_accept} - {2'd0, query_done};
 +      query_start_q <= query_start;
++      query_clear_q <= query_start;
 +      query_done_q <= query_done;
 +    end
 +  end
 +
 +  // Step each nibble on a registered carry, set a cycle ahead from the nibbles
-+  // below, so that no carry ripples across the spares
++  // below, so that no carry ripples across the spares. Each upper nibble's
++  // compare with 0xF is registered as well: a nibble changes only as the low
++  // nibble wraps, and the compares are read only with the low nibble at 14,
++  // thirteen cycles or more later, or after a clear, which loads 1. The count
++  // stops at 0xFFFF: query_full is set as it reaches that figure, and no
++  // carry is set on the way to it.
 +  wire low_nibble_next_full = (query_cycles[3:0] == 4'd14);
++  wire high_nibbles_full = &query_nibble_full;
 +
 +  always @(posedge core_clk) begin
-+    if (!core_reset_n | query_start_q) begin
-+      query_cycles <= {15'd0, core_reset_n};
++    query_nibble_full <= {query_cycles[15:12] == 4'hF, query_cycles[11:8] == 4'hF, query_cycles[7:4] == 4'hF};
++  end
++
++  always @(posedge core_clk) begin
++    if (query_clear_q) begin
++      query_cycles <= {15'd0, query_start_q};
 +      query_carry <= 3'd0;
-+      query_overflow <= 1'b0;
++      query_full <= 1'b0;
 +    end else begin
-+      query_cycles[3:0] <= query_cycles[3:0] + 4'd1;
++      if (!query_full)
++        query_cycles[3:0] <= query_cycles[3:0] + 4'd1;
 +      query_cycles[7:4] <= query_cycles[7:4] + {3'd0, query_carry[0]};
 +      query_cycles[11:8] <= query_cycles[11:8] + {3'd0, query_carry[1]};
 +      query_cycles[15:12] <= query_cycles[15:12] + {3'd0, query_carry[2]};
-+      query_carry[0] <= low_nibble_next_full;
-+      query_carry[1] <= low_nibble_next_full & (query_cycles[7:4] == 4'd15);
-+      query_carry[2] <= low_nibble_next_full & (query_cycles[11:4] == 8'hFF);
-+      query_overflow <= query_overflow | (query_carry[2] & (query_cycles[15:12] == 4'd15));
++      query_carry[0] <= low_nibble_next_full & !high_nibbles_full;
++      query_carry[1] <= low_nibble_next_full & query_nibble_full[0] & !high_nibbles_full;
++      query_carry[2] <= low_nibble_next_full & (&query_nibble_full[1:0]) & !high_nibbles_full;
++      query_full <= query_full | (low_nibble_next_full & high_nibbles_full);
 +    end
 +  end
 +
-+  // Capture the figure, saturated at 0xFFFF
++  // Capture the figure
++  // query_done_q is held high through a core reset, in which the count is
++  // zero, so the capture clears with it and needs no clear of its own.
 +  always @(posedge core_clk) begin
-+    if (!core_reset_n)
-+      last_query_cycles <= 16'd0;
-+    else if (query_done_q)
-+      last_query_cycles <= query_cycles | {16{query_overflow}};
++    if (query_done_q)
++      last_query_cycles <= query_cycles;
 +  end
 +
  endmodule
