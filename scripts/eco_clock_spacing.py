@@ -1,8 +1,9 @@
 """Patch wires that come closer to a clock net than its non-default rule allows
 
-Usage: python3 scripts/eco_clock_spacing.py BASE.def ECO.def
-Exits 1 when a wire of a net whose wiring changed lies within a clock net's rule spacing, or when either DEF has
-no rule or no nets.
+Usage: python3 scripts/eco_clock_spacing.py [--all] BASE.def ECO.def
+Lists the first 20 wires within a clock net's rule (all with --all), each at the middle of the wire's part that
+lies within the rule of the clock box. Exits 1 when a wire of a net whose wiring changed lies within a clock
+net's rule spacing, or when either DEF has no rule or no nets.
 """
 import re
 import sys
@@ -45,8 +46,13 @@ def rectangles(record, width_of):
     return found
 
 
-rules, base = read_def(sys.argv[1])
-eco_rules, eco = read_def(sys.argv[2])
+listing_all = '--all' in sys.argv[1:]
+paths = [argument for argument in sys.argv[1:] if argument != '--all']
+if len(paths) != 2:
+    print('usage: eco_clock_spacing.py [--all] BASE.def ECO.def')
+    sys.exit(1)
+rules, base = read_def(paths[0])
+eco_rules, eco = read_def(paths[1])
 if not rules or not base or not eco:
     print('clock spacing: no rule or no nets in the DEFs')
     sys.exit(1)
@@ -83,9 +89,12 @@ for name in changed:
                     gap = max(gap_x, gap_y) if min(gap_x, gap_y) == 0 else (gap_x ** 2 + gap_y ** 2) ** 0.5
                     if 0 < gap < spacing and (clock, box) not in seen:
                         seen.add((clock, box))
-                        faults.append((name, clock, layer, gap, spacing, box[1], box[2]))
+                        # Point where the wire comes within the rule: the middle of the wire's part beside the box
+                        near_x = (max(x0, box[1] - spacing) + min(x1, box[3] + spacing)) // 2
+                        near_y = (max(y0, box[2] - spacing) + min(y1, box[4] + spacing)) // 2
+                        faults.append((name, clock, layer, gap, spacing, near_x, near_y))
 print('clock spacing: %d changed nets against %d clock nets, %d wires closer than the rule' %
       (len(changed), clock_nets, len(faults)))
-for name, clock, layer, gap, spacing, x, y in faults[:20]:
+for name, clock, layer, gap, spacing, x, y in (faults if listing_all else faults[:20]):
     print('clock spacing: %s to %s on %s, %.0f against %d, at (%d, %d)' % (name, clock, layer, gap, spacing, x, y))
 sys.exit(1 if faults else 0)

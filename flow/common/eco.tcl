@@ -1268,12 +1268,12 @@ if {$markers} {
 # Keep the patch wires at the clock nets' rule spacing
 # The router keeps a clock net's wider spacing only from wires that it routes as that clock net's. A patch net
 # routed beside a held clock net sees the default spacing alone. scripts/eco_clock_spacing.py measures every
-# changed net against the clock nets' rule, and the changed nets that it finds too close lose their wires and are
-# routed again with every other net held, each clock net on shapes widened within 5 um of a fault, up to four
-# times.
+# changed net against the clock nets' rule, and the changed nets that it found too close in any round lose their
+# wires and are routed again with every other net held, each clock net on shapes widened within 5 um of any fault
+# found so far, up to six times.
 proc clock_spacing_faults {def} {
     write_def $def
-    set failed [catch {exec python3 $::env(ROOT)/scripts/eco_clock_spacing.py $::reports/eco_base.def $def} text]
+    set failed [catch {exec python3 $::env(ROOT)/scripts/eco_clock_spacing.py --all $::reports/eco_base.def $def} text]
     set faults {}
     foreach {line net clock layer distance rule x y} [regexp -all -inline -line \
             {^clock spacing: (\S+) to (\S+) on (\S+), (\d+) against (\d+), at \((-?\d+), (-?\d+)\)$} $text] {
@@ -1284,16 +1284,18 @@ proc clock_spacing_faults {def} {
     }
     return $faults
 }
-foreach round {1 2 3 4 5} {
+set again {}
+set windows {}
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+foreach round {1 2 3 4 5 6 7} {
     set faults [clock_spacing_faults $reports/eco_spacing.def]
     puts "eco: [llength $faults] patch wires closer to a clock net than its rule, round $round"
     if {![llength $faults]} break
-    if {$round == 5} {
+    if {$round == 7} {
         error "eco: [llength $faults] patch wires stay closer to a clock net than its rule"
     }
-    set again {}
-    set windows {}
-    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+
+    # Windows and nets gather over the rounds, so that a net routed away from one fault does not come back to it
     foreach fault $faults {
         lassign $fault name clock layer_name rule x y
         lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]

@@ -58,9 +58,11 @@ cut u_bridge.response_base[14] u_bridge.response_data[14]/D
 cut u_bridge.response_base[15] u_bridge.response_data[15]/D
 
 # Gates a module may give to the change
-# The router could not reach every pin where a patch took 12 to 17 of a module's 19 gates, and at 6 the change
-# did not fit the strip's 31 modules with flops (ECO run eco_query_cycles_001).
-module_gates 8
+# At 6 the change did not fit the strip's 31 modules with flops, and at 8 it spread over 400 um of the strip and
+# missed setup at SS by 844 ps or more. At 12 it routed with no marker and missed by 269 ps (ECO run
+# eco_query_cycles_002, runs 24 to 26). The first form of the patch had left 2,374 markers at 12 (ECO run
+# eco_query_cycles_001, run 4).
+module_gates 12
 
 # Region of the spares that the change may take, in um (x0 y0 x1 y1)
 # The change lies in the strip's control logic, south of the slice rows. The modules of the channel between the
