@@ -1,0 +1,268 @@
+ECO run eco_query_cycles_002: the query time change, patch and stage reworked
+=============================================================================
+
+This record continues ECO run eco_query_cycles_001. The base is the release
+1.3.2 top rebuilt on this machine (``build/indexer``, 8 threads, from the
+tree at commit ``e562b97``). Commit ``8296f4d`` (``v1.3.2``), built in a
+worktree of its own on the same machine, gave the same ``final.def`` at both
+levels, byte for byte (MD5 ``b1cfda52cbfd6e58161c9660a233c647`` for the top,
+``674c3fe9a764075fbbb470db8535449b`` for the slice).
+
+Run 29 gave the first layout that the stage accepts: no router marker, no
+patch wire within a clock net's rule, every instance as in the base and
+every rerouted net with changed pins. It misses setup at SS by 270.1 ps, so
+the change is not signed off. Runs 24 to 27 ran the stage from a copy of the
+tree in ``/tmp`` with the clock spacing rounds and check taken out, to read
+the patch's timing on a routed layout; those layouts are probes, not results
+of the stage.
+
+Commands
+--------
+
+::
+
+    make query-cycles-eco THREADS=8 -o build/indexer/final.def ...
+    make ECO_BUILD=DIR QUERY_CYCLES_DIR=CHANGE DIR/query_cycles/eco.def THREADS=8 ...
+    signoff run signoff/indexer_query_cycles.toml --only lock,design,bench --out build/so_qc_bench4
+    signoff run signoff/indexer_query_cycles.toml --only lock,design,coverage,mutants --out build/so_qc_mut4
+
+Timing figures are the stage's patch timing (extracted wires, the libraries'
+tables, the constraints' derates and uncertainty, one session a mode and
+corner), as ``reports/eco_timing.txt`` prints it.
+
+The patch
+---------
+
+The first form of the patch (272 cells) took spares all over the pool,
+because synthesis used one-a-module masters (42 OAI21 of the pool's 47) and
+rebuilt whole control paths from their registers. Four revisions of the RTL
+patch shrank it and took its deep paths off the spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Revision
+     - Change
+     - Cells (flops)
+   * - 1
+     - as in ECO run eco_query_cycles_001, AO22 avoided
+     - 272 (41)
+   * - 2
+     - ID bits [1:0] forced on the address compare alone, not on the access
+       state machine's terms; the capture register clears through its
+       enable, held high in a core reset, in which the count is zero; the
+       overflow bit is captured and ORed in at the read
+     - 244 (42)
+   * - 3
+     - the count stops at 0xFFFF (``query_full``) instead; the read leg is a
+       NOR2 and an XOR2 a bit, since bits [15:3] of the STATUS word are
+       zero; the clear is registered with the core reset folded in
+       (``query_clear_q``)
+     - 239 (42), 246 (42) without AOI21 and OAI21
+   * - 4
+     - the upper nibbles' compares with 0xF are registered
+       (``query_nibble_full``), since the carries read them only with the
+       low nibble at 14
+     - 252 (45) without AOI21 and OAI21
+
+Each revision passed the ECO configuration's bench (16 of 16 items,
+``bench_query_cycles`` 908) with the testbench patch unchanged. Revisions 3
+and 4 passed coverage (2 of 802 and 803 points left out, in the base's
+sequencer) and mutants (29 of 30, 20 of 20 in control, the survivor in the request synchronizer's
+reset value, released logic).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Stage and patch
+     - Result
+   * - 11
+     - revision 1, 6 gates a module
+     - stopped at the assignment: no free OAI21 in a module with room
+   * - 12
+     - revision 2, 8 gates a module
+     - 0 markers, 343 nets rerouted, 0 with unchanged pins, every instance
+       as in the base; the clock spacing check found 19 patch wires within
+       the clock rule (M4 to M6, 24 and 32 against 48 and 64 database
+       units, at x 355 to 383 um); probe timing -1,572.8 ps func SS,
+       -432.2 ps func FF, patch hold +21.1 ps
+   * - 13
+     - revision 3, spares within 100 um preferred, long nets buffered from
+       any free buffer
+     - buffers landed 138 to 550 um from their drivers, stopped
+   * - 14
+     - buffers only within 25 um of the driver
+     - 2 markers left after six rounds of moves, stopped by the stage
+   * - 15
+     - cells taken in order of their links to placed cells
+     - 6 markers left: shorts on M1 between the tie net ``spare_42_low``
+       and three patch nets, at a spare that a moved cell took
+   * - 16
+     - region limited to the strip
+     - no free AOI21 left in the region after pin moves, stopped
+   * - 17
+     - AOI21 and OAI21 avoided, tie nets of moved cells routed again
+     - 0 markers, 355 nets rerouted, 0 with unchanged pins; clock spacing
+       failed; probe timing -1,401.5 ps func SS, -293.2 ps FF
+   * - 18
+     - as 17 with AOI21 and OAI21 allowed
+     - 0 markers; clock spacing failed; probe timing -1,057.4 ps func SS
+   * - 19
+     - spacing faults routed again around blockages at the faults
+     - 181 markers, shorts of base wires with the blockages, stopped
+   * - 20
+     - annealing on half-perimeter lengths; restored clock nets held on
+       shapes widened by their rule
+     - 576 markers at the widened shapes, stopped
+   * - 21
+     - markers counted only where a movable net meets them
+     - 30 left, between widened restored clocks and unmoved clock nets
+   * - 22
+     - every clock net held widened during the restore
+     - 7,097 markers, 459 on patch nets, stopped
+   * - 23
+     - annealing on driver-to-load lengths; spacing faults routed again
+       beside clock shapes widened within 5 um of each fault
+     - 0 markers before the spacing rounds; the faults stayed after four
+       rounds (the router left about 1,000 markers at the widened shapes
+       each round), stopped
+   * - 24
+     - run 23 without the spacing rounds (probe)
+     - 0 markers, 346 nets rerouted, 0 with unchanged pins; timing
+       -844.5 ps func SS, -14.5 ps func FF, hold +3.7 ps func FF
+   * - 25
+     - revision 4, moved cells aimed at the middle of what they join (probe)
+     - 0 markers, 354 nets rerouted, 0 with unchanged pins; timing
+       -1,026.4 ps func SS, -196.5 ps shift SS, -35.2 ps func FF, hold
+       +1.2 ps
+   * - 26
+     - run 25 with 12 gates a module (probe)
+     - 0 markers, 348 nets rerouted, 0 with unchanged pins; timing
+       -269.2 ps func SS, -43.0 ps shift SS, FF setup +257.0 ps, hold
+       +1.2 ps; 13 wires within the clock rule
+   * - 27
+     - 16 gates a module (probe)
+     - 0 markers; timing -424.3 ps func SS
+   * - 28
+     - 12 gates a module, spacing rounds with faults placed at the clock
+       box's corner
+     - faults 13, 6, 10, 8, 10 over the rounds, stopped
+   * - 29
+     - faults placed where the patch wire passes the clock box, windows and
+       nets gathered over the rounds (commit ``1bf3bf8``)
+     - accepted: 0 markers, 348 nets rerouted, 0 with unchanged pins,
+       faults 13, 6, 0; 0 wires within the rule by the make step's check;
+       patch timing -270.1 ps func SS, -43.0 ps shift SS
+
+Causes
+------
+
+**Spread.** The patch's flops need 23 of the strip's 31 modules with
+flops, from x = 19 um to x = 445 um, and at 8 gates a module its ~210 gates
+fill the strip's modules as far east. A module holds one AOI21, OAI21,
+AOI22 and OAI22 each, so a cone mapped onto those masters put each gate in a
+module of its own (run 17's carry path passed modules at x = 233 to 445 um).
+Runs 11 to 16 also put cells into the modules between the slice rows, 150 um
+north, until the region setting kept them to the strip.
+
+**Slow nets.** An x1 spare driving 30 to 60 fF of wire gives slews of 300 to
+900 ps. Run 24's worst path, from ``query_cycles[8]`` to ``query_carry[1]``,
+ran through the 12-bit compare of the upper nibbles, eight gates in six
+modules; revision 4 registers that compare. Run 25's worst path starts at
+the registered clear, whose inverter drives 8 loads on 50 fF (642 ps slew),
+and runs seven gates through modules at x = 306 to 445 um to
+``query_carry[2]``:
+
+::
+
+    spare_18_dff0/QN (u_bridge.query_clear_q)   31.7 fF  290.1 ps   668.7
+    spare_19_inv2/Y (INVx1)                     50.1 fF  642.6 ps  1030.0
+    ...
+    spare_3_nor2/Y (NOR2x1)                      5.3 fF  174.4 ps  2306.6
+    spare_2_dff1/D (u_bridge.query_carry[2])    slack -1026.4 ps (func, SS)
+
+**Moves at blocked pins.** A cell whose spare pin the router cannot reach
+moves to another free spare of its master. With the near modules full, run
+24's XOR2 at ``response_data[9]`` moved twice, to x = 377 um, 360 um from
+its endpoint, and that read path lost 500 ps.
+
+**Tie nets.** A cell moved to a new module left that module's tie net held
+with its old wires on the spare's pins (run 15). The stage now routes both
+modules' tie nets again.
+
+**Clock spacing.** The router moves clock nets aside for patch wires. The
+stage gives them back their base wires, but the patch wires that the router
+had put beside the moved wires then lie at the default spacing, closer than
+the clock rule (19 to 45 wires, on M4 to M7 near the gated clock roots at
+x = 310 to 390 um). The router sees a clock's rule only on wires that it
+routes as that clock's. Blockages at the faults (run 19) and clock shapes
+widened by the rule (runs 20 to 23) left markers of their own and did not
+move the patch wires away.
+
+Run 29 under sign-off (F5)
+--------------------------
+
+::
+
+    signoff run signoff/indexer_query_cycles.toml --only lock,design,frozen,parasitics,slack --out build/so_qc_slack29
+
+``frozen`` passed 6 of 6 items: 0 cells added, removed, resized or moved,
+348 nets rerouted. ``slack`` failed 2 of 36 items, setup at SS in both modes
+(31 of 19,799 endpoints in the functional mode). The stage's patch timing
+lies within 1.7 ps of sign-off's in every mode and corner, which closes
+finding F5 on this change's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, stage
+     - Setup, sign-off
+     - Hold, stage
+     - Hold, sign-off
+   * - func SS
+     - -270.1 ps
+     - -270.1 ps
+     - +14.3 ps
+     - +15.5 ps
+   * - func FF
+     - +257.0 ps
+     - +255.3 ps
+     - +1.2 ps
+     - +0.6 ps
+   * - shift SS
+     - -43.0 ps
+     - -43.2 ps
+     - +14.3 ps
+     - +15.5 ps
+   * - shift FF
+     - +419.8 ps
+     - +419.6 ps
+     - +1.2 ps
+     - +0.6 ps
+
+The worst paths at SS are the upper nibble's increment
+(``query_cycles[12]`` to ``query_cycles[15]``, -270.1 ps), the capture enable
+and the clear, each reaching all sixteen bits' spares (-240.3 and -239.5 ps),
+and the read select into ``response_data[7]`` (-43.0 ps). The hold figure of
++0.6 ps at FF is the write data marker from ``apb_pwdata[0]``.
+
+The patch of run 29 is drawn in ``doc/images/eco_query_cycles_run29.png``
+(``scripts/eco_patch_map.py build/eco/query_cycles/eco.def
+build/eco/query_cycles/reports/eco_spares.txt``; run 26 took the same spares):
+patch flops red, patch gates blue, free spares grey, the response and APB
+registers green, across the strip from x = 0 to 560 um and y = 0 to 60 um.
+
+Open
+----
+
+- Setup at SS: -270.1 ps in the functional mode and -43.0 ps in shift mode
+  on the stage's accepted layout (run 29).
+- The whole sign-off, flat timing, the hand-off views and the DRC draws of
+  the change were not run.
