@@ -1156,10 +1156,14 @@ keep their enables. The new state sits in the bridge on ``core_clk``:
    * - ``query_outstanding``
      - 3
      - queries past their handshake whose last beat is not yet taken
-   * - ``query_start_q``, ``query_clear_q``, ``query_done_q``
-     - 3
-     - a query starts; a query starts or the core is in reset; a last beat
-       was taken or the core is in reset; each a cycle late
+   * - ``query_start_q``
+     - 1
+     - a query starts, a cycle late
+   * - ``query_clear_q``, ``query_done_q``
+     - 2 each
+     - a query starts or the core is in reset; a last beat was taken or the
+       core is in reset; each a cycle late, one copy for each byte of the
+       count and of the register
    * - ``query_cycles``
      - 16
      - running count, four nibbles
@@ -1196,7 +1200,9 @@ no compare wider than 4 bits lies on a path. The count stops at 0xFFFF: as it go
 so the captured figure needs no gate of its own for the saturation. The
 spares have no reset pin, so every new register clears synchronously.
 ``query_clear_q`` folds the core reset into the registered start, so the
-reset's net stays off the count's spares, and ``query_done_q`` is held high
+reset's net stays off the count's spares, each byte of the count and of the
+register takes its own copy of the clear and of the capture enable, so that
+no one net reaches all sixteen bits' spares, and ``query_done_q`` is held high
 through a core reset, in which the count is zero, so the register takes zero
 without a clear of its own (a core reset lasts at least 16 cycles, section
 Resets of the interface specification).
@@ -1240,14 +1246,14 @@ The kit has no multiplexer cell. ``AO22x1`` with an inverter on the select
 serves as one.
 
 The first change of the top's class, the query time register of the ECO
-revision (Register map), maps onto 252 spares, 45 of them flops, against the
-148 planned. The count needs 13 more flops than the class for its carries,
+revision (Register map), maps onto 258 spares, 47 of them flops, against the
+148 planned. The count needs 15 more flops than the class for its carries,
 its nibble compares, its stop at 0xFFFF, the outstanding queries and the
-registered start, clear and capture, and synthesis builds the carry compares, the sync clear and the
+registered start, clear and capture (two copies of each of the last two), and synthesis builds the carry compares, the sync clear and the
 address decodes from two-input gates. Its first form took 263 to 272 spares,
 with an overflow bit on every captured bit, a clear of its own on the
 capture register and the whole access state machine in the ID decode. It
-fits the pool (955 spares, 62 flops), but its flops take 23 of the 31
+fits the pool (955 spares, 62 flops), but its flops take 24 of the 31
 modules with flops, so the patch spans about 400 um of the strip.
 
 Module

@@ -6,9 +6,9 @@ register u_bridge.query_cycles*
 register u_bridge.query_carry*
 register u_bridge.query_full
 register u_bridge.query_nibble_full*
-register u_bridge.query_clear_q
+register u_bridge.query_clear_q*
 register u_bridge.query_start_q
-register u_bridge.query_done_q
+register u_bridge.query_done_q*
 register u_bridge.last_query_cycles*
 
 # Address decode and read marker at the APB bus registers

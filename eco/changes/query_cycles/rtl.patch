@@ -194,8 +194,8 @@
    reg [3:0]  stall_sum;
 +  reg [2:0]  query_outstanding;
 +  reg        query_start_q;
-+  reg        query_clear_q;
-+  reg        query_done_q;
++  reg [1:0]  query_clear_q;
++  reg [1:0]  query_done_q;
 +  reg [15:0] query_cycles;
 +  reg [2:0]  query_carry;
 +  reg        query_full;
@@ -247,7 +247,7 @@
    end
  
    // Count queries, passes and stalls
-@@ -127,4 +152,68 @@
+@@ -127,4 +152,81 @@
      end
    end
  
@@ -265,13 +265,13 @@
 +    if (!core_reset_n) begin
 +      query_outstanding <= 3'd0;
 +      query_start_q <= 1'b0;
-+      query_clear_q <= 1'b1;
-+      query_done_q <= 1'b1;
++      query_clear_q <= 2'b11;
++      query_done_q <= 2'b11;
 +    end else begin
 +      query_outstanding <= query_outstanding + {2'd0, query_accept} - {2'd0, query_done};
 +      query_start_q <= query_start;
-+      query_clear_q <= query_start;
-+      query_done_q <= query_done;
++      query_clear_q <= {2{query_start}};
++      query_done_q <= {2{query_done}};
 +    end
 +  end
 +
@@ -289,21 +289,32 @@
 +    query_nibble_full <= {query_cycles[15:12] == 4'hF, query_cycles[11:8] == 4'hF, query_cycles[7:4] == 4'hF};
 +  end
 +
++  // Each byte of the count, and of the capture register, takes its own copy
++  // of the clear and of the capture enable, so that no one net reaches the
++  // spares of all sixteen bits.
 +  always @(posedge core_clk) begin
-+    if (query_clear_q) begin
-+      query_cycles <= {15'd0, query_start_q};
-+      query_carry <= 3'd0;
++    if (query_clear_q[0]) begin
++      query_cycles[7:0] <= {7'd0, query_start_q};
++      query_carry[0] <= 1'b0;
 +      query_full <= 1'b0;
 +    end else begin
 +      if (!query_full)
 +        query_cycles[3:0] <= query_cycles[3:0] + 4'd1;
 +      query_cycles[7:4] <= query_cycles[7:4] + {3'd0, query_carry[0]};
++      query_carry[0] <= low_nibble_next_full & !high_nibbles_full;
++      query_full <= query_full | (low_nibble_next_full & high_nibbles_full);
++    end
++  end
++
++  always @(posedge core_clk) begin
++    if (query_clear_q[1]) begin
++      query_cycles[15:8] <= 8'd0;
++      query_carry[2:1] <= 2'd0;
++    end else begin
 +      query_cycles[11:8] <= query_cycles[11:8] + {3'd0, query_carry[1]};
 +      query_cycles[15:12] <= query_cycles[15:12] + {3'd0, query_carry[2]};
-+      query_carry[0] <= low_nibble_next_full & !high_nibbles_full;
 +      query_carry[1] <= low_nibble_next_full & query_nibble_full[0] & !high_nibbles_full;
 +      query_carry[2] <= low_nibble_next_full & (&query_nibble_full[1:0]) & !high_nibbles_full;
-+      query_full <= query_full | (low_nibble_next_full & high_nibbles_full);
 +    end
 +  end
 +
@@ -311,8 +322,10 @@
 +  // query_done_q is held high through a core reset, in which the count is
 +  // zero, so the capture clears with it and needs no clear of its own.
 +  always @(posedge core_clk) begin
-+    if (query_done_q)
-+      last_query_cycles <= query_cycles;
++    if (query_done_q[0])
++      last_query_cycles[7:0] <= query_cycles[7:0];
++    if (query_done_q[1])
++      last_query_cycles[15:8] <= query_cycles[15:8];
 +  end
 +
  endmodule
