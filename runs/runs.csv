@@ -106,3 +106,4 @@ indexer,eco_indexer_004,8d2ffef,signoff,80.2,0.0,8.3,0,0,7003.0
 indexer,release_006,8296f4d,signoff,78.3,0.0,8.3,0,0,7003.0
 slice,release_006,8296f4d,signoff,52.1,0.0,9.3,0,0,3594.6
 indexer,eco_query_cycles_002,1bf3bf8,eco,-270.1,-4144.0,0.6,0,,
+indexer,eco_query_cycles_002,2dd282f,eco,-198.1,-1066.0,1.9,0,,

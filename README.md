@@ -33,11 +33,12 @@ The ECO stage now anneals its assignment of cells to spares, keeps patch
 wires at the clock nets' rule, and gives a layout of the change with 0
 router markers, 0 cells added, removed, moved or resized and 348 rerouted
 nets, all with changed pins (`frozen` passed; run 29 in
-`runs/eco_query_cycles_002.rst`). That layout misses setup at SS by 270.1 ps
-in the functional mode and 43.2 ps in shift mode, because the patch's 45
-flops and about 210 gates spread over 400 um of the strip on x1 spares
-(picture below). The stage's own patch timing lies within 1.7 ps of
-sign-off's in every mode and corner on it (finding F5). The change's whole
+`runs/eco_query_cycles_002.rst`). With the committed patch (run 30), that layout
+misses setup at SS by 198.1 ps in the functional mode and 178.3 ps in shift
+mode, because the patch's 47 flops and about 210 gates spread over 400 um of
+the strip on x1 spares (picture below, run 29). The stage's own patch timing
+lies within 3.0 ps of sign-off's in every mode and corner on both layouts
+(finding F5). The change's whole
 sign-off, flat timing and hand-off views are still open, and release 1.4 is
 not tagged. The rebuilt base's `final.def` equals that of `v1.3.2` built on
 the same machine, at both levels.
@@ -173,9 +174,9 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | 8296f4d, release_006 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
 | metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004; both trial layouts rebuilt to the same DEFs and netlists in 8296f4d, release_006 |
-| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: frozen passed (0 cells added, removed, moved or resized, 348 nets rerouted, none with unchanged pins), setup at SS -270.1 ps func and -43.2 ps shift, FF setup +255.3 ps, hold +0.6 ps; the whole sign-off was not run | 1bf3bf8, eco_query_cycles_002 run 29, `signoff run ... --only lock,design,frozen,parasitics,slack` |
-| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 1.7 ps in every mode and corner | 1bf3bf8, eco_query_cycles_002 run 29 |
-| release 1.4 change's bench at RTL | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16, `bench_query_cycles` 908, mutants 29 of 30 and 20 of 20 in control, coverage 100% of lines and branches (2 of 803 points left out, in the base's sequencer) | e9514ac, `signoff run signoff/indexer_query_cycles.toml --only lock,design,bench` and `--only lock,design,coverage,mutants` |
+| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: frozen passed (0 cells added, removed, moved or resized, 359 nets rerouted, none with unchanged pins), setup at SS -198.1 ps func and -178.3 ps shift, FF setup +254.4 ps, hold +1.9 ps; the whole sign-off was not run | 2dd282f, eco_query_cycles_002 run 30, `signoff run ... --only lock,design,frozen,parasitics,slack` |
+| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 3.0 ps in every mode and corner (1.7 ps on run 29's layout) | 2dd282f and 1bf3bf8, eco_query_cycles_002 runs 30 and 29 |
+| release 1.4 change's bench at RTL | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16, `bench_query_cycles` 908, mutants 29 of 30 and 20 of 20 in control, coverage 100% of lines and branches (2 of 808 points left out, in the base's sequencer) | 2dd282f, `signoff run signoff/indexer_query_cycles.toml --only lock,design,bench` and `--only lock,design,coverage,mutants` |
 | indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause; the same rows in release 1.3.2 | context_003, 8296f4d release_006 |
 | scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | 8296f4d, release_006 |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 8296f4d, release_006 |
