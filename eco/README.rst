@@ -63,7 +63,11 @@ A spare within 100 um of the cell's target is taken before any farther one.
 Annealing (``scripts/eco_assign.py``) then moves cells between free spares
 of their masters, and swaps them, to shorten the patch: a net costs the sum
 of its loads' distances from its driver, and a length above 60 um adds the
-square of its excess, divided by 60 um. A module gives at most 6 of its
+square of its excess, divided by 60 um. More rounds of annealing then
+weight each net by its slack, estimated from the spares' places with a
+delay that grows with the wire that each spare drives, against the
+tightest clock's period, so that the nets of the failing paths shorten
+first. A module gives at most 6 of its
 gates to one patch (``module_gates`` sets another limit for a change),
 because its spares sit side by side and the router could not reach the pins
 where a patch took 12 to 17 of a module's 19 gates. A patch net whose pins

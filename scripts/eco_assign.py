@@ -6,7 +6,11 @@ The ECO stage writes IN, one record a line:
   spare NAME MASTER X Y MODULE GATE    a free or assigned spare (GATE 1 for a gate, 0 for a flop)
   cell INDEX MASTER SPARE              a patch cell and the spare it starts on
   net DRIVER LOAD... ; X Y ...         a net's driving patch cell (-1 for a base point), its loads among the
-                                       patch cells and its fixed points in the base (database units)
+                                       patch cells and its fixed points in the base (database units), which
+                                       are register inputs
+  input CELL ARRIVAL ; X Y             a base signal into a patch cell from a point, arriving at ARRIVAL ps
+  period P                             the clock period in ps, which turns on the timing weights
+  units U                              database units a micron, needed with a period
   cap N                                the gates a module may give to the patch
   long L                               the net length beyond which a net costs more (database units)
   seed S                               the random seed
@@ -16,7 +20,13 @@ Each move takes a cell to a free spare of its master or swaps two cells of one m
 more than N patch gates. A net with a driving patch cell costs the sum of its loads' distances from the driver,
 which its wire delay to each load follows, and a net without one its half-perimeter length. A length above L
 adds the square of its excess over L, divided by L, so that the long nets that x1 spares drive slowly are
-shortened first. Exits 1 on a record it can't read or an assignment that breaks the cap.
+shortened first. With a period, five more rounds of annealing weight each net by its slack, estimated from
+the cells' places with a delay of each spare that grows with the wire it drives, taken as the sum S of its
+loads' distances in um (45 + 1.5 S + 0.002 S^2 ps for a gate, 70 ps and the same terms for a flop, and
+35 + 0.7 S + 0.001 S^2 ps for a buffer, the square for the slew that a long wire gives the next cell);
+a net's weight grows by 10 times its shortfall against a margin of 100 ps, over the period. The estimate only
+weights the nets; it ranks assignments poorly against the extracted timing, so the last round's assignment is
+kept. Exits 1 on a record it can't read or an assignment that breaks the cap.
 """
 import math
 import random
@@ -34,7 +44,8 @@ def main():
     spares = {}
     cells = {}
     nets = []
-    cap = long = seed = None
+    cap = long = seed = period = units = None
+    inputs = []
     with open(sys.argv[1]) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -52,6 +63,12 @@ def main():
                     if len(values) % 2 or not members:
                         raise ValueError
                     nets.append((members[0], members[1:], list(zip(values[0::2], values[1::2]))))
+                elif words[0] == 'input' and ';' in words and words.index(';') == 3 and len(words) == 6:
+                    inputs.append((int(words[1]), float(words[2]), (int(words[4]), int(words[5]))))
+                elif words[0] == 'period' and len(words) == 2:
+                    period = float(words[1])
+                elif words[0] == 'units' and len(words) == 2:
+                    units = int(words[1])
                 elif words[0] == 'cap' and len(words) == 2:
                     cap = int(words[1])
                 elif words[0] == 'long' and len(words) == 2:
@@ -64,6 +81,8 @@ def main():
                 fail(f"{sys.argv[1]}:{number}: can't read '{line.strip()}'")
     if cap is None or long is None or seed is None or not cells or not spares:
         fail(f"{sys.argv[1]} lacks the cap, the length, the seed, the cells or the spares")
+    if period is not None and not units:
+        fail(f"{sys.argv[1]} gives a period without the units a micron")
     for index, (master, spare) in cells.items():
         if spare not in spares or spares[spare][0] != master:
             fail(f"cell {index} starts on {spare}, which is no spare of {master}")
@@ -73,6 +92,14 @@ def main():
         for member in members + ([driver] if driver >= 0 else []):
             if member not in cells:
                 fail(f"a net names cell {member}, which the file does not list")
+    for cell, arrival, point in inputs:
+        if cell not in cells:
+            fail(f"an input names cell {cell}, which the file does not list")
+    # Each input is a net of its own for the lengths, driven from its point
+    first_input = len(nets)
+    for cell, arrival, point in inputs:
+        nets.append((-1, [cell], [point]))
+    weights = [1.0] * len(nets)
 
     rng = random.Random(seed)
     taken = {cells[index][1]: index for index in cells}
@@ -113,7 +140,7 @@ def main():
         ys = [py for px, py in places]
         return length_cost(max(xs) - min(xs) + max(ys) - min(ys))
 
-    costs = [net_cost(number) for number in range(len(nets))]
+    costs = [weights[number] * net_cost(number) for number in range(len(nets))]
     total = sum(costs)
     start = total
     order = sorted(cells)
@@ -139,7 +166,7 @@ def main():
         cells[index][1] = target
         if other is not None:
             cells[other][1] = spare
-        new_costs = {number: net_cost(number) for number in touched}
+        new_costs = {number: weights[number] * net_cost(number) for number in touched}
         delta = sum(new_costs[number] - costs[number] for number in touched)
         if delta <= 0 or rng.random() < math.exp(-delta / temperature):
             for number, cost in new_costs.items():
@@ -158,16 +185,111 @@ def main():
             if other is not None:
                 cells[other][1] = target
 
+    def anneal(temperature, stages):
+        moves = 20 * len(cells)
+        for stage in range(stages):
+            for _ in range(moves):
+                try_move(rng.choice(order), temperature)
+            temperature *= 0.93
+        # Finish with moves that only improve
+        for _ in range(moves * 10):
+            try_move(rng.choice(order), 1e-9)
+
+    # Slack of each net by a delay model of the spares: a spare's delay grows with the farthest load it drives
+    loads_of = {}
+    driven_by = {}
+    for number, (driver, members, points) in enumerate(nets):
+        if driver >= 0:
+            driven_by[driver] = number
+        for member in members:
+            loads_of.setdefault(member, []).append(number)
+
+    def estimate():
+        microns = float(units)
+        def place(cell):
+            return spares[cells[cell][1]][1], spares[cells[cell][1]][2]
+        def spread(number):
+            driver, members, points = nets[number]
+            if driver >= 0:
+                x, y = place(driver)
+            else:
+                x, y = points[0]
+            places = [place(member) for member in members] + (points if driver >= 0 else [])
+            return sum(abs(px - x) + abs(py - y) for px, py in places) / microns
+        def delay(cell, number):
+            master = cells[cell][0]
+            wire = spread(number)
+            if master.startswith(('SDF', 'DFF')):
+                return 70.0 + 1.5 * wire + 0.002 * wire * wire
+            if master.startswith('BUF'):
+                return 35.0 + 0.7 * wire + 0.001 * wire * wire
+            return 45.0 + 1.5 * wire + 0.002 * wire * wire
+        arrival = {}
+        input_arrival = {}
+        for offset, (cell, value, point) in enumerate(inputs):
+            number = first_input + offset
+            input_arrival.setdefault(cell, []).append(value + 1.5 * spread(number))
+        def arrive(cell, seen=()):
+            if cell in arrival:
+                return arrival[cell]
+            master = cells[cell][0]
+            number = driven_by.get(cell)
+            own = delay(cell, number) if number is not None else 0.0
+            if master.startswith(('SDF', 'DFF')):
+                arrival[cell] = own
+                return own
+            if cell in seen:
+                fail(f"cell {cell} lies on a loop without a register")
+            latest = max(input_arrival.get(cell, [0.0]))
+            for net_number in loads_of.get(cell, []):
+                driver = nets[net_number][0]
+                if driver >= 0:
+                    latest = max(latest, arrive(driver, seen + (cell,)))
+            arrival[cell] = latest + own
+            return arrival[cell]
+        required = {}
+        setup = 40.0
+        def need(cell, seen=()):
+            if cell in required:
+                return required[cell]
+            number = driven_by.get(cell)
+            if number is None:
+                required[cell] = period
+                return period
+            driver, members, points = nets[number]
+            earliest = period - setup if points else period
+            for member in members:
+                if cells[member][0].startswith(('SDF', 'DFF')):
+                    earliest = min(earliest, period - setup)
+                else:
+                    if member in seen:
+                        fail(f"cell {member} lies on a loop without a register")
+                    member_number = driven_by.get(member)
+                    own = delay(member, member_number) if member_number is not None else 0.0
+                    earliest = min(earliest, need(member, seen + (cell,)) - own)
+            required[cell] = earliest
+            return earliest
+        slacks = {}
+        for cell, number in driven_by.items():
+            slacks[number] = need(cell) - arrive(cell)
+        return slacks
+
     # Start hot enough to take most moves that cost about a net's typical length
     temperature = max(1.0, start / max(1, len(nets)))
-    moves = 20 * len(cells)
-    for stage in range(150):
-        for _ in range(moves):
-            try_move(rng.choice(order), temperature)
-        temperature *= 0.93
-    # Finish with moves that only improve
-    for _ in range(moves * 10):
-        try_move(rng.choice(order), 1e-9)
+    anneal(temperature, 150)
+    if period is not None:
+        for round_number in range(5):
+            slacks = estimate()
+            worst = min(slacks.values()) if slacks else 0.0
+            print(f"eco_assign: estimated worst slack {worst:.0f} ps before timing round {round_number + 1}")
+            for number, slack in slacks.items():
+                weights[number] += 10.0 * max(0.0, 100.0 - slack) / period
+            for number in range(len(nets)):
+                costs[number] = weights[number] * net_cost(number)
+            total = sum(costs)
+            anneal(temperature * 0.05, 60)
+        slacks = estimate()
+        print(f"eco_assign: estimated worst slack {min(slacks.values()) if slacks else 0.0:.0f} ps at the end")
 
     module_gates_check = {}
     for index, (master, spare) in cells.items():

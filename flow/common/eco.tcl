@@ -431,11 +431,30 @@ dict for {net names} $net_cells {
         puts $channel "net $driver $loads ; $points"
     }
 }
+# A base signal arrives at the patch by its kind: a register's output early, a cut net, which is the released
+# logic's own next state, at half the period, and a port at once
+set clock_period ""
+foreach clock [all_clocks] {
+    set value [get_property $clock period]
+    if {$clock_period eq "" || $value < $clock_period} {
+        set clock_period $value
+    }
+}
+if {$clock_period eq ""} {
+    error "eco: the design has no clock for the assignment's timing weights"
+}
+set clock_period [expr {round([sta::time_ui_sta $clock_period] * 1e12)}]
+puts $channel "period $clock_period"
+puts $channel "units [$block getDbUnitsPerMicron]"
 foreach name $order {
     foreach {pin reference} [dict get $cell_pins $name] {
         set point [reference_point $reference]
         if {[llength $point]} {
-            puts $channel "net -1 [dict get $cell_index $name] ; $point"
+            set arrival [dict get {output 100 pin 0 port 0} [lindex $reference 0]]
+            if {[lindex $reference 0] eq "pin"} {
+                set arrival [expr {$clock_period / 2}]
+            }
+            puts $channel "input [dict get $cell_index $name] $arrival ; $point"
         }
     }
 }
