@@ -62,7 +62,9 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Equivalence of a netlist and its RTL
 # Arguments: top module, RTL files, netlist, synthesis stages, folder, inputs held as {name: value}, clocks as
-# ['name', ..], further options of the reference (such as --blackbox). With two clocks or more the checker's
+# ['name', ..], further options of the reference (such as --blackbox), and, for a netlist with registers that no
+# reset sets (spare flops that an ECO uses), the reset as {name: value} and the cycles it is held. With two
+# clocks or more the checker's
 # control rule is off, as it serves one clock only. Write a comma inside an argument as $(comma).
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down.
@@ -89,6 +91,7 @@ define equiv_check
 	  echo "clock: $(7)"; \
 	  $(if $(findstring $(comma),$(7)),echo "control_rule: off";) \
 	  echo "constants: $(6)"; \
+	  $(if $(9),echo "reset: $(9)"; echo "reset_cycles: $(10)";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 900"; \
 	  echo "threads: $(THREADS)"; \
