@@ -274,7 +274,7 @@ query-cycles-equiv: $(QUERY_CYCLES)/eco.def
 	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $(QUERY_CYCLES)/eco.v \
 		| perl -0pe 's/,\s*scan_out\);/);/; s/output \[17:0\] scan_out;/wire [17:0] scan_out;/' \
 		> $(QUERY_CYCLES)/eco_functional.v
-	$(call equiv_check,tsi_indexer,$(query_cycles_rtl),$(QUERY_CYCLES)/eco_functional.v,$(QUERY_CYCLES)/synth/stages,$(realpath $(BUILD))/eco/query_cycles/equiv,{scan_en: 0},['core_clk'$(comma) 'apb_clk'],--blackbox tsi_slice --remove-port scan_out)
+	$(call equiv_check,tsi_indexer,$(query_cycles_rtl),$(QUERY_CYCLES)/eco_functional.v,$(QUERY_CYCLES)/synth/stages,$(realpath $(BUILD))/eco/query_cycles/equiv,{scan_en: 0},['core_clk'$(comma) 'apb_clk'],--blackbox tsi_slice --remove-port scan_out,{core_rst_n: 0$(comma) apb_rst_n: 0},20)
 	@echo "query_cycles: ECO netlist equals the patched RTL"
 
 # Channel widths, pin order and chains of the ECO layout, and flat timing with the ECO top at all eight slices,

@@ -169,6 +169,21 @@ Runs
      - accepted: 0 markers, 359 nets rerouted, 0 with unchanged pins,
        faults 10, 3, 0; patch timing -197.9 ps func SS, -178.1 ps shift SS,
        FF setup +257.4 ps, hold +2.5 ps
+   * - 31
+     - three rounds of annealing with nets weighted by an estimate of
+       their slack (a spare's delay linear in the wire it drives)
+     - accepted; patch timing -32.6 ps func SS, +73.1 ps shift SS
+   * - 32
+     - five rounds, with a square term in the delay for a long wire's slew
+       (commit ``148f53e``)
+     - accepted: 0 markers, 0 rerouted nets with unchanged pins, faults 18,
+       4, 0; patch timing +12.3 ps at SS in both modes, FF setup
+       +257.3 ps, hold +1.4 ps; the stage took 161 s
+   * - 33
+     - run 32 with a cost for a driver's wire beyond 70 um and buffers on
+       nets from 60 um
+     - accepted; -77.0 ps func SS, 89 pins over the slew limit in the
+       stage's report (139 in run 32); taken back
 
 Causes
 ------
@@ -214,6 +229,33 @@ x = 310 to 390 um). The router sees a clock's rule only on wires that it
 routes as that clock's. Blockages at the faults (run 19) and clock shapes
 widened by the rule (runs 20 to 23) left markers of their own and did not
 move the patch wires away.
+
+Run 32 under the whole sign-off
+-------------------------------
+
+::
+
+    signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc_full
+
+Run 32's layout (``build/eco32`` copied to ``build/eco/query_cycles``, whose
+paths the configuration names) passed every check that had ended when this
+record was written but one: lock, size, placement, structure, crossings,
+bench (16 of 16), grid, equiv (6 of 6, with ``scan_en`` and ``test_mode``
+at 0), design, macros, parasitics, slack (36 of 36), corners, coverage,
+frozen (0 cells added, removed, resized or moved), gatesim (24 of 24 on the
+ECO netlist), routing, power, rtl, constrained, clocks, exceptions, sdc,
+mutants, LVS and IR. ``electrical`` failed all 13 items: 134 pins over the
+slew limit of 320 ps at SS (worst ``spare_1_ao22_1/B1``, 772.9 ps), 37 at
+TT and 5 at FF, and 5 pins over the capacitance limit of 46.08 fF (worst
+``spare_11_inv2/Y``, 60.8 fF). The stage's own electrical report
+(``reports/eco_electrical.rpt``) lists the same pins. An x1 spare that drives
+more than about 20 fF of wire exceeds the slew limit at SS, and the patch's
+broadcast and read nets run 100 to 300 um. DRC had not ended.
+
+Run 33 added a cost for a driver's wire beyond 70 um (175 um for a buffer) to
+the annealing and drove nets from 60 um up from a buffer next to the driver:
+89 pins stayed over the slew limit in the stage's report and setup at SS fell
+to -77.0 ps, so both changes were taken back.
 
 Run 29 under sign-off (F5)
 --------------------------
@@ -282,10 +324,110 @@ build/eco/query_cycles/reports/eco_spares.txt``; run 26 took the same spares):
 patch flops red, patch gates blue, free spares grey, the response and APB
 registers green, across the strip from x = 0 to 560 um and y = 0 to 60 um.
 
+Flat timing with the ECO top (flat run flat_013)
+------------------------------------------------
+
+::
+
+    make flat-timing FLAT_TOP_NETLIST=build/so_qc_full/layout/final.v \
+        FLAT_TOP_PARASITICS=build/so_qc_full/parasitics FLAT_BUILD=build/checks/flat_query_cycles
+
+with the slice's views from ``signoff run signoff/slice.toml --only
+lock,design,parasitics --out build/signoff/slice``. FLAT PASS: the whole
+design at all eight slice instances meets setup by +12.3 ps at SS in both
+modes and hold by +14.7 ps at SS and +0.9 ps at FF, with 0 endpoints below
+0. The top's shares of the slice port groups (the lower end of each group's
+late range) are ``result_*`` 538.4 ps (budget 610), ``drain_*`` 383.1 ps,
+``stall`` 290.8 ps and the others 271.0 to 366.2 ps (budget 444.5), against
+538.2, 380.0, 286.3 and 270.1 to 365.2 ps in flat run flat_012 of release
+1.3.2. ``runs/flat_013_ports.txt`` is the run's port table, as the script
+wrote it. The mean clock latency at the top's registers is 436.1 ps at SS.
+
+The change's record
+-------------------
+
+**Layers.** ``scripts/def_net_layers.py build/indexer/final.def
+build/eco/query_cycles/eco.def`` on run 32: 359 nets differ, on M1 to M7 and
+vias VIA12 to VIA67. M2 (864 um) and M3 (1,236 um) reach the spares' pins
+and the tie nets; M4 (5,017 um, longest 127 um) and M6 (7,638 um, longest
+205 um) carry the patch's runs along the strip, which the flops' spread over
+400 um needs and which M2 and M4 have too few free tracks for among the held
+wires; M5 (1,282 um) and M7 (1,970 um) carry the vertical hops between them
+where M3 and M5 are taken. M8 and M9 are not used.
+
+**Spares** (run 32; 258 patch cells and 14 buffers that the stage put on long
+nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Used
+     - Left in the pool
+   * - ``SDFHx1`` (flops)
+     - 47
+     - 15
+   * - ``NOR2x1``
+     - 69
+     - 72
+   * - ``INVx1``
+     - 42
+     - 99
+   * - ``NAND2x1``
+     - 38
+     - 103
+   * - ``AO22x1``
+     - 20
+     - 74
+   * - ``BUFx2``
+     - 20
+     - 27
+   * - ``XOR2x1``
+     - 18
+     - 76
+   * - ``OAI22x1``
+     - 16
+     - 31
+   * - ``XNOR2x1``
+     - 2
+     - 45
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 0
+     - 47 each
+
+They lie in 26 of the strip's 31 modules with flops: spare_0 12, spare_1 14,
+spare_2 11, spare_3 11, spare_4 4, spare_5 8, spare_8 13, spare_9 13,
+spare_10 9, spare_11 10, spare_12 15, spare_13 14, spare_14 15, spare_15 14,
+spare_16 11, spare_17 9, spare_18 8, spare_19 7, spare_20 14, spare_21 7,
+spare_24 8, spare_30 7, spare_33 6, spare_37 4, spare_45 14, spare_46 14
+(flops included). The 16 modules between the slice rows and 5 of the strip
+are untouched.
+
+**Scan.** ``make query-cycles-scan-shift`` passed on run 32's netlist (SCAN
+PASS, all 18 chains as the base has them). The 47 new flops are on no chain,
+so the scan test neither sets nor reads them: the count, the capture register,
+the outstanding count and the registered enables are untested by it, and so
+are the patch gates between them. Where a patch gate joins a base register's
+input (``response_data[15:0]``, ``word_q[2]``, ``write_data_q[0]``,
+``request_control``, ``apb_prdata[1:0]``), the released leg stays testable
+through the scanned base registers, and the leg from the new flops is not.
+
 Open
 ----
 
-- Setup at SS: -197.9 ps in the functional mode and -178.1 ps in shift mode
-  on the stage's accepted layout of the committed patch (run 30).
-- The whole sign-off, flat timing, the hand-off views and the DRC draws of
-  the change were not run.
+- Electrical: 134 pins over the slew limit and 5 over the capacitance limit
+  at SS on the layout that meets timing (run 32), so the change is not
+  signed off.
+- DRC of the change had not ended when this record was written; the two
+  further DRC draws were not run.
+- The hand-off views and ``make context-check`` on the ECO layout were not
+  run; the flat timing above ran from the sign-off run's views before that
+  run had ended.
+- ``make query-cycles-equiv`` (the project's own equivalence run of the ECO
+  netlist against the patched RTL) gave no answer: first with no reset named
+  for the spare flops, which no reset sets, and then, with the core and APB
+  resets named, out of its 900 s budget (INCONCLUSIVE, exit 2). The
+  sign-off run's own equivalence item passed.
+- The stage's patch setup slack varies with the assignment by some 100 ps
+  from run to run of the changes above (runs 26 and 27, 31 and 32), so the
+  +12.3 ps of run 32 is thin.
