@@ -244,7 +244,9 @@ bench (16 of 16), grid, equiv (6 of 6, with ``scan_en`` and ``test_mode``
 at 0), design, macros, parasitics, slack (36 of 36), corners, coverage,
 frozen (0 cells added, removed, resized or moved), gatesim (24 of 24 on the
 ECO netlist), routing, power, rtl, constrained, clocks, exceptions, sdc,
-mutants, LVS and IR. ``electrical`` failed all 13 items: 134 pins over the
+mutants, LVS and IR. Slack at SS is +12.3 ps setup and +15.9 ps hold in
+both modes, and hold at FF +0.9 ps, against the stage's +12.3, +14.4 and
++1.4 ps (F5 again within 1.5 ps). ``electrical`` failed all 13 items: 134 pins over the
 slew limit of 320 ps at SS (worst ``spare_1_ao22_1/B1``, 772.9 ps), 37 at
 TT and 5 at FF, and 5 pins over the capacitance limit of 46.08 fF (worst
 ``spare_11_inv2/Y``, 60.8 fF). The stage's own electrical report

@@ -33,7 +33,7 @@ The ECO stage now anneals its assignment of cells to spares, weighting the
 nets by an estimate of their slack, keeps patch wires at the clock nets'
 rule, and gives a layout of the change that meets setup and hold at SS and
 FF in both modes (run 32 in `runs/eco_query_cycles_002.rst`: +12.3 ps setup
-at SS, +0.6 ps hold at FF by the stage). Its whole sign-off under `--release`
+at SS and +0.9 ps hold at FF by sign-off). Its whole sign-off under `--release`
 passed every check that had ended, frozen (0 cells added, removed, moved or
 resized, every rerouted net with changed pins), slack, equiv, gatesim, LVS
 and IR included, but failed `electrical`: 134 pins over the 320 ps slew
