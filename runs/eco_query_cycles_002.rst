@@ -414,6 +414,20 @@ input (``response_data[15:0]``, ``word_q[2]``, ``write_data_q[0]``,
 ``request_control``, ``apb_prdata[1:0]``), the released leg stays testable
 through the scanned base registers, and the leg from the new flops is not.
 
+**Hand-off views.** ``make handoff``, with ``build/signoff/indexer_query_cycles``
+linking to the sign-off run's folder and the slice's views from the partial
+slice run above, gave HANDOFF PASS (44 views). The top's views come from the
+ECO layout: its GDS, netlist, parasitics and timing models are the ECO
+revision's, and its LEF equals the base layout's (the step writes both and
+compares them). The constraint files are the committed ones, unchanged. The
+Liberty views were not compared with release 1.3.2's, whose hand-off this
+machine does not hold. ``make context-check`` on these views failed 32 rows,
+all setup at ``apb_paddr[2..11]`` in both modes at SS and FF, where the timing
+model gives 11 to 41 ps less slack than flat timing, with 5.6 to 5.8 ns of
+slack either way on the 10 ns ``apb_clk``. These ports now reach
+``word_q[2]`` and ``write_data_q[0]`` through the patch's address compare.
+The rows are not yet listed with their cause.
+
 Open
 ----
 
@@ -422,9 +436,10 @@ Open
   signed off.
 - DRC of the change had not ended when this record was written; the two
   further DRC draws were not run.
-- The hand-off views and ``make context-check`` on the ECO layout were not
-  run; the flat timing above ran from the sign-off run's views before that
-  run had ended.
+- ``make context-check`` fails 32 rows at ``apb_paddr`` (the views 11 to
+  41 ps pessimistic against flat timing, with 5.6 ns of slack), not yet
+  listed with their cause. The flat timing and hand-off above ran from the
+  sign-off run's views before that run had ended.
 - ``make query-cycles-equiv`` (the project's own equivalence run of the ECO
   netlist against the patched RTL) gave no answer: first with no reset named
   for the spare flops, which no reset sets, and then, with the core and APB
