@@ -43,8 +43,10 @@ off or tagged. Flat timing with the ECO top at all eight instances passes
 (FLAT PASS, +12.3 ps setup, +0.9 ps hold). The stage's own patch timing lies
 within 3.0 ps of sign-off's in every mode and corner (finding F5). The
 rebuilt base's `final.def` equals that of `v1.3.2` built on the same
-machine, at both levels. The hand-off views of the ECO revision are still
-open.
+machine, at both levels. `make handoff` passes with the top's views from
+the ECO layout (its LEF equals the base's), and `make context-check` fails 32
+rows at `apb_paddr`, where the views are 11 to 41 ps pessimistic against
+flat timing with 5.6 ns of slack; those rows are not yet listed with a cause.
 
 ![Spares taken by the query time change (red flops, blue gates) along the strip, run 29](doc/images/eco_query_cycles_run29.png)
 
