@@ -238,13 +238,20 @@ Run 32 under the whole sign-off
     signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc_full
 
 Run 32's layout (``build/eco32`` copied to ``build/eco/query_cycles``, whose
-paths the configuration names) passed every check that had ended when this
-record was written but one: lock, size, placement, structure, crossings,
+paths the configuration names) gave SIGNOFF FAIL after 35 min (DRC 2,098 s):
+28 checks passed, 3 failed (electrical, levels, record) and 3 do not apply
+(antenna, rebuilt, faults). It passed lock, size, placement, structure, crossings,
 bench (16 of 16), grid, equiv (6 of 6, with ``scan_en`` and ``test_mode``
 at 0), design, macros, parasitics, slack (36 of 36), corners, coverage,
 frozen (0 cells added, removed, resized or moved), gatesim (24 of 24 on the
 ECO netlist), routing, power, rtl, constrained, clocks, exceptions, sdc,
-mutants, LVS and IR. Slack at SS is +12.3 ps setup and +15.9 ps hold in
+mutants, LVS, IR, DRC (3 of 3 items, 404 of the top's 2,016 windows, the
+410,952 markers of the 17 rules that stock blocks break too not judged) and
+goals (7 of 7: cells added, removed, resized and moved all 0). ``levels``
+failed because no sign-off run of the slice's own had judged the slice's GDS
+on this machine, and ``record`` because ``runs/signoff.csv`` has no row for
+the ECO configuration, which a run with ``--record`` writes. The power at SS
+is 272.65 mW (272.64 mW in release 1.3.2). Slack at SS is +12.3 ps setup and +15.9 ps hold in
 both modes, and hold at FF +0.9 ps, against the stage's +12.3, +14.4 and
 +1.4 ps (F5 again within 1.5 ps). ``electrical`` failed all 13 items: 134 pins over the
 slew limit of 320 ps at SS (worst ``spare_1_ao22_1/B1``, 772.9 ps), 37 at
@@ -252,7 +259,7 @@ TT and 5 at FF, and 5 pins over the capacitance limit of 46.08 fF (worst
 ``spare_11_inv2/Y``, 60.8 fF). The stage's own electrical report
 (``reports/eco_electrical.rpt``) lists the same pins. An x1 spare that drives
 more than about 20 fF of wire exceeds the slew limit at SS, and the patch's
-broadcast and read nets run 100 to 300 um. DRC had not ended.
+broadcast and read nets run 100 to 300 um.
 
 Run 33 added a cost for a driver's wire beyond 70 um (175 um for a buffer) to
 the annealing and drove nets from 60 um up from a buffer next to the driver:
@@ -434,8 +441,9 @@ Open
 - Electrical: 134 pins over the slew limit and 5 over the capacitance limit
   at SS on the layout that meets timing (run 32), so the change is not
   signed off.
-- DRC of the change had not ended when this record was written; the two
-  further DRC draws were not run.
+- The two further ``--seed`` DRC draws of the ECO top were not run.
+- ``levels`` needs the slice's whole sign-off on this machine, and ``record``
+  a run with ``--record``.
 - ``make context-check`` fails 32 rows at ``apb_paddr`` (the views 11 to
   41 ps pessimistic against flat timing, with 5.6 ns of slack), not yet
   listed with their cause. The flat timing and hand-off above ran from the

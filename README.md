@@ -34,9 +34,10 @@ nets by an estimate of their slack, keeps patch wires at the clock nets'
 rule, and gives a layout of the change that meets setup and hold at SS and
 FF in both modes (run 32 in `runs/eco_query_cycles_002.rst`: +12.3 ps setup
 at SS and +0.9 ps hold at FF by sign-off). Its whole sign-off under `--release`
-passed every check that had ended, frozen (0 cells added, removed, moved or
-resized, every rerouted net with changed pins), slack, equiv, gatesim, LVS
-and IR included, but failed `electrical`: 134 pins over the 320 ps slew
+passed 28 checks, frozen (0 cells added, removed, moved or resized, every
+rerouted net with changed pins), slack, equiv, gatesim, DRC, LVS and IR
+included, and failed three: `levels` and `record`, which need the slice's
+own sign-off on this machine and a run with `--record`, and `electrical`: 134 pins over the 320 ps slew
 limit and 5 over the capacitance limit at SS, where x1 spares drive the
 patch's long nets across 400 um of the strip. So release 1.4 is not signed
 off or tagged. Flat timing with the ECO top at all eight instances passes
@@ -179,7 +180,7 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | 8296f4d, release_006 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
 | metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004; both trial layouts rebuilt to the same DEFs and netlists in 8296f4d, release_006 |
-| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: `electrical` failed (134 pins over the slew limit and 5 over the capacitance limit at SS); frozen passed (0 cells changed, every rerouted net with changed pins), slack passed, as did every other check that had ended; DRC had not ended when recorded | 148f53e, eco_query_cycles_002 run 32, `signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc_full` |
+| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: SIGNOFF FAIL, 28 passed; `electrical` failed (134 pins over the slew limit and 5 over the capacitance limit at SS), and `levels` and `record` (no slice run of its own on this machine, no `--record` row); frozen, slack, DRC and LVS passed | 148f53e, eco_query_cycles_002 run 32, `signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc_full` |
 | flat timing with the ECO top | met at all eight instances | FLAT PASS, setup +12.3 ps, hold +0.9 ps; top's shares `result_*` 538.4 ps, `drain_*` 383.1 ps, `stall` 290.8 ps, others 271.0 to 366.2 ps | 148f53e, flat_013 |
 | ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 3.0 ps in every mode and corner (1.7 ps on run 29's layout) | 2dd282f and 1bf3bf8, eco_query_cycles_002 runs 30 and 29 |
 | release 1.4 change's bench at RTL | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16, `bench_query_cycles` 908, mutants 29 of 30 and 20 of 20 in control, coverage 100% of lines and branches (2 of 808 points left out, in the base's sequencer) | 2dd282f, `signoff run signoff/indexer_query_cycles.toml --only lock,design,bench` and `--only lock,design,coverage,mutants` |
