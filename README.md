@@ -26,8 +26,8 @@ Release 1.4 is in progress and not signed off. It adds LAST_QUERY_CYCLES at
 top (interface specification, APB registers; design plan, Register map). The
 change is specified, and its RTL and testbench patches are in
 `eco/changes/query_cycles/`, with the sign-off configuration
-`signoff/indexer_query_cycles.toml`. The patch was reworked to 252 spares
-(45 flops), and the ECO configuration's bench passes at RTL
+`signoff/indexer_query_cycles.toml`. The patch was reworked to 258 spares
+(47 flops), and the ECO configuration's bench passes at RTL
 (`bench_query_cycles` 908) with coverage passing and 29 of 30 mutants caught.
 The ECO stage now anneals its assignment of cells to spares, weighting the
 nets by an estimate of their slack, keeps patch wires at the clock nets'
@@ -37,9 +37,9 @@ at SS and +0.9 ps hold at FF by sign-off). Its whole sign-off under `--release`
 passed 28 checks, frozen (0 cells added, removed, moved or resized, every
 rerouted net with changed pins), slack, equiv, gatesim, DRC, LVS and IR
 included, and failed three: `levels` and `record`, which need the slice's
-own sign-off on this machine and a run with `--record`, and `electrical`: 134 pins over the 320 ps slew
-limit and 5 over the capacitance limit at SS, where x1 spares drive the
-patch's long nets across 400 um of the strip. So release 1.4 is not signed
+own sign-off on this machine and a run with `--record`, and `electrical`:
+134 pins over the 320 ps slew limit and 5 over the capacitance limit at SS,
+where x1 spares drive the patch's long nets across 400 um of the strip. So release 1.4 is not signed
 off or tagged. Flat timing with the ECO top at all eight instances passes
 (FLAT PASS, +12.3 ps setup, +0.9 ps hold). The stage's own patch timing lies
 within 3.0 ps of sign-off's in every mode and corner (finding F5). The
@@ -49,7 +49,7 @@ the ECO layout (its LEF equals the base's), and `make context-check` fails 32
 rows at `apb_paddr`, where the views are 11 to 41 ps pessimistic against
 flat timing with 5.6 ns of slack; those rows are not yet listed with a cause.
 
-![Spares taken by the query time change (red flops, blue gates) along the strip, run 29](doc/images/eco_query_cycles_run29.png)
+![Spares taken by the query time change (red flops, blue gates) along the strip, run 29 (run 32 takes others)](doc/images/eco_query_cycles_run29.png)
 
 Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
 It is release 1.3.1 with the ECO stage that holds every other routed net
