@@ -327,11 +327,12 @@ and the clear, each reaching all sixteen bits' spares (-240.3 and -239.5 ps),
 and the read select into ``response_data[7]`` (-43.0 ps). The hold figure of
 +0.6 ps at FF is the write data marker from ``apb_pwdata[0]``.
 
-The patch of run 29 is drawn in ``doc/images/eco_query_cycles_run29.png``
+The patch of run 32 is drawn in ``doc/images/eco_query_cycles_run32.png``
 (``scripts/eco_patch_map.py build/eco/query_cycles/eco.def
-build/eco/query_cycles/reports/eco_spares.txt``; run 26 took the same spares):
-patch flops red, patch gates blue, free spares grey, the response and APB
-registers green, across the strip from x = 0 to 560 um and y = 0 to 60 um.
+build/eco/query_cycles/reports/eco_spares.txt``, with run 32's layout in that
+folder): patch flops red, patch gates blue, free spares grey, the response
+and APB registers green, across the strip from x = 0 to 560 um and y = 0 to
+60 um.
 
 Flat timing with the ECO top (flat run flat_013)
 ------------------------------------------------

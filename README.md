@@ -49,7 +49,7 @@ the ECO layout (its LEF equals the base's), and `make context-check` fails 32
 rows at `apb_paddr`, where the views are 11 to 41 ps pessimistic against
 flat timing with 5.6 ns of slack; those rows are not yet listed with a cause.
 
-![Spares taken by the query time change (red flops, blue gates) along the strip, run 29 (run 32 takes others)](doc/images/eco_query_cycles_run29.png)
+![Spares taken by the query time change (red flops, blue gates) along the strip, run 32](doc/images/eco_query_cycles_run32.png)
 
 Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
 It is release 1.3.1 with the ECO stage that holds every other routed net
