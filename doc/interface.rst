@@ -155,12 +155,12 @@ Indexer ports
      - 18
      - scan chain outputs
 
-Every input is registered before any logic, except that in the ECO revision
-``apb_paddr[11:2]`` passes the decode of offset 0x01C on its way into the APB
-block's address register. Every output comes from a flop,
-except that ``query_ready``, ``key_ready`` and ``index_valid`` also pass a gate
-with the raw reset of their domain. ``index_ready`` is registered on entry, so
-the index output has a skid buffer.
+Every input is registered before any logic, except that ``index_ready``
+enables the index output register directly, with the skid buffer behind that
+register, and that in the ECO revision ``apb_paddr[11:2]`` passes the decode
+of offset 0x01C on its way into the APB block's address register. Every output
+comes from a flop, except that ``query_ready``, ``key_ready`` and
+``index_valid`` also pass a gate with the raw reset of their domain.
 
 Data formats
 ------------
@@ -210,13 +210,16 @@ Queries
 
 ``query_ready`` is never high in two cycles running, because the handshake is
 seen a cycle later, so a sender must hold ``query_valid`` until the transfer.
-While ``query_valid`` is high ``key_ready`` stays low, so that a steady key
-stream cannot keep a pair in the FIFO and hold every query out.
+Once every condition but the last holds, ``key_ready`` is low from the second
+cycle in which ``query_valid`` is high until the handshake, so that a steady
+key stream cannot hold the query out. While the query waits for a running
+query's score pass, ``key_ready`` follows the FIFO alone.
 
-At most two queries are therefore in the indexer, the running one (refining
-and draining) and the next one (sampled, waiting for the running one to
-drain). A query takes ``query_k``, ``query_head`` and the core's copy of
-VALID_TOKENS (N) at its handshake and keeps them to its end. It returns
+At most six queries are accepted and not finished: the running one, the next
+one and up to four whose last beats wait in the index output. A query with
+T = 0 waits as the next query like any other, and it has finished its score
+pass once it runs. A query takes ``query_k``, ``query_head`` and the core's
+copy of VALID_TOKENS (N) at its handshake and keeps them to its end. It returns
 exactly T = min(k, N) indices.
 
 Indices
@@ -392,13 +395,18 @@ so no port accepts a transfer while the logic behind it is in reset.
        the reset. The counters are cleared. APB accesses other than to ID end
        with ``apb_pslverr`` until the APB side has seen the release, and an
        access already waiting for the core when the reset arrives ends the
-       same way and leaves the registers unchanged.
+       same way and leaves the registers unchanged. An access other than to
+       ID that starts three ``apb_clk`` cycles or more after ``core_rst_n``
+       falls and ends no later than one cycle after it rises ends with
+       ``apb_pslverr``, and so does one still waiting for the core three
+       cycles after the fall. An access that starts four cycles or more after
+       the rise is served. Between these, either outcome can occur.
    * - ``apb_rst_n`` alone
      - CONTROL and VALID_TOKENS return to their reset values and the APB side
        sends them to the core again. ``query_ready`` falls within three
        ``core_clk`` cycles of ``apb_rst_n`` falling and stays low until that
-       refresh has landed, and so does ``key_ready``. Queries already accepted
-       run to their end with the N they took. ``index_valid`` is not
+       refresh has landed. ``key_ready`` is not affected. Queries already
+       accepted run to their end with the N they took. ``index_valid`` is not
        affected.
    * - first cycle after ``core_rst_n`` rises
      - ``query_ready`` and ``key_ready`` stay low until the release has passed
@@ -410,7 +418,13 @@ so no port accepts a transfer while the logic behind it is in reset.
      - The APB side stays in reset for two more ``apb_clk`` edges. An access
        that starts in that time is held with ``apb_pready`` low and is served
        when the reset ends. A write to CONTROL or VALID_TOKENS is sent after
-       the refresh, so the written value is the one the core ends with.
+       the refresh, so the written value is the one the core ends with. A
+       read of STATUS is served after the refresh, so core_ready then reads 1
+       unless the core is in reset.
+   * - ``apb_clk`` stopped
+     - ``apb_clk`` may stop while neither reset is asserted. The core keeps
+       its copy of CONTROL and VALID_TOKENS, queries keep running, and APB
+       accesses are answered again once the clock runs.
 
 Shared resources
 ----------------
@@ -458,8 +472,9 @@ Slice interface
 ---------------
 
 The slice (``tsi_slice``, parameter ``LANES``, 2 to 4, default 4) talks only to
-the top. Every slice input is registered on entry and every output comes from
-a flop.
+the top. Every slice input is registered on entry, except ``drain_ready``,
+which loads the drain output register directly, and every output comes from a
+flop.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +578,15 @@ a flop.
      - the select unit or drain lost a candidate bank in this cycle
 
 Commands reach all eight slices in the same cycle, and only ``command_count``
-differs between slices. ``key_write`` never comes in the same cycle as SAMPLE,
-because both use ``broadcast_data``, but it may come with any other command.
+differs between slices. Fields that a command does not use are ignored, and so
+is every command field while ``command_valid`` is low. A pair written in the
+cycle of SCORE is seen by that score pass. The top sends SCORE no sooner than
+three cycles after it takes the previous query's last drain word. The slice
+takes pairs and commands from the second cycle in which ``core_rst_n`` is
+high. A pair in the first cycle in which ``core_rst_n`` is low is still
+written, and later ones are not. ``key_write`` never comes in the same cycle
+as SAMPLE, because both use ``broadcast_data``, but it may come with any other
+command.
 The top never writes a pair into a slice whose key banks a sample or score
 pass is reading.
 

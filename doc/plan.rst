@@ -79,8 +79,9 @@ conflict in the candidate buffer never reaches the key banks combinationally.
      - Reset synchronizers of both domains, the reset pipeline to the slices
        and scan control.
 
-Every slice port is registered inside the slice, and every indexer input is
-registered before any logic.
+Every slice port is registered inside the slice and every indexer input is
+registered before any logic, except ``drain_ready`` and ``index_ready``, which
+load the drain and index output registers directly.
 
 Selection
 ---------
@@ -717,8 +718,8 @@ give no driver or load, so each SDC states its own. A mid-size buffer drives
 every input, and each output sees the attention core's pin and a short wire.
 
 The slice has one SDC per mode that holds at all eight placements, with a
-budget on every port. Every slice port is registered inside the slice, so a
-budget splits one ``core_clk`` period between the top's wire and the slice's
+budget on every port. Every slice port meets a register inside the slice
+(``drain_ready`` at the drain output register's load), so a budget splits one ``core_clk`` period between the top's wire and the slice's
 own path from the pin to its register (or from its register to the pin). The
 budgets may be revised once, after the first flat run. Flat timing reads both
 levels' netlists and parasitics at all eight instances and is the sign-off
