@@ -67,7 +67,9 @@ square of its excess, divided by 60 um. More rounds of annealing then
 weight each net by its slack, estimated from the spares' places with a
 delay that grows with the wire that each spare drives, against the
 tightest clock's period, so that the nets of the failing paths shorten
-first. A module gives at most 6 of its
+first. A base signal enters that estimate as the base's timing has it: a
+register's output as its copy nearest the cell, a cut net at the period less
+the slack at its register input and 50 ps, and a port at once. A module gives at most 6 of its
 gates to one patch (``module_gates`` sets another limit for a change),
 because its spares sit side by side and the router could not reach the pins
 where a patch took 12 to 17 of a module's 19 gates. A patch net whose pins
@@ -147,8 +149,8 @@ comments.
      - registers of the new netlist that the base lacks; ``*`` matches any
        text
    * - ``endpoint NAME``
-     - a register of the base whose next state changes; its D pin is
-       rewired
+     - a register of the base whose next state changes, whose D pin is
+       rewired, or a clock gate whose enable changes, whose ENA pin is
    * - ``cut NET REGISTER/PIN``
      - a net of the new netlist that equals the base's net at that pin
    * - ``avoid MASTER``
@@ -161,7 +163,8 @@ comments.
      - the area, in um, that the change's spares must lie in (changes only)
 
 Registers are named by their source names (``u_bridge.stall_q[3]``), without
-the suffix that synthesis adds for the kind of register. A cone stops at
+the suffix that synthesis adds for the kind of register, and a clock gate by
+its cell's instance (``u_bridge.u_response_gate.u_cell``). A cone stops at
 registers, macros, input ports and cut nets. To keep the released logic out
 of the patch, write its value on a kept wire in the patched RTL and name that
 wire as a cut at the endpoint's D pin:

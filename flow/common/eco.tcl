@@ -158,10 +158,80 @@ proc spare_master {master} {
     return $master
 }
 
+# Take a register's output from the nearest buffer of its tree
+# A patch gate on the register's own net would lengthen that net for every load of a wide tree, such as a reset
+# register's, and slow the released paths through it. A buffer's output, or an inverter pair's, carries the same
+# value, so the gate takes the copy whose driver lies nearest to it. Delay cells end the search.
+proc nearest_copy {net x y} {
+    set best $net
+    set best_distance ""
+    set frontier [list [list $net 0]]
+    set visited [dict create $net 1]
+    set seen 0
+    while {[llength $frontier] && $seen < 400} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry copy inverted
+            incr seen
+            if {!$inverted} {
+                lassign [[[$copy getFirstOutput] getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $copy
+                    set best_distance $distance
+                }
+            }
+            foreach iterm [$copy getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} continue
+                if {[string match spare_* [$inst getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || [llength [$output getBTerms]] || [dict exists $visited $output]} continue
+                dict set visited $output 1
+                lappend next [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+            }
+        }
+        set frontier $next
+    }
+    return $best
+}
+
+# Tell whether a register's output reaches its loads through a wide tree of buffers
+# Such an output is taken from the copy nearest each cell, so the register's own place pulls no cell.
+proc wide_tree {net} {
+    set copies 0
+    set frontier [list $net]
+    set visited [dict create $net 1]
+    while {[llength $frontier] && $copies <= 8} {
+        set next {}
+        foreach copy $frontier {
+            foreach iterm [$copy getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+                if {[string match spare_* [$inst getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || [dict exists $visited $output]} continue
+                dict set visited $output 1
+                incr copies
+                lappend next $output
+            }
+        }
+        set frontier $next
+    }
+    return [expr {$copies > 8}]
+}
+
 # Locate what a reference joins in the base
 proc reference_point {reference} {
     switch [lindex $reference 0] {
-        output - pin {
+        output {
+            set register [base_iterm [lindex $reference 1]]
+            if {[wide_tree [$register getNet]]} {
+                return {}
+            }
+            return [[$register getInst] getLocation]
+        }
+        pin {
             return [[[base_iterm [lindex $reference 1]] getInst] getLocation]
         }
         port {
@@ -431,8 +501,48 @@ dict for {net names} $net_cells {
         puts $channel "net $driver $loads ; $points"
     }
 }
-# A base signal arrives at the patch by its kind: a register's output early, a cut net, which is the released
-# logic's own next state, at half the period, and a port at once
+
+# Give a base signal's arrival at the patch, counted from its register's clock
+# A register's output arrives as its copy nearest the cell does, which for a wide tree such as a reset's comes
+# late (a macro's output at 100 ps). A cut net, which is the released logic's own next state, arrives as late
+# as the base's slack at its register input allows, less 50 ps for the setup time and the clock uncertainty,
+# and a port at once.
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco: the timer has no pin $name"
+    }
+    return $pin
+}
+proc timing_ps {value} {
+    return [expr {round([sta::time_ui_sta $value] * 1e12)}]
+}
+proc latest_arrival {pin} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    return [timing_ps [expr {max($rise, $fall)}]]
+}
+proc base_arrival {reference x y} {
+    global clock_period
+    switch [lindex $reference 0] {
+        output {
+            set register [base_iterm [lindex $reference 1]]
+            set clock [[$register getInst] findITerm CLK]
+            if {$clock eq "NULL"} {
+                return 100
+            }
+            set copy [nearest_copy [$register getNet] $x $y]
+            set launch [latest_arrival [timing_pin $clock]]
+            return [expr {max(0, [latest_arrival [timing_pin [$copy getFirstOutput]]] - $launch)}]
+        }
+        pin {
+            set slack [timing_ps [get_property [timing_pin [base_iterm [lindex $reference 1]]] slack_max]]
+            return [expr {min($clock_period, max(0, $clock_period - $slack - 50))}]
+        }
+    }
+    return 0
+}
 set clock_period ""
 foreach clock [all_clocks] {
     set value [get_property $clock period]
@@ -449,11 +559,13 @@ puts $channel "units [$block getDbUnitsPerMicron]"
 foreach name $order {
     foreach {pin reference} [dict get $cell_pins $name] {
         set point [reference_point $reference]
+        set place [[dict get $assigned $name] getLocation]
+        if {![llength $point] && [lindex $reference 0] eq "output"} {
+            set copy [nearest_copy [[base_iterm [lindex $reference 1]] getNet] {*}$place]
+            set point [[[$copy getFirstOutput] getInst] getLocation]
+        }
         if {[llength $point]} {
-            set arrival [dict get {output 100 pin 0 port 0} [lindex $reference 0]]
-            if {[lindex $reference 0] eq "pin"} {
-                set arrival [expr {$clock_period / 2}]
-            }
+            set arrival [base_arrival $reference {*}$place]
             puts $channel "input [dict get $cell_index $name] $arrival ; $point"
         }
     }
@@ -602,48 +714,6 @@ if {[flow_hook eco_open] eq ""} {
     global_route -start_incremental
 }
 
-# Take a register's output from the nearest buffer of its tree
-# A patch gate on the register's own net would lengthen that net for every load of a wide tree, such as a reset
-# register's, and slow the released paths through it. A buffer's output, or an inverter pair's, carries the same
-# value, so the gate takes the copy whose driver lies nearest to it. Delay cells end the search.
-proc nearest_copy {net spare_iterm} {
-    if {$spare_iterm eq "NULL"} {
-        return $net
-    }
-    lassign [[$spare_iterm getInst] getLocation] x y
-    set best $net
-    set best_distance ""
-    set frontier [list [list $net 0]]
-    set visited [dict create $net 1]
-    set seen 0
-    while {[llength $frontier] && $seen < 400} {
-        set next {}
-        foreach entry $frontier {
-            lassign $entry copy inverted
-            incr seen
-            if {!$inverted} {
-                lassign [[[$copy getFirstOutput] getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set best $copy
-                    set best_distance $distance
-                }
-            }
-            foreach iterm [$copy getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} continue
-                if {[string match spare_* [$inst getName]]} continue
-                set output [[$inst findITerm Y] getNet]
-                if {$output eq "NULL" || [llength [$output getBTerms]] || [dict exists $visited $output]} continue
-                dict set visited $output 1
-                lappend next [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
-            }
-        }
-        set frontier $next
-    }
-    return $best
-}
-
 # Find the base nets of the references before any pin moves
 set changed [dict create]
 set patch_nets [dict create]
@@ -661,7 +731,11 @@ proc reference_net {reference spare_iterm} {
             return [dict get $::patch_nets $name]
         }
         output {
-            return [nearest_copy [[base_iterm [lindex $reference 1]] getNet] $spare_iterm]
+            set net [[base_iterm [lindex $reference 1]] getNet]
+            if {$spare_iterm eq "NULL"} {
+                return $net
+            }
+            return [nearest_copy $net {*}[[$spare_iterm getInst] getLocation]]
         }
         pin {
             return [[base_iterm [lindex $reference 1]] getNet]

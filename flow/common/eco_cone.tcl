@@ -44,15 +44,23 @@ proc register_name {inst} {
 proc is_register {inst} {
     regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
+proc is_clock_gate {inst} {
+    regexp {^ICG} [[$inst getMaster] getName]
+}
 proc is_boundary {inst} {
     set master [$inst getMaster]
     expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]}
 }
 
 # Find the new registers and the registers whose next state changes
+# A clock gate whose enable changes is named like a register, and its ENA pin is rewired.
 set new_registers [dict create]
 set registers [dict create]
+set clock_gates [dict create]
 foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+        dict set clock_gates [register_name $inst] $inst
+    }
     if {![is_register $inst]} continue
     dict set registers [register_name $inst] $inst
     foreach pattern $register_patterns {
@@ -67,8 +75,8 @@ foreach pattern $register_patterns {
     }
 }
 foreach endpoint $endpoints {
-    if {![dict exists $registers $endpoint]} {
-        error "eco_cone: endpoint $endpoint is no register of the netlist"
+    if {![dict exists $registers $endpoint] && ![dict exists $clock_gates $endpoint]} {
+        error "eco_cone: endpoint $endpoint is no register or clock gate of the netlist"
     }
 }
 
@@ -129,8 +137,14 @@ proc net_signal {net} {
 # Walk back from each endpoint and new register to the cut points
 set outputs [dict create]
 foreach endpoint $endpoints {
-    set inst [dict get $registers $endpoint]
-    dict set outputs out_[dict size $outputs] [list $endpoint D [net_signal [[$inst findITerm D] getNet]]]
+    if {[dict exists $registers $endpoint]} {
+        set inst [dict get $registers $endpoint]
+        set pin D
+    } else {
+        set inst [dict get $clock_gates $endpoint]
+        set pin ENA
+    }
+    dict set outputs out_[dict size $outputs] [list $endpoint $pin [net_signal [[$inst findITerm $pin] getNet]]]
 }
 dict for {inst flag} $new_registers {
     dict set cells $inst {}
