@@ -446,7 +446,8 @@ reaches about 8,700 registers and, through the enables, every clock gate of
 the strip. The raw reset is
 used only to force ``query_ready``, ``key_ready`` and ``index_valid`` low
 through a gate at the output, so that no port accepts a transfer in the cycle
-a reset arrives. Every flop uses a synchronous reset, because the kit's scan
+a reset arrives. In the ECO revision the registers that note a handshake at
+those ports take the same gate (Register map). Every flop uses a synchronous reset, because the kit's scan
 flops have no asynchronous reset.
 
 Each domain also synchronizes the other domain's reset and uses it to reset
@@ -1144,8 +1145,8 @@ existing registers:
   which ends with ``apb_pslverr``. The decode is then the address compare
   alone, without the access state machine's terms.
 
-The crossing keeps its qualified fields and its toggles, and both clock gates
-keep their enables. The new state sits in the bridge on ``core_clk``:
+The crossing keeps its qualified fields and its toggles, and the request hold
+gate keeps its enable. The new state sits in the bridge on ``core_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -1207,6 +1208,30 @@ no one net reaches all sixteen bits' spares, and ``query_done_q`` is held high
 through a core reset, in which the count is zero, so the register takes zero
 without a clear of its own (a core reset lasts at least 16 cycles, section
 Resets of the interface specification).
+
+The ECO revision also mends four faults of the base revision at the ports,
+each with gates on existing registers:
+
+* ``key_ready`` and ``query_ready`` fall with the raw reset, three cycles
+  before the synchronized reset reaches the ports' logic. The key path's and
+  query port's ``ready_seen`` registers take the raw reset as well, so that a
+  pair or a query counts as accepted exactly where the port showed the
+  transfer. In the base revision a pair offered as the reset falls was taken
+  inside, and could reach its bank ahead of a query that came before it.
+  ``query_done`` takes the same gate, so QUERY_COUNT and LAST_QUERY_CYCLES
+  count a last beat only where ``index_valid`` showed it.
+* STATUS.query_active also reads 1 while beats wait in the index port, so a
+  query is active until its last beat is taken. The base revision reads the
+  sequencer alone, which finishes when the last beat is formed.
+* ``query_ready`` closes on the next state of the crossing reset, the output
+  of the APB reset's synchronizer, a cycle ahead of ``core_ready``. It then
+  falls within three ``core_clk`` cycles of ``apb_rst_n``, where the base
+  revision takes four.
+* The response clock gate opens on a request alone. The snapshot then holds
+  through a core reset until the APB side has taken it or given up the
+  access. In the base revision a core reset cleared it, so a read that the
+  core had answered just before the reset could return a cleared or mixed
+  word without ``apb_pslverr``.
 
 Spare cells and ECOs
 --------------------

@@ -79,7 +79,7 @@ reason = "APB request fields, held from the request toggle until its acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.response_data"]
-reason = "bridge response, held from the acknowledge toggle until the next request, and loaded on the APB side only on the synchronized toggle"
+reason = "bridge response, held from the acknowledge toggle until the next request, and loaded on the APB side only on the synchronized toggle; a core reset clears it a few core_clk cycles after core_rst_n falls, which can meet the APB side taking an acknowledge that came just before the reset, so this revision can return a cleared or mixed word without apb_pslverr there"
 
 [[crossing]]
 scheme = "reset"

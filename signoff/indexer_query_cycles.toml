@@ -103,7 +103,14 @@ reason = "APB request fields, held from the request toggle until its acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.response_data"]
-reason = "bridge response, held from the acknowledge toggle until the next request, and loaded on the APB side only on the synchronized toggle"
+reason = "bridge response, loaded only on a request and so held from the acknowledge toggle until the next request, also through a core reset, and loaded on the APB side only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_key.ready_seen", "u_query.ready_seen", "u_index.query_done"]
+modes = ["func"]
+reason = "raw core reset, which gates key_ready, query_ready and index_valid at the ports, so these registers take the same gate to count a transfer exactly where the ports showed one; the synchronized reset clears them three cycles later, and the testbench sweeps the reset over the phases of a cycle"
 
 [[crossing]]
 scheme = "reset"

@@ -57,6 +57,22 @@ cut u_bridge.response_base[13] u_bridge.response_data[13]/D
 cut u_bridge.response_base[14] u_bridge.response_data[14]/D
 cut u_bridge.response_base[15] u_bridge.response_data[15]/D
 
+# Response held through a core reset
+endpoint u_bridge.u_response_gate.u_cell
+
+# Transfers counted with the raw reset that gates the port's ready or valid
+endpoint u_key.ready_seen
+cut u_key.ready_seen_base u_key.ready_seen/D
+endpoint u_query.ready_seen
+cut u_query.ready_seen_base u_query.ready_seen/D
+endpoint u_index.query_done
+cut u_index.query_done_base u_index.query_done/D
+
+# Query ready closed on the APB reset's synchronizer
+endpoint u_query.ready_q
+cut u_query.ready_base u_query.ready_q/D
+cut u_reset.crossing_next_n u_reset.core_crossing_reset_n/D
+
 # Gates a module may give to the change
 # At 6 the change did not fit the strip's 31 modules with flops, and at 8 it spread over 400 um of the strip and
 # missed setup at SS by 844 ps or more. At 12 it routed with no marker and missed by 269 ps (ECO run

@@ -152,9 +152,74 @@
 +  end
 +
  endmodule
+--- a/top/tsi_index_port.v
++++ b/top/tsi_index_port.v
+@@ -3,6 +3,7 @@
+ module tsi_index_port (
+   input  wire         core_clk,
+   input  wire         core_reset_n,
++  input  wire         port_reset_n,
+   input  wire         beat_valid,
+   input  wire [103:0] beat_data,
+   input  wire [3:0]   beat_count,
+@@ -37,6 +38,13 @@
+   // The port ready only enables the output register, because a ready seen a
+   // cycle late cannot keep a beat stable and still move one beat a cycle.
+   wire transferred = valid_q & index_ready;
++
++  // index_valid is valid_q gated with the raw reset, so query_done takes the
++  // same gate and a query counts as finished only where the port showed its
++  // last beat. In the cycles before the synchronized reset arrives, the output
++  // register and its occupancy may still move on unseen, since index_valid
++  // stays low until the reset clears them.
++  (* keep *) wire query_done_base = core_reset_n & transferred & index_last;
+   wire out_free = !valid_q | index_ready;
+   wire from_skid = out_free & (skid_count != 2'd0);
+   wire direct = out_free & (skid_count == 2'd0) & beat_valid;
+@@ -45,14 +53,11 @@
+ 
+   // Load the output register
+   always @(posedge core_clk) begin
+-    if (!core_reset_n) begin
++    if (!core_reset_n)
+       valid_q <= 1'b0;
+-      query_done <= 1'b0;
+-    end else begin
+-      if (out_free)
+-        valid_q <= from_skid | direct;
+-      query_done <= transferred & index_last;
+-    end
++    else if (out_free)
++      valid_q <= from_skid | direct;
++    query_done <= query_done_base & port_reset_n;
+   end
+ 
+   always @(posedge core_clk) begin
 --- a/top/tsi_indexer.v
 +++ b/top/tsi_indexer.v
-@@ -78,6 +78,7 @@
+@@ -43,6 +43,7 @@
+   wire core_reset_n;
+   wire core_crossing_reset_n;
+   wire slice_reset_middle_n;
++  wire core_crossing_next_n;
+   wire core_settled;
+   wire apb_reset_n;
+   wire apb_core_up;
+@@ -56,6 +57,7 @@
+     .apb_rst_n             (apb_rst_n),
+     .core_reset_n          (core_reset_n),
+     .core_crossing_reset_n (core_crossing_reset_n),
++    .core_crossing_next_n  (core_crossing_next_n),
+     .slice_reset_middle_n  (slice_reset_middle_n),
+     .core_settled          (core_settled),
+     .apb_reset_n           (apb_reset_n),
+@@ -73,11 +75,13 @@
+   wire [31:0] response_data;
+   wire        core_ready;
+   wire        key_open;
++  wire        output_busy;
+   wire        query_enable;
+   wire [13:0] valid_tokens;
    wire        query_active;
    wire        key_path_empty;
    wire        query_done;
@@ -162,15 +227,18 @@
    wire        pass_started;
    wire [7:0]  slice_stall;
  
-@@ -124,6 +125,7 @@
+@@ -122,8 +126,10 @@
+     .query_enable          (query_enable),
+     .valid_tokens          (valid_tokens),
      .query_active          (query_active),
++    .output_busy           (output_busy),
      .key_path_empty        (key_path_empty),
      .query_done            (query_done),
 +    .query_accept          (query_accept),
      .pass_started          (pass_started),
      .slice_stall           (slice_stall)
    );
-@@ -131,7 +133,6 @@
+@@ -131,7 +137,6 @@
    // Query port at the south edge
    wire         query_ready_q;
    wire         query_open;
@@ -178,17 +246,143 @@
    wire         query_offered;
    wire         query_waiting;
    wire [127:0] query_vector_q;
+@@ -139,8 +144,10 @@
+   wire [7:0]   query_head_q;
+ 
+   tsi_query_port u_query (
+-    .core_clk     (core_clk),
+-    .core_reset_n (core_reset_n),
++    .core_clk        (core_clk),
++    .core_reset_n    (core_reset_n),
++    .port_reset_n    (core_rst_n),
++    .crossing_next_n (core_crossing_next_n),
+     .scan_en      (scan_en),
+     .query_valid  (query_valid),
+     .query_vector (query_vector),
+@@ -168,6 +175,7 @@
+   tsi_key_path u_key (
+     .core_clk         (core_clk),
+     .core_reset_n     (core_reset_n),
++    .port_reset_n     (core_rst_n),
+     .scan_en          (scan_en),
+     .key_valid        (key_valid),
+     .key_data         (key_data),
+@@ -318,6 +326,7 @@
+ 
+   // Drain arbiter and index port
+   wire [2:0]   output_occupancy;
++  assign output_busy = (output_occupancy != 3'd0);
+   wire         beat_valid;
+   wire [103:0] beat_data;
+   wire [3:0]   beat_count;
+@@ -347,6 +356,7 @@
+   tsi_index_port u_index (
+     .core_clk     (core_clk),
+     .core_reset_n (core_reset_n),
++    .port_reset_n (core_rst_n),
+     .beat_valid   (beat_valid),
+     .beat_data    (beat_data),
+     .beat_count   (beat_count),
+--- a/top/tsi_key_path.v
++++ b/top/tsi_key_path.v
+@@ -3,6 +3,7 @@
+ module tsi_key_path (
+   input  wire         core_clk,
+   input  wire         core_reset_n,
++  input  wire         port_reset_n,
+   input  wire         scan_en,
+   input  wire         key_valid,
+   input  wire [127:0] key_data,
+@@ -22,6 +23,9 @@
+ 
+   reg          valid_q;
+   reg          ready_seen;
++  // The released logic's next state of ready_seen, on a kept net that the
++  // ECO joins at the register input
++  (* keep *) wire ready_seen_base = core_reset_n & ready_q;
+   reg  [127:0] data_q;
+   reg  [11:0]  address_q;
+   wire         input_clock;
+@@ -34,14 +38,16 @@
+   reg  [2:0]   count;
+ 
+   // Register the port
++  // key_ready is ready_q gated with the raw reset, so the port shows no ready
++  // from the moment core_rst_n falls. ready_seen takes the same gate, so a
++  // pair counts as accepted exactly where the port showed a transfer, also in
++  // the cycles before the synchronized reset arrives.
+   always @(posedge core_clk) begin
+-    if (!core_reset_n) begin
++    if (!core_reset_n)
+       valid_q <= 1'b0;
+-      ready_seen <= 1'b0;
+-    end else begin
++    else
+       valid_q <= key_valid;
+-      ready_seen <= ready_q;
+-    end
++    ready_seen <= ready_seen_base & port_reset_n;
+   end
+ 
+   tsi_clock_gate u_input_gate (
+--- a/top/tsi_query_port.v
++++ b/top/tsi_query_port.v
+@@ -3,6 +3,8 @@
+ module tsi_query_port (
+   input  wire         core_clk,
+   input  wire         core_reset_n,
++  input  wire         port_reset_n,
++  input  wire         crossing_next_n,
+   input  wire         scan_en,
+   input  wire         query_valid,
+   input  wire [127:0] query_vector,
+@@ -20,18 +22,25 @@
+   reg  ready_seen;
+   wire payload_clock;
+ 
++  // The released logic's next state of ready_seen and ready_q, on kept nets
++  // that the ECO joins at the register inputs
++  (* keep *) wire ready_seen_base = core_reset_n & ready_q;
++  (* keep *) wire ready_base = core_reset_n & open & !ready_q & !accept;
++
+   // Offer ready for one cycle at a time, because a handshake is only seen a
+   // cycle after it happened and a second query must not slip in behind it.
++  // query_ready is ready_q gated with the raw reset, and ready_seen takes the
++  // same gate, so a query counts as accepted exactly where the port showed a
++  // transfer. Ready also closes on the next state of the crossing reset, the
++  // synchronizer's output, a cycle before the crossing reset clears
++  // core_ready, so that it falls within three cycles of apb_rst_n.
+   always @(posedge core_clk) begin
+-    if (!core_reset_n) begin
++    if (!core_reset_n)
+       offered <= 1'b0;
+-      ready_seen <= 1'b0;
+-      ready_q <= 1'b0;
+-    end else begin
++    else
+       offered <= query_valid;
+-      ready_seen <= ready_q;
+-      ready_q <= open & !ready_q & !accept;
+-    end
++    ready_seen <= ready_seen_base & port_reset_n;
++    ready_q <= ready_base & crossing_next_n;
+   end
+ 
+   assign accept = offered & ready_seen;
 --- a/top/tsi_register_bridge.v
 +++ b/top/tsi_register_bridge.v
-@@ -20,6 +20,7 @@
+@@ -18,8 +18,10 @@
+   output reg         query_enable,
+   output reg  [13:0] valid_tokens,
    input  wire        query_active,
++  input  wire        output_busy,
    input  wire        key_path_empty,
    input  wire        query_done,
 +  input  wire        query_accept,
    input  wire        pass_started,
    input  wire [7:0]  slice_stall
  );
-@@ -32,6 +33,15 @@
+@@ -32,6 +34,15 @@
    reg [31:0] stall_count;
    reg [7:0]  stall_q;
    reg [3:0]  stall_sum;
@@ -204,7 +398,18 @@
  
    wire request_synced;
    wire response_clock;
-@@ -88,17 +98,32 @@
+@@ -81,24 +92,51 @@
+   end
+ 
+   // Snapshot the selected value
++  // The response loads only on a request, so it holds from the acknowledge
++  // toggle until the next request, also through a core reset, while the APB
++  // side may still take it.
+   tsi_clock_gate u_response_gate (
+     .clock       (core_clk),
+-    .enable      (request_event | !core_crossing_reset_n),
++    .enable      (request_event),
+     .test_enable (scan_en),
      .gated_clock (response_clock)
    );
  
@@ -230,6 +435,10 @@
 +  // only bits [2:0] need a multiplexer.
 +  wire [15:0] last_cycles_value = {16{last_cycles_read}} & last_query_cycles;
 +
++  // STATUS.query_active also holds while a query's beats, its last among
++  // them, wait in the index output
++  wire status_busy = core_crossing_reset_n & (request_select == 2'd0) & output_busy;
++
    always @(posedge response_clock) begin
 -    if (!core_crossing_reset_n) begin
 -      response_data <= 32'd0;
@@ -243,11 +452,16 @@
 -    end
 +    response_data <= {response_base[31:16],
 +                      response_base[15:3] ^ last_cycles_value[15:3],
-+                      last_cycles_read ? last_cycles_value[2:0] : response_base[2:0]};
++                      last_cycles_read ? last_cycles_value[2]
++                                       : response_base[2],
++                      last_cycles_read ? last_cycles_value[1]
++                                       : response_base[1] | status_busy,
++                      last_cycles_read ? last_cycles_value[0]
++                                       : response_base[0]};
    end
  
    // Count queries, passes and stalls
-@@ -127,4 +152,81 @@
+@@ -127,4 +165,81 @@
      end
    end
  
@@ -329,3 +543,28 @@
 +  end
 +
  endmodule
+--- a/top/tsi_reset_control.v
++++ b/top/tsi_reset_control.v
+@@ -8,6 +8,7 @@
+   input  wire       apb_rst_n,
+   output wire       core_reset_n,
+   output reg        core_crossing_reset_n,
++  output wire       core_crossing_next_n,
+   output reg        slice_reset_middle_n,
+   output reg        core_settled,
+   output wire       apb_reset_n,
+@@ -41,8 +42,13 @@
+   // register just as the column registers reset, and never reaches a slice.
+   assign core_reset_n = core_own_reset_n;
+ 
++  // The crossing reset's next state, on a kept net that the ECO reads at the
++  // register input
++  (* keep *) wire crossing_next_n = core_own_reset_n & core_apb_reset_n;
++  assign core_crossing_next_n = crossing_next_n;
++
+   always @(posedge core_clk) begin
+-    core_crossing_reset_n <= core_own_reset_n & core_apb_reset_n;
++    core_crossing_reset_n <= crossing_next_n;
+     slice_reset_middle_n <= core_own_reset_n;
+   end
+ 
