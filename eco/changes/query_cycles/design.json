@@ -74,11 +74,11 @@
    "+test=ties +next=pivot_samples",
    "+test=back_to_back",
    "+test=corner_k",
-   "+test=reset_core",
-   "+test=reset_apb",
-   "+test=key_order",
+   "+test=reset_read +next=reset_core",
+   "+test=apb_phase +next=reset_apb",
+   "+test=reset_key_stream +next=key_order",
    "+test=apb_regs",
-   "+test=backpressure",
+   "+test=status_output +next=backpressure",
    "+test=single_slice",
    "+test=sample_timing",
    "+test=query_time"

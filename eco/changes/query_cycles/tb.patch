@@ -1,6 +1,6 @@
 --- a/tsi_indexer_tb.sv
 +++ b/tsi_indexer_tb.sv
-@@ -13,10 +13,13 @@
+@@ -13,10 +13,23 @@
    localparam int MAX_PASSES = 11;
    localparam int QUERY_CYCLE_LIMIT = 1200;
    localparam int WATCHDOG_CYCLES = 30000;
@@ -9,12 +9,22 @@
    localparam int MAX_ERRORS = 25;
    localparam int SWEEP_ROUNDS = 16;
    localparam int RESET_CYCLES = 50;
++  localparam int SCORE_LOW = -16256;
++  localparam int SCORE_HIGH = 16384;
++  localparam int STREAM_RESET_CYCLES = 55;
++  localparam int STREAM_PHASES = 18;
++  localparam int STREAM_ROUNDS = 1;
++  localparam int STREAM_K = 50;
++  localparam int APB_PHASES = 19;
++  localparam int APB_PHASE_ROUNDS = 3;
++  localparam real READ_RESET_STEP_NS = 0.5;
++  localparam real READ_RESET_SPAN_NS = 40.0;
 +  localparam int FIGURE_MAX = 65535;
 +  localparam real APB_HALF_NS = 5.0;
  
    // Register map
    localparam logic [11:0] ADDR_ID = 12'h000;
-@@ -26,7 +29,9 @@
+@@ -26,7 +39,9 @@
    localparam logic [11:0] ADDR_QUERY_COUNT = 12'h010;
    localparam logic [11:0] ADDR_PASS_COUNT = 12'h014;
    localparam logic [11:0] ADDR_STALL_COUNT = 12'h018;
@@ -25,7 +35,7 @@
  
    // Token classes
    localparam int CLASS_NONE = 0;
-@@ -37,6 +42,7 @@
+@@ -37,6 +52,7 @@
    localparam int READY_HIGH = 0;
    localparam int READY_LOW = 1;
    localparam int READY_RANDOM = 2;
@@ -33,7 +43,7 @@
  
    // Clocks and resets
    real core_period_ns = 0.889;
-@@ -123,6 +129,7 @@
+@@ -123,6 +139,7 @@
    logic [127:0] write_mem [0:2*MAX_WRITES-1];
  
    string test_name = "";
@@ -41,7 +51,7 @@
    int query_total = 0;
    int key_set = 0;
    int pairs_to_load = 0;
-@@ -130,9 +137,12 @@
+@@ -130,9 +147,12 @@
  
    // Bench state
    longint cycle = 0;
@@ -54,13 +64,33 @@
    logic [31:0] random_state = 32'h2f6e_2b1d;
    int valid_tokens_now = TOKENS;
  
-@@ -162,8 +172,38 @@
+@@ -142,6 +162,7 @@
+   logic [127:0] key_data_queue [$];
+   bit pair_with_query = 1'b0;
+   bit paired_accept = 1'b0;
++  bit keys_after_edge = 1'b0;
+ 
+   // Accepted transfers
+   int outstanding [$];
+@@ -151,6 +172,7 @@
+   int beat_count = 0;
+   int expected_queries = 0;
+   longint expected_passes = 0;
++  bit passes_known = 1'b1;
+   longint last_stall_count = 0;
+ 
+   // Per-query results
+@@ -162,8 +184,42 @@
    longint last_beat_cycle [MAX_QUERIES];
    int returned [MAX_QUERIES];
    int must_returned [MAX_QUERIES];
 +  int figure_of [MAX_QUERIES];
    int seen_mark [TOKENS];
  
++  // Key banks as the accepted pairs leave them, for queries the bench scores itself
++  logic [63:0] key_image [TOKENS];
++  bit modelled [MAX_QUERIES];
++
 +  // Query time at the ports, and the register values over time
 +  longint previous_last_edge = -1;
 +  bit figure_due = 1'b0;
@@ -93,7 +123,15 @@
    // Outputs sampled between edges
    logic query_ready_seen = 1'b0;
    logic key_ready_seen = 1'b0;
-@@ -278,7 +318,7 @@
+@@ -185,6 +241,7 @@
+   int apb_reset_negedges = 0;
+   longint core_release_cycle = -1;
+   bit watch_ready_rise = 1'b0;
++  real apb_reset_start_ns = 0.0;
+ 
+   // Report and stop
+   function automatic void finish_bench();
+@@ -278,7 +335,7 @@
    // APB clock, started off the core clock's grid
    initial begin : apb_clock
      #3.7;
@@ -102,7 +140,7 @@
    end
  
    // Sample outputs half a cycle after the edge
-@@ -364,6 +404,7 @@
+@@ -364,25 +421,67 @@
      case (ready_mode)
        READY_LOW: index_ready = 1'b0;
        READY_RANDOM: index_ready = next_random() > 32'h8000_0000;
@@ -110,7 +148,34 @@
        default: index_ready = 1'b1;
      endcase
    end
-@@ -371,18 +412,31 @@
+ 
++  // Offer the next pair just after the edge as well, so that a core reset
++  // anywhere in the cycle meets the pair that the next edge would take
++  always @(posedge core_clk) begin
++    #(0.02 * core_period_ns);
++    if (keys_after_edge) begin
++      key_valid = key_address_queue.size() > 0;
++      if (key_valid) begin
++        key_address = key_address_queue[0];
++        key_data = key_data_queue[0];
++      end
++    end
++  end
++
++  // APB reset times
++  always @(negedge apb_rst_n)
++    apb_reset_start_ns = $realtime;
++
++  // Check query_ready at every edge more than three cycles into an APB reset.
++  // The sample of the negedge before stands for the edge, since only the core
++  // reset, which this leaves out, moves query_ready between edges.
++  always @(posedge core_clk) begin
++    if (checks_enabled && apb_rst_n === 1'b0 && core_rst_n === 1'b1
++        && $realtime - apb_reset_start_ns > 3.0 * core_period_ns && query_ready_seen !== 1'b0)
++      fail($sformatf("query_ready is high at the edge %0.3f ns after apb_rst_n fell",
++                     $realtime - apb_reset_start_ns));
++  end
++
    // Transfers at the rising edge
    always @(posedge core_clk) begin
      cycle = cycle + 1;
@@ -133,6 +198,7 @@
        hold_pending = 1'b0;
        expected_queries = 0;
        expected_passes = 0;
++      passes_known = 1'b1;
        last_stall_count = 0;
 +      previous_last_edge = -1;
 +      if (!figure_cleared)
@@ -143,7 +209,45 @@
        if (watch_ready_rise && query_ready_seen === 1'b1) begin
          if (test_mode)
            $display("bench: query_ready rose %0d cycles after the core reset ended, in test mode", cycle - core_release_cycle);
-@@ -484,6 +538,7 @@
+@@ -390,10 +489,11 @@
+           $display("bench: query_ready rose %0d cycles after the core reset ended", cycle - core_release_cycle);
+         watch_ready_rise = 1'b0;
+       end
+-      if (query_valid && query_ready_seen === 1'b1)
+-        take_query();
++      // A pair taken in the handshake cycle counts before the query
+       if (key_valid && key_ready_seen === 1'b1)
+         take_key();
++      if (query_valid && query_ready_seen === 1'b1)
++        take_query();
+       if (index_valid_seen === 1'b1 && index_ready)
+         take_beat();
+ 
+@@ -413,6 +513,8 @@
+     accept_cycle[query] = cycle;
+     query_accepts++;
+     outstanding.push_back(query);
++    if (modelled[query])
++      model_query(query);
+     $display("bench: query %0d accepted at cycle %0d (k %0d, N %0d, T %0d)",
+              query, cycle, k_of(query), n_of(query), total_of(query));
+     if (n_of(query) != valid_tokens_now)
+@@ -425,8 +527,12 @@
+   endfunction
+ 
+   function automatic void take_key();
+-    void'(key_address_queue.pop_front());
+-    void'(key_data_queue.pop_front());
++    int address;
++    logic [127:0] data;
++    address = int'(key_address_queue.pop_front());
++    data = key_data_queue.pop_front();
++    key_image[2 * address] = data[63:0];
++    key_image[2 * address + 1] = data[127:64];
+     key_accepts++;
+     last_key_accept_cycle = cycle;
+   endfunction
+@@ -484,6 +590,7 @@
    endfunction
  
    function automatic void complete_query(input int query);
@@ -151,7 +255,7 @@
      if (returned[query] != total_of(query))
        fail($sformatf("query %0d: %0d indices returned, expected T = %0d", query, returned[query],
                       total_of(query)));
-@@ -493,12 +548,65 @@
+@@ -493,12 +600,67 @@
      done[query] = 1'b1;
      last_beat_cycle[query] = cycle;
      void'(outstanding.pop_front());
@@ -166,6 +270,8 @@
 +    figure_read_due = 1'b1;
      expected_queries++;
      expected_passes += longint'(passes_of(query));
++    if (modelled[query] && total_of(query) > 0)
++      passes_known = 1'b0;
      $display("bench: query %0d done at cycle %0d, %0d indices, %0d cycles from its handshake",
               query, cycle, returned[query], cycle - accept_cycle[query]);
    endfunction
@@ -217,7 +323,7 @@
    function automatic void abandon_outstanding();
      foreach (outstanding[position]) begin
        abandoned[outstanding[position]] = 1'b1;
-@@ -565,6 +673,11 @@
+@@ -565,6 +727,11 @@
      error = 1'b0;
      aborted = 1'b0;
  
@@ -229,7 +335,7 @@
      // Setup and access phases
      @(negedge apb_clk);
      apb_paddr = address;
-@@ -572,12 +685,15 @@
+@@ -572,12 +739,15 @@
      apb_pwdata = write ? write_data : 32'h0;
      apb_psel = 1'b1;
      apb_penable = 1'b0;
@@ -245,7 +351,7 @@
  
      // Take the response, or give up in reset
      if (apb_rst_n !== 1'b1) begin
-@@ -598,6 +714,72 @@
+@@ -598,6 +768,72 @@
      apb_pwrite = 1'b0;
      if (write && !error && !aborted && address[11:2] == ADDR_VALID_TOKENS[11:2])
        valid_tokens_now = int'(write_data[13:0]);
@@ -318,7 +424,22 @@
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error);
-@@ -847,6 +1029,7 @@
+@@ -643,7 +879,13 @@
+     if (error || data != 32'(expected_queries))
+       fail($sformatf("QUERY_COUNT reads %0d (pslverr %b), expected %0d", data, error, expected_queries));
+     read_register(ADDR_PASS_COUNT, data, error);
+-    if (error || data != 32'(expected_passes))
++    if (!passes_known) begin
++      if (error || longint'(data) < expected_passes)
++        fail($sformatf("PASS_COUNT reads %0d (pslverr %b), at least %0d passes have run", data, error,
++                       expected_passes));
++      expected_passes = longint'(data);
++      passes_known = 1'b1;
++    end else if (error || data != 32'(expected_passes))
+       fail($sformatf("PASS_COUNT reads %0d (pslverr %b), the model runs %0d passes", data, error,
+                      expected_passes));
+     read_register(ADDR_STALL_COUNT, data, error);
+@@ -847,6 +1089,7 @@
        next_cycle();
  
      // Reset the core while a write of VALID_TOKENS waits for its acknowledge
@@ -326,7 +447,7 @@
      fork
        begin
          apb_access(1'b1, ADDR_VALID_TOKENS, 5000, data, error, aborted);
-@@ -861,6 +1044,7 @@
+@@ -861,6 +1104,7 @@
          $display("bench: core reset asserted at cycle %0d", cycle);
        end
      join
@@ -334,7 +455,7 @@
      offer_query(4);
      #100.0;
      release_core_reset();
-@@ -894,12 +1078,14 @@
+@@ -894,12 +1138,14 @@
      // Release the core reset just after an APB edge in functional mode. A read of
      // CONTROL then reaches the APB side two edges later, before its synchronizer
      // has passed the release, and must be refused.
@@ -349,7 +470,7 @@
      while (watch_ready_rise)
        next_cycle();
  
-@@ -924,12 +1110,14 @@
+@@ -924,12 +1170,14 @@
        fail("query 5 was not abandoned by the core reset in test mode");
  
      // Read CONTROL as above, which the bypass lets through
@@ -364,7 +485,7 @@
  
      // Run the query again before leaving test mode
      forget_query(5);
-@@ -955,6 +1143,7 @@
+@@ -955,6 +1203,7 @@
      write_register(ADDR_CONTROL, 0, "CONTROL");
  
      // Reset the APB side inside a write of VALID_TOKENS
@@ -372,7 +493,7 @@
      fork
        begin
          apb_access(1'b1, ADDR_VALID_TOKENS, 6000, data, error, aborted);
-@@ -978,6 +1167,7 @@
+@@ -978,6 +1227,7 @@
  
      // Write N in the first APB cycle after the reset
      write_register(ADDR_VALID_TOKENS, 7000, "VALID_TOKENS");
@@ -380,7 +501,7 @@
      expect_register(ADDR_VALID_TOKENS, 7000, 32'h0000_3fff, "VALID_TOKENS after the APB reset");
      expect_register(ADDR_CONTROL, 1, 32'h0000_0001, "CONTROL after the APB reset");
  
-@@ -1000,6 +1190,8 @@
+@@ -1000,6 +1250,8 @@
      expect_register(ADDR_QUERY_COUNT, 0, 32'hffff_ffff, "QUERY_COUNT");
      expect_register(ADDR_PASS_COUNT, 0, 32'hffff_ffff, "PASS_COUNT");
      expect_register(ADDR_STALL_COUNT, 0, 32'hffff_ffff, "STALL_COUNT");
@@ -389,7 +510,7 @@
  
      // Refuse writes to read-only registers and unmapped addresses
      expect_refused(1'b1, ADDR_ID, 32'h1234_5678, "ID");
-@@ -1007,12 +1199,14 @@
+@@ -1007,12 +1259,14 @@
      expect_refused(1'b1, ADDR_QUERY_COUNT, 32'h55, "QUERY_COUNT");
      expect_refused(1'b1, ADDR_PASS_COUNT, 32'h55, "PASS_COUNT");
      expect_refused(1'b1, ADDR_STALL_COUNT, 32'h55, "STALL_COUNT");
@@ -406,7 +527,7 @@
  
      // Refuse N above 8192
      expect_refused(1'b1, ADDR_VALID_TOKENS, 8193, "N above 8192");
-@@ -1046,6 +1240,15 @@
+@@ -1046,6 +1300,15 @@
      check_counters();
      expect_register(ADDR_STATUS, 32'h5, 32'h0000_0007, "STATUS after the query");
      run_in_turn(3, 3);
@@ -422,15 +543,117 @@
    endtask
  
    // Require stall cycles since the last counter check
-@@ -1096,6 +1299,7 @@
+@@ -1096,6 +1359,109 @@
      last_beat_cycle[query] = -1;
      returned[query] = 0;
      must_returned[query] = 0;
 +    figure_of[query] = -1;
++    modelled[query] = 1'b0;
++  endfunction
++
++  // Reference scores on the key image
++  function automatic int score_of(input logic [127:0] vector, input logic [63:0] sketch);
++    int sum;
++    sum = 0;
++    for (int i = 0; i < 16; i++)
++      sum += int'($signed(vector[8*i +: 8])) * int'($signed(sketch[4*i +: 4]));
++    return sum;
++  endfunction
++
++  function automatic logic [63:0] best_sketch(input logic [127:0] vector);
++    logic [63:0] sketch;
++    for (int i = 0; i < 16; i++)
++      if ($signed(vector[8*i +: 8]) > 0)
++        sketch[4*i +: 4] = 4'h7;
++      else if ($signed(vector[8*i +: 8]) < 0)
++        sketch[4*i +: 4] = 4'h8;
++      else
++        sketch[4*i +: 4] = 4'h0;
++    return sketch;
++  endfunction
++
++  function automatic logic [127:0] random_vector();
++    return {next_random(), next_random(), next_random(), next_random()};
++  endfunction
++
++  // k-th highest of a set of scores, counted from the top of the score range
++  // rather than sorted, because one simulator's rsort orders int as unsigned
++  function automatic int kth_of_scores(input int scores [], input int k);
++    int counts [];
++    int taken;
++    int bin;
++    counts = new[SCORE_HIGH - SCORE_LOW + 1];
++    foreach (scores[token])
++      counts[scores[token] - SCORE_LOW]++;
++    taken = 0;
++    for (bin = SCORE_HIGH - SCORE_LOW; bin > 0; bin--) begin
++      taken += counts[bin];
++      if (taken >= k)
++        break;
++    end
++    return bin + SCORE_LOW;
++  endfunction
++
++  function automatic int kth_score(input logic [127:0] vector, input int k, input int n);
++    int scores [];
++    scores = new[n];
++    for (int token = 0; token < n; token++)
++      scores[token] = score_of(vector, key_image[token]);
++    return kth_of_scores(scores, k);
++  endfunction
++
++  // Set up a query that the bench scores itself at its handshake
++  function automatic void define_query(input int query, input logic [127:0] vector, input int k,
++                                       input logic [7:0] head);
++    forget_query(query);
++    modelled[query] = 1'b1;
++    query_mem[(query + 1) * RECORD_WORDS] = vector;
++    query_mem[(query + 1) * RECORD_WORDS + 1] = 128'(k);
++    query_mem[(query + 1) * RECORD_WORDS + 2] = 128'(valid_tokens_now);
++    query_mem[(query + 1) * RECORD_WORDS + 3] = 128'(head);
++  endfunction
++
++  // Fill in T, the k-th score and the token classes from the key image. The
++  // pass count is only a lower bound, one pass for T > 0.
++  function automatic void model_query(input int query);
++    logic [127:0] vector;
++    int n;
++    int total;
++    int kth;
++    int above;
++    int scores [];
++    vector = vector_of(query);
++    n = n_of(query);
++    total = k_of(query) < n ? k_of(query) : n;
++    scores = new[total > 0 ? n : 0];
++    for (int token = 0; token < n && total > 0; token++) begin
++      if ($isunknown(key_image[token])) begin
++        fail($sformatf("bench schedule: query %0d reads token %0d, which was never written", query, token));
++        return;
++      end
++      scores[token] = score_of(vector, key_image[token]);
++    end
++    kth = total > 0 ? kth_of_scores(scores, total) : 0;
++
++    // Mark the tokens above the k-th score and those equal to it
++    above = 0;
++    for (int word = 0; word < CLASS_WORDS; word++)
++      class_mem[query * CLASS_WORDS + word] = '0;
++    for (int token = 0; token < n && total > 0; token++)
++      if (scores[token] > kth) begin
++        class_mem[query * CLASS_WORDS + token / 32][2 * (token % 32) +: 2] = 2'(CLASS_MUST);
++        above++;
++      end else if (scores[token] == kth) begin
++        class_mem[query * CLASS_WORDS + token / 32][2 * (token % 32) +: 2] = 2'(CLASS_TIE);
++      end
++    query_mem[(query + 1) * RECORD_WORDS + 4] = 128'(total);
++    query_mem[(query + 1) * RECORD_WORDS + 5] = 128'(16'(kth));
++    query_mem[(query + 1) * RECORD_WORDS + 6] = 128'(above);
++    query_mem[(query + 1) * RECORD_WORDS + 7] = 128'(total > 0 ? 1 : 0);
    endfunction
  
    // Sweep the cycle at which a query's sample pass meets the refine passes
-@@ -1124,28 +1328,138 @@
+@@ -1124,28 +1490,380 @@
      check_counters();
    endtask
  
@@ -562,18 +785,36 @@
 +    check_counters();
 +  endtask
 +
-+  // Assert the APB reset at nine phases against core_clk, idle and open
++  // Assert the APB reset at 19 phases of core_clk, in cycles with query_ready
++  // high and low, on an idle indexer whose query_ready pulses every other cycle
 +  task automatic run_apb_phase();
-+    for (int step = 0; step < 9; step++) begin
-+      @(posedge apb_clk);
-+      #(3.0 + 0.1 * step);
-+      apb_rst_n = 1'b0;
-+      $display("bench: APB reset at %0t, cycle %0d, query_ready %b", $realtime, cycle, query_ready);
-+      repeat (6)
-+        @(posedge apb_clk);
-+      #3.0;
-+      apb_rst_n = 1'b1;
-+      wait_cycles(200);
++    real offset;
++    for (int round = 0; round < APB_PHASE_ROUNDS; round++) begin
++      offset = 0.05 + 0.9 * $itor(next_random() % 1000) / 1000.0;
++      for (int phase = 0; phase < APB_PHASES; phase++)
++        for (int level = 0; level < 2; level++) begin
++          // Wait for the refresh, after which query_ready pulses again
++          next_cycle();
++          while (query_ready_seen !== 1'b1)
++            next_cycle();
++          wait_cycles(4);
++
++          // Pick the cycle by its query_ready, then the phase within it
++          @(posedge core_clk);
++          #0.001;
++          if (query_ready !== 1'(level)) begin
++            @(posedge core_clk);
++            #0.001;
++          end
++          #((phase + offset) * core_period_ns / APB_PHASES - 0.001);
++          apb_rst_n = 1'b0;
++          $display("bench: round %0d, APB reset at phase %0.2f of %0d, cycle %0d, query_ready %b", round,
++                   phase + offset, APB_PHASES, cycle, query_ready);
++          repeat (6)
++            @(posedge apb_clk);
++          #3.0;
++          apb_rst_n = 1'b1;
++        end
      end
 +  endtask
  
@@ -581,6 +822,230 @@
 -    if (!$value$plusargs("test=%s", test_name))
 -      test_name = "workload";
 -    file = {"tests/cases/", test_name, "_queries.hex"};
++  // Reset the core while a key stream holds pair P on the port, then offer a
++  // query Q with P still held. Q's handshake comes before P is taken, so Q
++  // must be scored on P's old contents and the query after it on P. Each P
++  // gives both its tokens the highest score that Q's vector allows.
++  task automatic run_reset_key_stream();
++    localparam int PAIRS = TOKENS / 2;
++    localparam int FIRST = 16;
++    localparam int SECOND = 17;
++    logic [127:0] vector;
++    logic [127:0] held_pair;
++    logic [127:0] old_pair;
++    int kth;
++    int pair;
++    int next_pair;
++    int errors_before;
++    int wrong;
++    int runs;
++    string note;
++    load_keys();
++    keys_after_edge = 1'b1;
++    wrong = 0;
++    runs = 0;
++    for (int round = 0; round < STREAM_ROUNDS; round++) begin
++      vector = random_vector();
++      kth = kth_score(vector, STREAM_K, TOKENS);
++      held_pair = {best_sketch(vector), best_sketch(vector)};
++      $display("bench: round %0d, k-th score %0d, held pairs score %0d", round, kth,
++               score_of(vector, best_sketch(vector)));
++      for (int offset = 10; offset < 14; offset++)
++        for (int phase = 0; phase < STREAM_PHASES; phase++) begin
++          watchdog_start = cycle;
++
++          // Choose P among pairs whose two tokens score below the k-th
++          do
++            pair = int'(next_random() % PAIRS);
++          while (score_of(vector, key_image[2 * pair]) >= kth || score_of(vector, key_image[2 * pair + 1]) >= kth);
++          old_pair = {key_image[2 * pair + 1], key_image[2 * pair]};
++
++          // Stream pairs that write the banks as they are, with P after offset of them
++          next_pair = int'(next_random() % PAIRS);
++          for (int position = 0; position < offset + 5; position++)
++            if (position == offset) begin
++              push_key(12'(pair), held_pair);
++            end else begin
++              if (next_pair == pair)
++                next_pair = (next_pair + 1) % PAIRS;
++              push_key(12'(next_pair), {key_image[2 * next_pair + 1], key_image[2 * next_pair]});
++              next_pair = (next_pair + 1) % PAIRS;
++            end
++
++          // Drop core_rst_n in the cycle in which P is first offered
++          while (key_address_queue.size() > 5)
++            next_cycle();
++          if (key_address_queue.size() != 5 || int'(key_address_queue[0]) != pair)
++            fail("bench schedule: pair P is not the next pair on the key port");
++          #((phase + 1) * core_period_ns / (STREAM_PHASES + 1) - 0.01);
++          core_rst_n = 1'b0;
++          wait_cycles(STREAM_RESET_CYCLES);
++          release_core_reset();
++
++          // Offer Q with P still held, and the next query once four more pairs are in
++          errors_before = error_count;
++          define_query(FIRST, vector, STREAM_K, 8'(2 * runs));
++          offer_query(FIRST);
++          wait_accepted(FIRST);
++          note = key_address_queue.size() == 5 ? "" : ", P taken before the handshake";
++          wait_keys_taken();
++          define_query(SECOND, vector, STREAM_K, 8'(2 * runs + 1));
++          offer_query(SECOND);
++          wait_done(FIRST);
++          if (error_count > errors_before)
++            wrong++;
++          wait_done(SECOND);
++          $display("bench: reset %0d cycles into the stream at phase %0d of %0d, query accepted %0d cycles after the release%s",
++                   offset, phase + 1, STREAM_PHASES + 1, accept_cycle[FIRST] - core_release_cycle, note);
++
++          // Put P's old contents back for the next run
++          push_key(12'(pair), old_pair);
++          wait_keys_taken();
++          runs++;
++        end
++      check_counters();
++    end
++    keys_after_edge = 1'b0;
++    $display("bench: %0d of %0d first queries after a reset in the key stream disagree with the pairs taken before them",
++             wrong, runs);
++  endtask
++
++  // Read STATUS while every beat of a query waits at the index port
++  task automatic run_status_output();
++    int k_values [5] = '{1, 8, 9, 30, 64};
++    logic [31:0] data;
++    bit error;
++    int query;
++    load_keys();
++    write_register(ADDR_VALID_TOKENS, 64, "VALID_TOKENS");
++    query = 16;
++    for (int round = 0; round < 2; round++)
++      foreach (k_values[position]) begin
++        ready_mode = READY_LOW;
++        define_query(query, random_vector(), k_values[position], 8'(query));
++        offer_query(query);
++        wait_accepted(query);
++        while (index_valid_seen !== 1'b1)
++          next_cycle();
++        wait_cycles(300);
++
++        // Read while the beats are held
++        for (int read = 0; read < 3; read++) begin
++          read_register(ADDR_STATUS, data, error);
++          $display("bench: STATUS reads %08h while query %0d (k %0d) is held at the index port", data, query,
++                   k_values[position]);
++          if (error)
++            fail("read of STATUS ended with apb_pslverr");
++          else if (data[1:0] !== 2'b11)
++            fail($sformatf("STATUS reads %08h while query %0d waits at the index port, expected query_active and core_ready",
++                           data, query));
++        end
++        read_register(ADDR_QUERY_COUNT, data, error);
++        if (error || data !== 32'(expected_queries))
++          fail($sformatf("QUERY_COUNT reads %0d (pslverr %b) before the last beat of query %0d, expected %0d", data,
++                         error, query, expected_queries));
++
++        // Take the beats and read again
++        ready_mode = READY_HIGH;
++        wait_done(query);
++        read_register(ADDR_STATUS, data, error);
++        $display("bench: STATUS reads %08h after the last beat of query %0d", data, query);
++        if (error)
++          fail("read of STATUS ended with apb_pslverr");
++        else if (data[1] !== 1'b0)
++          fail($sformatf("STATUS reads %08h after the last beat of query %0d was taken, expected no query_active",
++                         data, query));
++        query++;
++      end
++    check_counters();
++    write_register(ADDR_VALID_TOKENS, TOKENS, "VALID_TOKENS");
++  endtask
++
++  // Reset the core at swept times after a read of STATUS, QUERY_COUNT or
++  // LAST_QUERY_CYCLES starts to wait for the core. A T = 0 query before each
++  // read gives the counters values that the reset would clear.
++  task automatic run_reset_read();
++    localparam int QUERY = 16;
++    logic [11:0] addresses [3] = '{ADDR_STATUS, ADDR_QUERY_COUNT, ADDR_LAST_QUERY_CYCLES};
++    string names [3] = '{"STATUS", "QUERY_COUNT", "LAST_QUERY_CYCLES"};
++    logic [31:0] expected;
++    logic [31:0] data;
++    bit error;
++    bit aborted;
++    real step_ns;
++    real sample_ns;
++    real fall_ns;
++    real third_edge_ns;
++    int served;
++    int refused;
++    quiet_bus();
++    foreach (addresses[position]) begin
++      step_ns = position == 0 ? READ_RESET_STEP_NS : 2.0 * READ_RESET_STEP_NS;
++      served = 0;
++      refused = 0;
++      for (real delay = step_ns / 2.0; delay < READ_RESET_SPAN_NS; delay += step_ns) begin
++        watchdog_start = cycle;
++        define_query(QUERY, random_vector(), 0, 8'(served + refused));
++        offer_query(QUERY);
++        wait_done(QUERY);
++        wait_cycles(4);
++        case (position)
++          0: expected = 32'h5;
++          1: expected = 32'(expected_queries);
++          default: expected = 32'(figure_of[QUERY]);
++        endcase
++
++        // Read, and drop core_rst_n delay ns after the access phase is first sampled
++        fork
++          apb_access(1'b0, addresses[position], 32'h0, data, error, aborted);
++          begin
++            @(posedge apb_penable);
++            @(posedge apb_clk);
++            sample_ns = $realtime;
++            #(delay);
++            core_rst_n = 1'b0;
++            fall_ns = $realtime;
++          end
++        join
++
++        // Take the snapshot or apb_pslverr, and nothing else
++        third_edge_ns = sample_ns + 2.0 * APB_HALF_NS * ($ceil((fall_ns - sample_ns) / (2.0 * APB_HALF_NS)) + 2.0);
++        if (aborted) begin
++          fail($sformatf("read of %s had no end", names[position]));
++        end else if (error) begin
++          refused++;
++          $display("bench: %s read with the core reset %0.2f ns after the access phase: apb_pslverr",
++                   names[position], delay);
++        end else begin
++          served++;
++          $display("bench: %s read with the core reset %0.2f ns after the access phase: %08h", names[position],
++                   delay, data);
++          if (data !== expected)
++            fail($sformatf("%s reads %08h without apb_pslverr, the core reset fell %0.2f ns after the access phase; the snapshot is %08h",
++                           names[position], data, delay, expected));
++          else if (access_ready_ns > third_edge_ns + 1.0)
++            fail($sformatf("read of %s still waited three APB cycles after the core reset fell, and ended without apb_pslverr",
++                           names[position]));
++        end
++
++        // Hold the reset for 16 core and 4 APB cycles, then wait until both sides serve again
++        if ($realtime < fall_ns + 60.0)
++          #(fall_ns + 60.0 - $realtime);
++        release_core_reset();
++        while (watch_ready_rise)
++          next_cycle();
++        repeat (5)
++          @(posedge apb_clk);
++      end
++      $display("bench: %0d reads of %s around a core reset, %0d served and %0d refused", served + refused,
++               names[position], served, refused);
++    end
++    resume_figure_reads();
++    expect_register(ADDR_CONTROL, 1, 32'h0000_0001, "CONTROL after the reads");
++    expect_register(ADDR_VALID_TOKENS, TOKENS, 32'h0000_3fff, "VALID_TOKENS after the reads");
++    expect_register(ADDR_STATUS, 32'h5, 32'hffff_ffff, "STATUS after the reads");
++  endtask
++
 +  // Case files of a run
 +  task automatic read_cases(input string name);
 +    string file;
@@ -588,7 +1053,7 @@
      $readmemh(file, query_mem);
      query_total = int'(query_mem[0][15:0]);
      key_set = int'(query_mem[1][15:0]);
-@@ -1155,30 +1469,21 @@
+@@ -1155,30 +1873,29 @@
        fail($sformatf("cannot read %s", file));
        finish_bench();
      end
@@ -607,7 +1072,8 @@
        if (passes_of(query) > MAX_PASSES)
          fail($sformatf("case of query %0d runs %0d passes", query, passes_of(query)));
 -    $display("bench: run %s, %0d queries, core_clk %0.3f ns", test_name, query_total, core_period_ns);
--
++  endtask
+ 
 -    // Hold both resets with both clocks running
 -    #20.0;
 -    checks_enabled = 1'b1;
@@ -617,7 +1083,13 @@
 -    core_rst_n = 1'b1;
 -    core_release_cycle = cycle;
 -    $display("bench: resets released at cycle %0d", cycle);
-+  endtask
++  // Runs without case files of their own take the corner_k cases and its random keys
++  function automatic string cases_of(input string name);
++    case (name)
++      "query_time", "apb_phase", "reset_key_stream", "status_output", "reset_read": return "corner_k";
++      default: return name;
++    endcase
++  endfunction
  
 -    case (test_name)
 +  task automatic run_named(input string name);
@@ -625,13 +1097,16 @@
        "workload": run_workload();
        "back_to_back": run_back_to_back();
        "backpressure": run_backpressure();
-@@ -1191,15 +1496,65 @@
+@@ -1191,15 +1908,68 @@
        "single_slice": run_single_slice();
        "sample_timing": run_sample_timing();
        "pivot_samples": run_in_turn_all();
 -      default: fail($sformatf("unknown run %s", test_name));
 +      "query_time": run_query_time();
 +      "apb_phase": run_apb_phase();
++      "reset_key_stream": run_reset_key_stream();
++      "status_output": run_status_output();
++      "reset_read": run_reset_read();
 +      default: fail($sformatf("unknown run %s", name));
      endcase
 +  endtask
@@ -649,7 +1124,7 @@
 +      test_name = "workload";
 +    if (!$value$plusargs("next=%s", next_name))
 +      next_name = "";
-+    read_cases(test_name == "query_time" || test_name == "apb_phase" ? "corner_k" : test_name);
++    read_cases(cases_of(test_name));
 +    $display("bench: run %s, %0d queries, core_clk %0.3f ns", test_name, query_total, core_period_ns);
 +
 +    // Hold both resets with both clocks running
@@ -675,7 +1150,7 @@
 +        seen_mark[token] = 0;
 +      for (int query = 0; query < MAX_QUERIES; query++)
 +        forget_query(query);
-+      read_cases(next_name);
++      read_cases(cases_of(next_name));
 +      watchdog_start = cycle;
 +      run_named(next_name);
 +    end
