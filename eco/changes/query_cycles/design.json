@@ -72,8 +72,8 @@
   "plusargs": [
    "+test=workload",
    "+test=ties +next=pivot_samples",
-   "+test=back_to_back",
-   "+test=corner_k",
+   "+test=key_stream +next=back_to_back",
+   "+test=release_phase +next=corner_k",
    "+test=reset_read +next=reset_core",
    "+test=apb_phase +next=reset_apb",
    "+test=reset_key_stream +next=key_order",
