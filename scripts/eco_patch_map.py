@@ -5,7 +5,8 @@ Usage: python3 scripts/eco_patch_map.py ECO.def SPARES.txt OUT.png [Y_MAX_UM]
 ECO.def is the stage's layout (or the base, for the spares' places) and SPARES.txt the stage's
 reports/eco_spares.txt (patch cell, spare, master a line). The picture shows the area from y = 0 to Y_MAX_UM
 (60 um unless given) at 2.5 pixels a micron: free spares grey, patch flops red, patch gates blue, and the
-registers of the base that the patch's endpoints name (u_bridge.response_data, u_apb) green. Exits 1 when the
+registers of the base that the patch's endpoints name (u_bridge.response_data, u_apb, the ports' handshake
+registers and the response clock gate) green. Exits 1 when the
 DEF has no spare or a listed spare is missing from it.
 """
 import re
@@ -52,7 +53,8 @@ def main():
                 match = re.match(r'\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
                 if match:
                     name = match.group(1)
-                    if name.startswith(('spare_', 'u_bridge.response_data', 'u_apb.')):
+                    if name.startswith(('spare_', 'u_bridge.response_data', 'u_apb.', 'u_key.ready_seen',
+                                        'u_query.ready', 'u_index.query_done', 'u_bridge.u_response_gate')):
                         places[name] = (int(match.group(3)) / units, int(match.group(4)) / units, match.group(2))
     spares = {name: place for name, place in places.items() if name.startswith('spare_')}
     if not spares:
