@@ -6,20 +6,20 @@
   "build/eco/query_cycles/rtl/common/tsi_sram_256x32.v",
   "build/eco/query_cycles/rtl/common/tsi_sram_256x64.v",
   "build/eco/query_cycles/rtl/common/tsi_sync_bit.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_candidate_buffer.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_dot_product.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_drain.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_key_store.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_pass_control.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_refine_read.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_result.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_sample_store.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_score_array.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_score_issue.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_select.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_skid_fifo.v",
-  "build/eco/query_cycles/rtl/slice/tsi_slice_write_queue.v",
+  "rtl/slice/tsi_slice.v",
+  "rtl/slice/tsi_slice_candidate_buffer.v",
+  "rtl/slice/tsi_slice_dot_product.v",
+  "rtl/slice/tsi_slice_drain.v",
+  "rtl/slice/tsi_slice_key_store.v",
+  "rtl/slice/tsi_slice_pass_control.v",
+  "rtl/slice/tsi_slice_refine_read.v",
+  "rtl/slice/tsi_slice_result.v",
+  "rtl/slice/tsi_slice_sample_store.v",
+  "rtl/slice/tsi_slice_score_array.v",
+  "rtl/slice/tsi_slice_score_issue.v",
+  "rtl/slice/tsi_slice_select.v",
+  "rtl/slice/tsi_slice_skid_fifo.v",
+  "rtl/slice/tsi_slice_write_queue.v",
   "build/eco/query_cycles/rtl/top/tsi_apb_registers.v",
   "build/eco/query_cycles/rtl/top/tsi_broadcast_column.v",
   "build/eco/query_cycles/rtl/top/tsi_decision.v",
