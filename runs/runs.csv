@@ -107,3 +107,7 @@ indexer,release_006,8296f4d,signoff,78.3,0.0,8.3,0,0,7003.0
 slice,release_006,8296f4d,signoff,52.1,0.0,9.3,0,0,3594.6
 indexer,eco_query_cycles_002,1bf3bf8,eco,-270.1,-4144.0,0.6,0,,
 indexer,eco_query_cycles_002,2dd282f,eco,-198.1,-1066.0,1.9,0,,
+indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-385.2,-2213.1,2.4,0,,
+indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-69.2,-209.4,1.8,0,,
+indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-105.5,-259.8,1.2,0,,
+indexer,eco_query_cycles_003,9dc6bcd,eco,-73.1,-131.2,1.8,0,,

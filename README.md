@@ -24,32 +24,51 @@ holds the other nets fixed).
 Release 1.4 is in progress and not signed off. It adds LAST_QUERY_CYCLES at
 0x01C and the revision ID 0x54534902 as a metal-only ECO of the release 1.3.2
 top (interface specification, APB registers; design plan, Register map). The
-change is specified, and its RTL and testbench patches are in
-`eco/changes/query_cycles/`, with the sign-off configuration
-`signoff/indexer_query_cycles.toml`. The patch was reworked to 258 spares
-(47 flops), and the ECO configuration's bench passes at RTL
-(`bench_query_cycles` 908) with coverage passing and 29 of 30 mutants caught.
-The ECO stage now anneals its assignment of cells to spares, weighting the
-nets by an estimate of their slack, keeps patch wires at the clock nets'
-rule, and gives a layout of the change that meets setup and hold at SS and
-FF in both modes (run 32 in `runs/eco_query_cycles_002.rst`: +12.3 ps setup
-at SS and +0.9 ps hold at FF by sign-off). Its whole sign-off under `--release`
-passed 28 checks, frozen (0 cells added, removed, moved or resized, every
-rerouted net with changed pins), slack, equiv, gatesim, DRC, LVS and IR
-included, and failed three: `levels` and `record`, which need the slice's
-own sign-off on this machine and a run with `--record`, and `electrical`:
-134 pins over the 320 ps slew limit and 5 over the capacitance limit at SS,
-where x1 spares drive the patch's long nets across 400 um of the strip. So release 1.4 is not signed
-off or tagged. Flat timing with the ECO top at all eight instances passes
-(FLAT PASS, +12.3 ps setup, +0.9 ps hold). The stage's own patch timing lies
-within 3.0 ps of sign-off's in every mode and corner (finding F5). The
-rebuilt base's `final.def` equals that of `v1.3.2` built on the same
-machine, at both levels. `make handoff` passes with the top's views from
-the ECO layout (its LEF equals the base's), and `make context-check` fails 32
-rows at `apb_paddr`, where the views are 11 to 41 ps pessimistic against
-flat timing with 5.6 ns of slack; those rows are not yet listed with a cause.
+change's RTL and testbench patches are in `eco/changes/query_cycles/`, with
+the sign-off configuration `signoff/indexer_query_cycles.toml`. The ECO
+revision also mends four faults that release 1.3.2 keeps (design plan,
+Register map):
 
-![Spares taken by the query time change (red flops, blue gates) along the strip, run 32](doc/images/eco_query_cycles_run32.png)
+- The key path and the query port counted a pair or a query offered as
+  `core_rst_n` fell as accepted, although `key_ready` and `query_ready` had
+  already fallen, so the first query after such a reset could see a pair that
+  came after its handshake. The index port counted a last beat in the same
+  way for QUERY_COUNT and LAST_QUERY_CYCLES.
+- STATUS.query_active read 0 while a query's last beat waited at the index
+  port.
+- `query_ready` could still be high at the fourth `core_clk` edge after
+  `apb_rst_n` fell.
+- A core reset cleared the register response while the APB side could be
+  taking it, so a read answered just before the reset could return a
+  cleared or mixed word without `apb_pslverr`.
+
+The patch is 271 spares (47 flops). The ECO configuration's bench passes 16
+of 16 items at RTL and on both netlists (`bench_query_cycles` 908), with a
+test for each mend that fails without it, except the query and index ports'
+handshake mends, whose state does not outlast the reset. Coverage is 100%
+and mutants catch 28 of 30 and 20 of 20 in control. The two survivors, in the
+key path's `untagged_pending` and the request synchronizer's reset value,
+have no port-level effect that a test could find. The layout of ECO run 37
+(`runs/eco_query_cycles_003.rst`) has 0 cells added, removed, moved or
+resized and every rerouted net with changed pins, but its whole sign-off
+under `--release` fails `slack` (-73.4 ps setup at SS in the functional mode
+and -23.7 ps in the shift mode, on the query time register's capture and
+read) and `electrical` (95 pins over the 320 ps slew limit and 1 over the
+capacitance limit at SS, and 12 `apb_paddr` inputs with no buffer ahead of
+the decode), where x1 spares drive the patch's long nets across 400 um of
+the strip. Flat timing with the ECO top fails on the same paths and meets at
+every slice port. Release 1.4 is therefore not signed off or tagged. The
+stage's own patch timing lies within 0.3 ps of sign-off's (finding F5). The
+rebuilt base's `final.def` equals that of `v1.3.2` at both levels. `make
+handoff-views` on run 37's layout gives HANDOFF PASS (44 views, the top's
+LEF equal to the base's). `make context-check` fails 27 rows that are not
+yet listed with a cause: 26 at `apb_paddr`, where the views read 11 to 37
+ps less slack than flat timing with 5.5 ns left, and `key_ready` at SS in
+the functional mode (209.4 ps against 238.0 ps). The `apb_paddr` nets and,
+since the reset mends, the `core_rst_n` net reach x1 spare gates across the
+strip with no buffer between.
+
+![Spares taken by the query time change with the reset mends (red flops, blue gates) along the strip, run 37](doc/images/eco_query_cycles_run37.png)
 
 Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
 It is release 1.3.1 with the ECO stage that holds every other routed net
@@ -122,10 +141,16 @@ Open in release 1.3.2:
   seeds read 1,036 of its 2,016 windows, all passing with no judged marker;
   980 are unchecked (`runs/release_005.rst`, `runs/release_006.rst`; the
   layout is unchanged since release 1.3.1).
-- The APB reset can leave `query_ready` high into a fourth `core_clk` cycle,
-  against the interface specification's three, in three of nine phases of
-  `apb_rst_n` (`make query-cycles-sim-apb_phase`, kept as a listed miss
-  outside the sign-off runs; release 1.3.2's RTL does the same).
+- Release 1.3.2's RTL and layout keep four faults at the ports, which the
+  ECO revision mends (release 1.4 above): a pair or query offered as
+  `core_rst_n` falls is counted as accepted although the port showed no
+  transfer, and a pair taken so can be seen by the query ahead of it;
+  STATUS.query_active reads 0 while a last beat waits at the index port;
+  `query_ready` can stay high into a fourth `core_clk` cycle after
+  `apb_rst_n` falls, against the interface specification's three; and a
+  read answered just before a core reset can return a cleared or mixed word
+  without `apb_pslverr`. The ECO revision's tests of them (`reset_key_stream`,
+  `status_output`, `apb_phase`, `reset_read`) fail on this revision's RTL.
 - The threshold recovery spends setup slack that a later metal-only fix may
   want. The flow's own report of an ECO layout reads a long patch net far
   worse than sign-off does: the top trial's patch path reads -42.2 ps there,
@@ -180,10 +205,10 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | 8296f4d, release_006 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
 | metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004; both trial layouts rebuilt to the same DEFs and netlists in 8296f4d, release_006 |
-| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: SIGNOFF FAIL, 28 passed; `electrical` failed (134 pins over the slew limit and 5 over the capacitance limit at SS), and `levels` and `record` (no slice run of its own on this machine, no `--record` row); frozen, slack, DRC and LVS passed | 148f53e, eco_query_cycles_002 run 32, `signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc_full` |
-| flat timing with the ECO top | met at all eight instances | FLAT PASS, setup +12.3 ps, hold +0.9 ps; top's shares `result_*` 538.4 ps, `drain_*` 383.1 ps, `stall` 290.8 ps, others 271.0 to 366.2 ps | 148f53e, flat_013 |
-| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 3.0 ps in every mode and corner (1.7 ps on run 29's layout) | 2dd282f and 1bf3bf8, eco_query_cycles_002 runs 30 and 29 |
-| release 1.4 change's bench at RTL | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16, `bench_query_cycles` 908, mutants 29 of 30 and 20 of 20 in control, coverage 100% of lines and branches (2 of 808 points left out, in the base's sequencer) | 2dd282f, `signoff run signoff/indexer_query_cycles.toml --only lock,design,bench` and `--only lock,design,coverage,mutants` |
+| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: SIGNOFF FAIL, 29 passed; `slack` failed (setup -73.4 ps at SS in the functional mode, -23.7 ps in the shift mode, 8 endpoints of the query time register) and `electrical` (95 pins over the slew limit and 1 over the capacitance limit at SS, 12 `apb_paddr` inputs unbuffered); frozen, levels, record, DRC and LVS passed | e66b9fa, eco_query_cycles_003 run 37, `signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc29` |
+| flat timing with the ECO top | met at all eight instances | not met: FLAT FAIL on the top's patch paths alone, setup -73.1 ps (func) and -23.9 ps (shift) at SS, hold +1.2 ps; every slice port met; top's shares `result_*` 538.5 ps, `drain_*` 384.9 ps, `stall` 285.9 ps, others 270.1 to 365.1 ps | e66b9fa, flat_014 |
+| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 0.3 ps in both modes at SS and FF (3.0 ps on run 32 without the mends) | 9dc6bcd, eco_query_cycles_003 run 37 |
+| release 1.4 change's bench | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16 at RTL, gate simulation 24 of 24, `bench_query_cycles` 908, mutants 28 of 30 and 20 of 20 in control (two survivors with no port-level effect found), coverage 100% of lines and branches (2 points left out, in the base's sequencer) | e66b9fa, `signoff run signoff/indexer_query_cycles.toml --release --out build/so_qc29` |
 | indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause; the same rows in release 1.3.2 | context_003, 8296f4d release_006 |
 | scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains | 8296f4d, release_006 |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 8296f4d, release_006 |
