@@ -244,5 +244,10 @@ What failed or went unchecked
   238.0 ps), new with this run. The ``apb_paddr`` nets, and now the
   ``core_rst_n`` net, reach x1 spare gates with no buffer between, which is
   where the views and flat timing part, but the split was not measured.
-* The scan shift and equivalence make steps of the change and the two extra
-  ``--seed`` DRC draws were not run on run 37's layout.
+* ``make query-cycles-scan-shift`` on run 37's netlist gave SCAN PASS (all
+  18 chains as the base has them), and ``make query-cycles-final-check``
+  passed. ``make query-cycles-equiv`` ended INCONCLUSIVE, its search
+  spent at 775 s of its 900 s budget with 16 points resting on registers
+  without a partner (the free spare flops, and two merged register pairs of
+  the reference), as on run 32; sign-off's own equivalence check passed. The
+  two extra ``--seed`` DRC draws were not run on run 37's layout.

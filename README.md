@@ -42,7 +42,7 @@ Register map):
   taking it, so a read answered just before the reset could return a
   cleared or mixed word without `apb_pslverr`.
 
-The patch is 271 spares (47 flops). The ECO configuration's bench passes 16
+The patch takes 271 spares (47 flops), and the stage adds 15 spare buffers on its long nets. The ECO configuration's bench passes 16
 of 16 items at RTL and on both netlists (`bench_query_cycles` 908), with a
 test for each mend that fails without it, except the query and index ports'
 handshake mends, whose state does not outlast the reset. Coverage is 100%
@@ -60,7 +60,8 @@ the strip. Flat timing with the ECO top fails on the same paths and meets at
 every slice port. Release 1.4 is therefore not signed off or tagged. The
 stage's own patch timing lies within 0.3 ps of sign-off's (finding F5). The
 rebuilt base's `final.def` equals that of `v1.3.2` at both levels. `make
-handoff-views` on run 37's layout gives HANDOFF PASS (44 views, the top's
+query-cycles-scan-shift` passes on run 37's netlist, and `make
+handoff-views` on its layout gives HANDOFF PASS (44 views, the top's
 LEF equal to the base's). `make context-check` fails 27 rows that are not
 yet listed with a cause: 26 at `apb_paddr`, where the views read 11 to 37
 ps less slack than flat timing with 5.5 ns left, and `key_ready` at SS in
