@@ -210,9 +210,9 @@ Queries
 
 ``query_ready`` is never high in two cycles running, because the handshake is
 seen a cycle later, so a sender must hold ``query_valid`` until the transfer.
-Once every condition but the last holds, ``key_ready`` is low from the second
-cycle in which ``query_valid`` is high until the handshake, so that a steady
-key stream cannot hold the query out. While the query waits for a running
+``key_ready`` is low from the third cycle in which ``query_valid`` is high and
+every condition but the last holds, until the handshake, so that a steady key
+stream cannot hold the query out. While the query waits for a running
 query's score pass, ``key_ready`` follows the FIFO alone.
 
 At most six queries are accepted and not finished: the running one, the next
