@@ -161,6 +161,11 @@ comments.
        (changes only)
    * - ``region X0 Y0 X1 Y1``
      - the area, in um, that the change's spares must lie in (changes only)
+   * - ``scan_mux PATTERN SELECT``
+     - new registers that take their spare flop's scan multiplexer, with
+       the new register ``SELECT`` on SE, their next state with ``SELECT``
+       high on SI and with it low on D; the pattern is a Tcl ``string
+       match`` pattern, so ``\[[0-7]\]`` matches bits 0 to 7
 
 Registers are named by their source names (``u_bridge.stall_q[3]``), without
 the suffix that synthesis adds for the kind of register, and a clock gate by
@@ -209,6 +214,13 @@ takes it. No tie cell is ever added.
 
 New registers take spare scan flops of the same drive and threshold, with
 the scan input and enable left tied low, and keep the clock that the spare
-already has. A patch therefore serves only logic on the functional clock.
+already has. A register that a ``scan_mux`` line names takes its scan
+multiplexer instead: its next state is split on the select by Shannon's
+expansion, which is exact for any function, and the cone holds the register
+as an instance of the spare's scan flop, which synthesis keeps and counts as
+a load. A register that loads on an enable and holds otherwise then needs
+only an inverter from QN to D for its hold, and one that clears on a select
+needs no gate for its clear. None of these flops is on a scan chain, so the
+scan enable never reaches them. A patch therefore serves only logic on the functional clock.
 Every module holds two flops and 19 gates, and only the modules in the south
 strip hold flops, so a patch of many registers spreads across the strip.

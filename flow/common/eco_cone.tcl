@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set register_patterns {}
 set endpoints {}
 set cuts [dict create]
+set scan_muxes {}
 set channel [open $::env(ECO_CONFIG)]
 while {[gets $channel line] >= 0} {
     set line [string trim $line]
@@ -26,6 +27,12 @@ while {[gets $channel line] >= 0} {
         }
         cut {
             dict set cuts [lindex $words 1] [lindex $words 2]
+        }
+        scan_mux {
+            if {[llength $words] != 3} {
+                error "eco_cone: '$line' in $::env(ECO_CONFIG) needs a register pattern and a select register"
+            }
+            lappend scan_muxes [lrange $words 1 2]
         }
         avoid - module_gates - region {
         }
@@ -292,6 +299,80 @@ dict for {target signal} $targets {
     }
 }
 
+# Split the next state of each new register that a scan_mux line names on its select register
+# The spare flop's scan multiplexer then takes the select on SE, the next state with the select high on SI and
+# the next state with the select low on D (Shannon's expansion, exact for any function). A register that loads
+# on an enable and holds otherwise needs no gate for its hold but an inverter from QN to D, and one that clears
+# on a select needs none for its clear, where a gate would otherwise lie between the select's net and D. The cone
+# holds such a register as an instance of the spare's scan flop, which synthesis keeps and counts as a load.
+set cofactors [dict create]
+set select_indices [dict create]
+proc cofactor {signal select value} {
+    global drivers cofactors select_indices
+    if {$signal eq $select} {
+        return 1'b$value
+    }
+    if {$signal in {1'b0 1'b1} || ![dict exists $drivers $signal] || $select ni [leaves $signal]} {
+        return $signal
+    }
+    set key [list $signal $select $value]
+    if {![dict exists $cofactors $key]} {
+        if {![dict exists $select_indices $select]} {
+            dict set select_indices $select [dict size $select_indices]
+        }
+        set name ${signal}_s[dict get $select_indices $select]_$value
+        dict set cofactors $key $name
+        set terms {}
+        foreach term [dict get $drivers $signal] {
+            if {[lindex $term 0] eq "signal"} {
+                set term [list signal [cofactor [lindex $term 1] $select $value]]
+            }
+            lappend terms $term
+        }
+        dict set drivers $name $terms
+    }
+    return [dict get $cofactors $key]
+}
+set mux_registers [dict create]
+foreach entry $scan_muxes {
+    lassign $entry pattern select
+    if {![dict exists $registers_out $select] || ![dict exists $new_registers [dict get $registers $select]]} {
+        error "eco_cone: the scan multiplexer's select $select is no new register of the netlist"
+    }
+    set matched 0
+    dict for {register flag} $registers_out {
+        if {![string match $pattern $register] || ![dict exists $new_registers [dict get $registers $register]]} continue
+        if {[dict exists $mux_registers $register]} {
+            error "eco_cone: register $register matches two scan_mux lines"
+        }
+        if {$register eq $select} {
+            error "eco_cone: register $register is its own scan multiplexer's select"
+        }
+        incr matched
+        set next [dict get $targets $register]
+        dict set mux_registers $register [list $select [cofactor $next $select 1] [cofactor $next $select 0]]
+    }
+    if {!$matched} {
+        error "eco_cone: no new register matches the scan_mux pattern '$pattern'"
+    }
+}
+set flop_master ""
+if {[dict size $mux_registers]} {
+    set channel [open spare_cells.txt]
+    foreach master [split [read $channel]] {
+        if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $master -> drive threshold] && $flop_master eq ""} {
+            set flop_master SDFHx${drive}_ASAP7_75t_$threshold
+        }
+    }
+    close $channel
+    if {$flop_master eq ""} {
+        error "eco_cone: registers take their scan multiplexer, and the spares hold no flop"
+    }
+}
+dict for {register mux} $mux_registers {
+    dict unset targets $register
+}
+
 # Write the cone as one assignment a net, from the cells' functions
 # A net that several cells read stays one wire, so that synthesis shares it and is free to restructure the rest.
 proc port_name {signal} {
@@ -323,7 +404,17 @@ foreach name [dict keys $outputs] {
     puts $channel "  output $name;"
 }
 dict for {register flag} $registers_out {
-    puts $channel "  reg [port_name $register];"
+    if {[dict exists $mux_registers $register]} {
+        lassign [dict get $mux_registers $register] select data_high data_low
+        set qn [cone_net ${register}_qn]
+        puts $channel "  wire [port_name $register];"
+        puts $channel "  wire $qn;"
+        puts $channel "  $flop_master \\${register}\$scan_mux (.CLK(clock), .SE([port_name $select]),\
+            .SI([port_name $data_high]), .D([port_name $data_low]), .QN($qn));"
+        puts $channel "  assign [port_name $register] = ~$qn;"
+    } else {
+        puts $channel "  reg [port_name $register];"
+    }
 }
 foreach net [dict keys $drivers] {
     puts $channel "  wire $net;"
@@ -368,4 +459,5 @@ dict for {name endpoint} $outputs {
     puts $channel [list output $name [lrange $endpoint 0 1]]
 }
 close $channel
-puts "eco_cone: [dict size $cells] cells, [dict size $inputs] inputs, [dict size $outputs] endpoints, clock $clock_net"
+puts "eco_cone: [dict size $cells] cells, [dict size $inputs] inputs, [dict size $outputs] endpoints,\
+    [dict size $mux_registers] registers on their scan multiplexer, clock $clock_net"

@@ -73,6 +73,20 @@ endpoint u_query.ready_q
 cut u_query.ready_base u_query.ready_q/D
 cut u_reset.crossing_next_n u_reset.core_crossing_reset_n/D
 
+# Registers on their spare flop's scan multiplexer, with the select on SE
+# The capture loads on query_done_q and holds otherwise, so each bit needs only an inverter from QN to D beside
+# its flop, and no multiplexer gate, which a module holds one of for its two flops. The count and its carries
+# clear on query_clear_q through SE, so their D logic holds no clear.
+scan_mux u_bridge.last_query_cycles\[[0-7]\] u_bridge.query_done_q[0]
+scan_mux u_bridge.last_query_cycles\[[89]\] u_bridge.query_done_q[1]
+scan_mux u_bridge.last_query_cycles\[1[0-5]\] u_bridge.query_done_q[1]
+scan_mux u_bridge.query_cycles\[[0-7]\] u_bridge.query_clear_q[0]
+scan_mux u_bridge.query_carry\[0\] u_bridge.query_clear_q[0]
+scan_mux u_bridge.query_full u_bridge.query_clear_q[0]
+scan_mux u_bridge.query_cycles\[[89]\] u_bridge.query_clear_q[1]
+scan_mux u_bridge.query_cycles\[1[0-5]\] u_bridge.query_clear_q[1]
+scan_mux u_bridge.query_carry\[[12]\] u_bridge.query_clear_q[1]
+
 # Gates a module may give to the change
 # At 6 the change did not fit the strip's 31 modules with flops, and at 8 it spread over 400 um of the strip and
 # missed setup at SS by 844 ps or more. At 12 it routed with no marker and missed by 269 ps (ECO run
@@ -88,6 +102,6 @@ region 0 0 1000 60
 # Spare masters the change does not use
 # A module holds one AOI21 and one OAI21, so a cone mapped onto them puts each of its gates in a module of its
 # own, wherever the logic that it serves lies. The change maps onto NAND2, NOR2, inverters, XOR2 and AO22, which
-# each module holds two or three of, and onto OAI22 for the capture, one a bit beside the bit's flops.
+# each module holds two or three of; its capture and clears take the flops' scan multiplexers.
 avoid AOI21x1_ASAP7_75t_L
 avoid OAI21x1_ASAP7_75t_L
