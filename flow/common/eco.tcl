@@ -158,10 +158,25 @@ proc spare_master {master} {
     return $master
 }
 
-# Take a register's output from the nearest buffer of its tree
+# Take a register's output from the buffer of its tree that reaches a point first
 # A patch gate on the register's own net would lengthen that net for every load of a wide tree, such as a reset
 # register's, and slow the released paths through it. A buffer's output, or an inverter pair's, carries the same
-# value, so the gate takes the copy whose driver lies nearest to it. Delay cells end the search.
+# value, so the gate takes the copy whose arrival, with 1.5 ps for each um from its driver to the point (the
+# assignment's wire delay of a spare gate), is earliest. The copy nearest the point may be the last of a chain of
+# buffers that runs the other way: the bus request's control bit reached the read path at 237 ps that way,
+# against 66 ps at its register. Delay cells end the search.
+set copy_arrivals [dict create]
+proc copy_arrival {net} {
+    global copy_arrivals
+    if {![dict exists $copy_arrivals $net]} {
+        # A net that no constrained path reaches, such as an asynchronous input's, ranks by distance alone
+        set pin [timing_pin [$net getFirstOutput]]
+        set arrival [sta::time_ui_sta [expr {max([get_property $pin arrival_max_rise], \
+            [get_property $pin arrival_max_fall])}]]
+        dict set copy_arrivals $net [expr {abs($arrival) < 1e-6 ? $arrival * 1e12 : 0.0}]
+    }
+    return [dict get $copy_arrivals $net]
+}
 proc nearest_copy {net x y} {
     set best $net
     set best_distance ""
@@ -175,7 +190,8 @@ proc nearest_copy {net x y} {
             incr seen
             if {!$inverted} {
                 lassign [[[$copy getFirstOutput] getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                set distance [expr {1.5 * (abs($driver_x - $x) + abs($driver_y - $y)) \
+                    / [$::block getDbUnitsPerMicron] + [copy_arrival $copy]}]
                 if {$best_distance eq "" || $distance < $best_distance} {
                     set best $copy
                     set best_distance $distance
@@ -221,6 +237,26 @@ proc wide_tree {net} {
     return [expr {$copies > 8}]
 }
 
+# Give the net that a port's input buffer drives, a buffer or a hold buffer
+# A patch gate on the port's own net would meet the port with no buffer between, which sign-off's electrical
+# check fails and which slows the released paths from the port, so the patch reads the buffer's output.
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "eco: the base has no port $name"
+    }
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        error "eco: port $name reaches [llength $buffers] input buffers, not one"
+    }
+    return [[[lindex $buffers 0] findITerm Y] getNet]
+}
+
 # Locate what a reference joins in the base
 proc reference_point {reference} {
     switch [lindex $reference 0] {
@@ -235,9 +271,7 @@ proc reference_point {reference} {
             return [[[base_iterm [lindex $reference 1]] getInst] getLocation]
         }
         port {
-            set bterm [$::block findBTerm [lindex $reference 1]]
-            lassign [$bterm getFirstPinLocation] found x y
-            return [list $x $y]
+            return [[[[port_net [lindex $reference 1]] getFirstOutput] getInst] getLocation]
         }
     }
     return {}
@@ -503,10 +537,10 @@ dict for {net names} $net_cells {
 }
 
 # Give a base signal's arrival at the patch, counted from its register's clock
-# A register's output arrives as its copy nearest the cell does, which for a wide tree such as a reset's comes
-# late (a macro's output at 100 ps). A cut net, which is the released logic's own next state, arrives as late
-# as the base's slack at its register input allows, less 50 ps for the setup time and the clock uncertainty,
-# and a port at once.
+# A register's output arrives as the copy of its tree that the cell takes does, which for a wide tree such as a
+# reset's comes late (a macro's output at 100 ps). A cut net, which is the released logic's own next state,
+# arrives as late as the base's slack at its register input allows, less 50 ps for the setup time and the clock
+# uncertainty, and a port at once.
 proc timing_pin {iterm} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $name]
@@ -741,7 +775,11 @@ proc reference_net {reference spare_iterm} {
             return [[base_iterm [lindex $reference 1]] getNet]
         }
         port {
-            return [[$::block findBTerm [lindex $reference 1]] getNet]
+            set net [port_net [lindex $reference 1]]
+            if {$spare_iterm eq "NULL"} {
+                return $net
+            }
+            return [nearest_copy $net {*}[[$spare_iterm getInst] getLocation]]
         }
         low {
             return [$spare_iterm getNet]
