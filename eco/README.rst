@@ -65,16 +65,30 @@ of their masters, and swaps them, to shorten the patch: a net costs the sum
 of its loads' distances from its driver, and a length above 60 um adds the
 square of its excess, divided by 60 um. More rounds of annealing then
 weight each net by its slack, estimated from the spares' places with a
-delay that grows with the wire that each spare drives, against the
-tightest clock's period, so that the nets of the failing paths shorten
-first. A base signal enters that estimate as the base's timing has it: a
-register's output as its copy nearest the cell, a cut net at the period less
-the slack at its register input and 50 ps, and a port at once. A module gives at most 6 of its
+delay that grows with the load that each spare drives (0.7 fF a pin and
+0.2 fF for each um of the spanning tree of the net's pins), against the
+tightest clock's period less 70 ps, so that the nets of the failing paths
+shorten first. A base signal enters that estimate as the base's timing has it: a
+register's output as the copy of its tree that the cell takes, a cut net at
+the period less the slack at its register input and 50 ps, and a port at
+once. A cell takes a register's output from the copy of its buffer tree
+whose arrival, with 1.5 ps for each um between the copy's driver and the
+cell, is earliest, and a port from the output of the port's input buffer (or
+a copy of it), never from the port's own net. A module gives at most 6 of its
 gates to one patch (``module_gates`` sets another limit for a change),
 because its spares sit side by side and the router could not reach the pins
-where a patch took 12 to 17 of a module's 19 gates. A patch net whose pins
-span more than 100 um takes a free buffer spare within 25 um of its driver
-as its driver. The stage prints the spares that it used, by master and by
+where a patch took 12 to 17 of a module's 19 gates. A patch net whose load
+so estimated exceeds 17 fF, which an x1 spare drives within the 320 ps slew
+limit, takes a free buffer spare as its driver, and its gate drives the
+buffer and the loads nearer the gate than the buffer. The buffer is the one
+within 81 um of the gate (as far as the gate's own 17 fF reaches) that
+lengthens the way from the gate to the middle of the loads least, by at
+most 40 um. A module holds one buffer, so the nets whose estimated slack is
+under 100 ps take theirs first, from the least slack up, and the others
+follow from the largest load down. Such a net short of time keeps its gate
+where the buffer would be no faster by the estimate (a gate 40 + 12 C ps for
+a load C, a buffer 40 + 6.5 C ps); a net with no buffer in reach keeps its
+gate, and the stage prints both. The stage prints the spares that it used, by master and by
 module, and the free spares left at that level, by master
 (``reports/eco_spares.txt`` lists each cell's spare).
 

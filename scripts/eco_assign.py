@@ -14,19 +14,22 @@ The ECO stage writes IN, one record a line:
   cap N                                the gates a module may give to the patch
   long L                               the net length beyond which a net costs more (database units)
   seed S                               the random seed
-and reads back OUT, one line 'INDEX SPARE' a cell.
+and reads back OUT, one line 'INDEX SPARE' a cell, then with a period one line 'slack NUMBER SLACK' for each
+net with a driving patch cell, NUMBER counting the net lines of IN from 0 and SLACK the last estimate in ps.
 
 Each move takes a cell to a free spare of its master or swaps two cells of one master, and a module never holds
 more than N patch gates. A net with a driving patch cell costs the sum of its loads' distances from the driver,
 which its wire delay to each load follows, and a net without one its half-perimeter length. A length above L
 adds the square of its excess over L, divided by L, so that the long nets that x1 spares drive slowly are
 shortened first. With a period, five more rounds of annealing weight each net by its slack, estimated from
-the cells' places with a delay of each spare that grows with the wire it drives, taken as the sum S of its
-loads' distances in um (45 + 1.5 S + 0.002 S^2 ps for a gate, 70 ps and the same terms for a flop, and
-35 + 0.7 S + 0.001 S^2 ps for a buffer, the square for the slew that a long wire gives the next cell);
-a net's weight grows by 10 times its shortfall against a margin of 100 ps, over the period. The estimate only
-weights the nets; it ranks assignments poorly against the extracted timing, so the last round's assignment is
-kept. Exits 1 on a record it can't read or an assignment that breaks the cap.
+the cells' places with a delay of each spare that grows with the load C it drives, 0.7 fF a pin and 0.2 fF for
+each um of the spanning tree of the net's pins. A gate takes 40 + 6 C ps, a flop 90 + 3 C ps and a buffer
+40 + 3.5 C ps, as extracted x1 spares take at SS, and each adds half the slew that it gives the next cell
+(12 C ps for a gate, 10 C for a flop, 6 C for a buffer), since the next cell's delay grows with it. The
+required time is the period less 70 ps for the setup time and uncertainty; a net's weight grows by 10 times
+its shortfall against a margin of 100 ps, over the period. The estimate only weights the nets; it ranks
+assignments poorly against the extracted timing, so the last round's assignment is kept. Exits 1 on a record
+it can't read or an assignment that breaks the cap.
 """
 import math
 import random
@@ -216,14 +219,33 @@ def main():
                 x, y = points[0]
             places = [place(member) for member in members] + (points if driver >= 0 else [])
             return sum(abs(px - x) + abs(py - y) for px, py in places) / microns
+        def load(number):
+            # 0.7 fF a pin and 0.2 fF for each um of the spanning tree of the net's pins
+            driver, members, points = nets[number]
+            places = ([place(driver)] if driver >= 0 else []) + [place(member) for member in members] + \
+                (points if driver >= 0 else [])
+            if driver < 0:
+                places = [points[0]] + places
+            inside = [places[0]]
+            outside = places[1:]
+            length = 0
+            distance = [abs(px - inside[0][0]) + abs(py - inside[0][1]) for px, py in outside]
+            while outside:
+                best = min(range(len(outside)), key=distance.__getitem__)
+                length += distance[best]
+                x, y = outside.pop(best)
+                distance.pop(best)
+                distance = [min(old, abs(px - x) + abs(py - y)) for old, (px, py) in zip(distance, outside)]
+            return 0.7 * (len(places) - 1) + 0.2 * length / microns
         def delay(cell, number):
             master = cells[cell][0]
-            wire = spread(number)
+            value = load(number)
+            # The cell's own delay, and half the slew that it gives the next cell, which that cell's delay takes
             if master.startswith(('SDF', 'DFF')):
-                return 70.0 + 1.5 * wire + 0.002 * wire * wire
+                return 90.0 + (3.0 + 0.5 * 10.0) * value
             if master.startswith('BUF'):
-                return 35.0 + 0.7 * wire + 0.001 * wire * wire
-            return 45.0 + 1.5 * wire + 0.002 * wire * wire
+                return 40.0 + (3.5 + 0.5 * 6.0) * value
+            return 40.0 + (6.0 + 0.5 * 12.0) * value
         arrival = {}
         input_arrival = {}
         for offset, (cell, value, point) in enumerate(inputs):
@@ -248,7 +270,8 @@ def main():
             arrival[cell] = latest + own
             return arrival[cell]
         required = {}
-        setup = 40.0
+        # The flops' setup time and the clock's setup uncertainty
+        setup = 70.0
         def need(cell, seen=()):
             if cell in required:
                 return required[cell]
@@ -274,6 +297,7 @@ def main():
             slacks[number] = need(cell) - arrive(cell)
         return slacks
 
+    final_slacks = {}
     # Start hot enough to take most moves that cost about a net's typical length
     temperature = max(1.0, start / max(1, len(nets)))
     anneal(temperature, 150)
@@ -290,6 +314,7 @@ def main():
             anneal(temperature * 0.05, 60)
         slacks = estimate()
         print(f"eco_assign: estimated worst slack {min(slacks.values()) if slacks else 0.0:.0f} ps at the end")
+        final_slacks = {number: slack for number, slack in slacks.items() if number < first_input}
 
     module_gates_check = {}
     for index, (master, spare) in cells.items():
@@ -303,6 +328,8 @@ def main():
     with open(sys.argv[2], 'w') as handle:
         for index in order:
             handle.write(f"{index} {cells[index][1]}\n")
+        for number, slack in sorted(final_slacks.items()):
+            handle.write(f"slack {number} {slack:.0f}\n")
     print(f"eco_assign: cost {start:.0f} to {final:.0f}, {len(cells)} cells, {len(nets)} nets")
 
 

@@ -527,12 +527,14 @@ foreach name $order {
         }
     }
 }
+set net_order {}
 dict for {net names} $net_cells {
     set driver [expr {[dict exists $net_drivers $net] ? [dict get $cell_index [dict get $net_drivers $net]] : -1}]
     set loads [lsearch -all -inline -not -exact [lsort -unique [lmap name $names {dict get $cell_index $name}]] $driver]
     set points [expr {[dict exists $net_points $net] ? [dict get $net_points $net] : {}}]
     if {[llength $loads] + [llength $points] / 2 + ($driver >= 0) > 1} {
         puts $channel "net $driver $loads ; $points"
+        lappend net_order $net
     }
 }
 
@@ -615,7 +617,12 @@ foreach spare $spare_list {
 }
 set channel [open $assign_out]
 set refined [dict create]
+set net_slacks [dict create]
 while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "slack"} {
+        dict set net_slacks [lindex $net_order [lindex $line 1]] [lindex $line 2]
+        continue
+    }
     lassign $line index spare_name
     dict set refined $index [dict get $spare_by_name $spare_name]
 }
@@ -656,29 +663,102 @@ foreach name $order {
         [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Drive each long patch net from a spare buffer next to its driver
-# A spare gate has the smallest drive, and a patch net may run across much of the strip, where a gate of x1
-# drive gave slews of 600 ps and more. A net whose pins span more than buffer_span takes a free buffer spare
-# within buffer_reach of its driver as its driver, and the gate drives that buffer alone. A buffer farther away
-# would lengthen the net, so such a net keeps its gate as driver. The buffer is not counted against the
-# module's gate limit, since a module holds one.
-set buffer_span [expr {100 * [$block getDbUnitsPerMicron]}]
-set buffer_reach [expr {25 * [$block getDbUnitsPerMicron]}]
-proc take_buffer {master x y} {
-    global free buffer_reach
+# Drive each patch net too long for its gate from a spare buffer
+# A spare gate has the smallest drive, and a patch net may run across much of the strip. A net's load is
+# estimated as 0.2 fF for each um of the spanning tree of its pins and 0.7 fF a pin (1.1 fF a scan enable); the
+# extracted patch nets have 0.09 to 0.27 fF a um, 0.17 on average, and an x1 spare keeps within the 320 ps slew
+# limit up to about 17 fF so estimated (load_budget). A net driven by a gate or flop beyond that takes a free
+# buffer spare as its driver, and the gate drives that buffer and the loads nearer the gate than the buffer. The
+# buffer is the one within the gate's own budget of it (buffer_run) that lengthens the way from the gate to the
+# middle of the loads least, by at most buffer_reach, so that no buffer on the far side of the gate from its
+# loads is taken while one on the way is free. A module holds one buffer, so the nets whose slack, as the
+# assignment last estimated it, is under critical_slack go first, from the least slack up, and the others after
+# them from the largest load down: the read's long nets need the buffers near them more than the count's and
+# capture's nets, which have a whole cycle. Such a net short of time keeps its gate where the buffer is no
+# faster by the estimate (a gate 40 + 12 C ps for a load C, a buffer 40 + 6.5 C ps), since a buffer beside the
+# loads leaves the gate the long wire and adds its own delay; any other net takes the buffer for its slew. A
+# net with no such buffer keeps its gate as driver. The buffer is not counted against the module's gate limit.
+set load_budget 17.0
+set critical_slack 100
+set wire_load 0.2
+set buffer_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set buffer_run [expr {($load_budget - 0.7) / $wire_load * [$block getDbUnitsPerMicron]}]
+proc pin_load {pin} {
+    return [expr {$pin eq "SE" ? 1.1 : 0.7}]
+}
+# Estimate a net's load in fF from its driver's point and its loads' points, each a list x y load
+proc tree_load {points} {
+    global wire_load block
+    set outside [lrange $points 1 end]
+    set length 0
+    set load 0.0
+    foreach point $outside {
+        set load [expr {$load + [lindex $point 2]}]
+    }
+    set distances [lmap point $outside {
+        expr {abs([lindex $point 0] - [lindex $points 0 0]) + abs([lindex $point 1] - [lindex $points 0 1])}
+    }]
+    while {[llength $outside]} {
+        set best 0
+        for {set i 1} {$i < [llength $outside]} {incr i} {
+            if {[lindex $distances $i] < [lindex $distances $best]} {
+                set best $i
+            }
+        }
+        set length [expr {$length + [lindex $distances $best]}]
+        lassign [lindex $outside $best] x y
+        set outside [lreplace $outside $best $best]
+        set distances [lreplace $distances $best $best]
+        for {set i 0} {$i < [llength $outside]} {incr i} {
+            set distance [expr {abs([lindex $outside $i 0] - $x) + abs([lindex $outside $i 1] - $y)}]
+            if {$distance < [lindex $distances $i]} {
+                lset distances $i $distance
+            }
+        }
+    }
+    return [expr {$load + $wire_load * $length / double([$block getDbUnitsPerMicron])}]
+}
+# Estimate a gate's delay in ps driving a load, with half the slew that it gives the next cell, as the
+# assignment's annealing does (scripts/eco_assign.py)
+proc drive_delay {master load} {
+    return [expr {[string match BUF* $master] ? 40.0 + 6.5 * $load : 40.0 + 12.0 * $load}]
+}
+# Choose the free buffer that lengthens the way from a gate to the middle of its loads least, the nearer to the
+# gate of two that lengthen it alike, and give it with its estimated delay, the loads nearer the gate than the
+# buffer left on the gate's net, or nothing
+proc best_buffer {master gate_master x y points} {
+    global free buffer_reach buffer_run wire_load block
+    set to_x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set to_y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set direct [expr {abs($to_x - $x) + abs($to_y - $y)}]
     set best ""
     foreach spare [dict get $free $master] {
         lassign [$spare getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance <= $buffer_reach && ($best eq "" || $distance < $best_distance)} {
+        set run [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        set detour [expr {$run + abs($to_x - $spare_x) + abs($to_y - $spare_y) - $direct}]
+        if {$detour > $buffer_reach || $run > $buffer_run} continue
+        set near [list [list $x $y 0.0] [list $spare_x $spare_y 0.7]]
+        set far [list [list $spare_x $spare_y 0.0]]
+        foreach point $points {
+            lassign $point load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $spare_x) + abs($load_y - $spare_y)} {
+                lappend near $point
+            } else {
+                lappend far $point
+            }
+        }
+        set delay [expr {[drive_delay $gate_master [tree_load $near]] + [drive_delay $master [tree_load $far]]}]
+        if {$best eq "" || $detour < $best_detour || ($detour == $best_detour && $run < $best_run)} {
             set best $spare
-            set best_distance $distance
+            set best_detour $detour
+            set best_run $run
+            set best_delay $delay
         }
     }
-    if {$best ne ""} {
-        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    if {$best eq ""} {
+        return {}
     }
-    return $best
+    return [list $best $best_delay]
 }
 set buffer_master ""
 foreach master [dict keys $free] {
@@ -692,36 +772,76 @@ foreach name $order {
     set spare [dict get $assigned $name]
     foreach {pin reference} [dict get $cell_pins $name] {
         if {[lindex $reference 0] ne "net"} continue
-        dict lappend net_points [lindex $reference 1] [$spare getLocation]
         if {$pin in {Y QN}} {
             dict set net_driver [lindex $reference 1] [list $name $pin]
+        } else {
+            dict lappend net_points [lindex $reference 1] [list {*}[$spare getLocation] [pin_load $pin] cell $name $pin]
         }
     }
 }
+set index 0
 foreach endpoint $patch_endpoints {
     lassign $endpoint register pin reference
-    if {[lindex $reference 0] ne "net"} continue
-    dict lappend net_points [lindex $reference 1] [[[base_iterm $register/$pin] getInst] getLocation]
+    if {[lindex $reference 0] eq "net"} {
+        dict lappend net_points [lindex $reference 1] \
+            [list {*}[[[base_iterm $register/$pin] getInst] getLocation] [pin_load $pin] endpoint $index $pin]
+    }
+    incr index
 }
-set buffered 0
+proc move_load {point net} {
+    global cell_pins patch_endpoints
+    lassign $point x y load kind name pin
+    if {$kind eq "cell"} {
+        set pins [dict get $cell_pins $name]
+        foreach i [lsearch -all -exact $pins $pin] {
+            if {$i % 2 == 0} {
+                lset pins [expr {$i + 1}] [list net $net]
+            }
+        }
+        dict set cell_pins $name $pins
+    } else {
+        lset patch_endpoints $name 2 [list net $net]
+    }
+}
+set estimates {}
 dict for {net points} $net_points {
     if {![dict exists $net_driver $net]} continue
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    if {$span <= $buffer_span} continue
     lassign [dict get $net_driver $net] driver pin
     if {[string match BUF* [dict get $cell_masters $driver]]} continue
+    set estimate [tree_load [list [list {*}[[dict get $assigned $driver] getLocation] 0.0] {*}$points]]
+    if {$estimate > $load_budget} {
+        set slack [expr {[dict exists $net_slacks $net] ? [dict get $net_slacks $net] : 1e9}]
+        lappend estimates [list $net $estimate $slack]
+    }
+}
+set estimates [lsort -real -decreasing -index 1 $estimates]
+set critical [lsort -real -increasing -index 2 [lmap item $estimates {
+    expr {[lindex $item 2] < $critical_slack ? $item : [continue]}
+}]]
+set buffered 0
+foreach item [concat $critical [lmap item $estimates {expr {[lindex $item 2] < $critical_slack ? [continue] : $item}}]] {
+    lassign $item net estimate slack
+    lassign [dict get $net_driver $net] driver pin
     if {$buffer_master eq ""} {
-        error "eco: net $net spans [expr {$span / [$block getDbUnitsPerMicron]}] um, and the pool has no buffer"
+        error "eco: net $net takes [format %.1f $estimate] fF, and the pool has no buffer"
     }
     lassign [[dict get $assigned $driver] getLocation] x y
-    set buffer [take_buffer $buffer_master $x $y]
-    if {$buffer eq ""} {
-        puts [format "eco: net %s, %.1f um across, keeps its driver %s, with no free buffer near it" $net \
-            [expr {$span / double([$block getDbUnitsPerMicron])}] [[dict get $assigned $driver] getName]]
+    set points [dict get $net_points $net]
+    set gate_master [dict get $cell_masters $driver]
+    set choice [best_buffer $buffer_master $gate_master $x $y $points]
+    if {![llength $choice]} {
+        puts [format "eco: net %s, %.1f fF and %.0f ps of slack estimated, keeps its driver %s, with no free buffer near it" \
+            $net $estimate $slack [[dict get $assigned $driver] getName]]
         continue
     }
+    lassign $choice buffer delay
+    set alone [drive_delay $gate_master $estimate]
+    if {$slack < $critical_slack && $delay >= $alone} {
+        puts [format "eco: net %s, %.1f fF estimated, keeps its driver %s, since the best free buffer (%.0f ps) is no faster than the gate (%.0f ps)" \
+            $net $estimate [[dict get $assigned $driver] getName] $delay $alone]
+        continue
+    }
+    dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $buffer]
     set name eco_buffer_[incr buffered]
     set pins [dict get $cell_pins $driver]
     lset pins [expr {[lsearch -exact $pins $pin] + 1}] [list net ${net}_buffered]
@@ -731,12 +851,20 @@ dict for {net points} $net_points {
     dict set assigned $name $buffer
     lappend order $name
     lassign [$buffer getLocation] buffer_x buffer_y
-    puts [format "eco: %s drives net %s, %.1f um across, from %s, %.1f um from %s" $name $net \
-        [expr {$span / double([$block getDbUnitsPerMicron])}] [$buffer getName] \
+    # The loads nearer the gate than the buffer stay on the gate's net
+    foreach point $points {
+        lassign $point load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $buffer_x) + abs($load_y - $buffer_y)} {
+            move_load $point ${net}_buffered
+        }
+    }
+    puts [format "eco: %s drives net %s, %.1f fF and %.0f ps of slack estimated, from %s, %.1f um from %s" \
+        $name $net $estimate $slack \
+        [$buffer getName] \
         [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double([$block getDbUnitsPerMicron])}] \
         [[dict get $assigned $driver] getName]]
 }
-puts "eco: $buffered long patch nets driven from spare buffers"
+puts "eco: $buffered patch nets driven from spare buffers"
 
 # Open the edit with every cell fixed, so that nothing moves and the fillers stay
 set statuses [dict create]

@@ -91,8 +91,10 @@ scan_mux u_bridge.query_carry\[[12]\] u_bridge.query_clear_q[1]
 # At 6 the change did not fit the strip's 31 modules with flops, and at 8 it spread over 400 um of the strip and
 # missed setup at SS by 844 ps or more. At 12 it routed with no marker and missed by 269 ps (ECO run
 # eco_query_cycles_002, runs 24 to 26). The first form of the patch had left 2,374 markers at 12 (ECO run
-# eco_query_cycles_001, run 4).
-module_gates 12
+# eco_query_cycles_001, run 4). With the reset mends, the bus read's select and read gates need the modules
+# beside the APB registers: at 12 the select lay 60 um from its sources and the read missed by 43 to 68 ps, and
+# at 14 the read met and the change routed with no marker (ECO run eco_query_cycles_004).
+module_gates 14
 
 # Region of the spares that the change may take, in um (x0 y0 x1 y1)
 # The change lies in the strip's control logic, south of the slice rows. The modules of the channel between the
