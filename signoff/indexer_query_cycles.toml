@@ -118,6 +118,22 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "raw resets, each synchronized into both clock domains before any register uses it"
 
+# The shift mode is searched here, since the query time register's capture and clear flops take functional
+# selects on their scan enables and so do not shift
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+to = ["u_reset.u_core_own.stage_first", "u_reset.u_apb_core.stage_first", "u_reset.u_apb_own.stage_first", "u_reset.u_core_apb.stage_first"]
+modes = ["shift"]
+reason = "raw resets into the first stages of their synchronizers, as in the functional mode; the resets stay still while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_apb.u_hold_gate.u_cell.ENA"]
+modes = ["shift"]
+reason = "in test mode the raw core reset bypasses its synchronizer and reaches the APB side's hold gate; the resets stay still while the chains shift"
+
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
