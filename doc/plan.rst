@@ -1269,7 +1269,9 @@ Classes of change
        2 buffers (148 cells)
 
 The kit has no multiplexer cell. ``AO22x1`` with an inverter on the select
-serves as one.
+serves as one. A new register that loads on an enable, or clears on a
+select, can instead take its spare flop's scan multiplexer, with the select
+on ``SE``, since the spare flops stay off the chains.
 
 The first change of the top's class, the query time register of the ECO
 revision (Register map), maps onto 258 spares, 47 of them flops, against the
@@ -1280,7 +1282,11 @@ address decodes from two-input gates. Its first form took 263 to 272 spares,
 with an overflow bit on every captured bit, a clear of its own on the
 capture register and the whole access state machine in the ID decode. It
 fits the pool (955 spares, 62 flops), but its flops take 24 of the 31
-modules with flops, so the patch spans about 400 um of the strip.
+modules with flops, so the patch spans about 400 um of the strip. With the
+reset and status mends it is again 258 spares, since its capture and clears
+take the flops' scan multiplexers, and the ECO stage adds 23 spare buffers
+on the nets that an x1 spare cannot drive; the strip's 31 buffers are too
+few for every such net.
 
 Module
 ~~~~~~

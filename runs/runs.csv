@@ -111,3 +111,8 @@ indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-385.2,-2213.1,2.4,0,,
 indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-69.2,-209.4,1.8,0,,
 indexer,eco_query_cycles_003,3a3f39b-dirty,eco,-105.5,-259.8,1.2,0,,
 indexer,eco_query_cycles_003,9dc6bcd,eco,-73.1,-131.2,1.8,0,,
+indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-67.3,-93.3,21.0,0,,
+indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-60.6,-116.2,21.4,0,,
+indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-42.9,-64.0,20.6,0,,
+indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-3.9,-3.9,20.8,0,,
+indexer,eco_query_cycles_004,769a1ed,eco,-28.9,-48.3,20.8,0,,
