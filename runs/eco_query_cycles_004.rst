@@ -186,10 +186,11 @@ Sign-off
 ``signoff run signoff/slice.toml --release --out build/signoff/slice`` on
 the rebuilt slice gave SIGNOFF PASS (29 passed). The whole sign-off of run
 61's layout under ``--release`` ran with 4 cores beside the other work
-(``build/so_qc30``); ``runs/eco_query_cycles_004_signoff.txt`` holds its
-lines as printed up to the time of writing. Its mutants and DRC checks were
-still running then (DRC 54 of 404 windows read, with no marker judged), so
-the run has no verdict here; with ``slack`` failed it cannot pass.
+(``build/so_qc30``, 5,442 s) and gave SIGNOFF FAIL: 27 passed, and
+``crossings``, ``slack``, ``electrical`` and ``record`` failed.
+``runs/eco_query_cycles_004_signoff.txt`` holds its lines as printed.
+``record`` fails because ``runs/signoff.csv`` holds run 37's figures (setup
+-73.4 ps); no ``--record`` run was made on run 61.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +228,15 @@ F5 holds on run 61: the stage's worst setup and hold lie within 3.1 ps of
 sign-off's in both modes at SS and FF.
 
 Frozen passes (0 changes to base layers, placement, pins, pin order, outline
-and clock tree), and placement, size, structure, design, grid, parasitics,
-corners, macros, equiv, bench (16 of 16), coverage (2 of 807 points left
-out, in the base's sequencer), gate simulation (24 of 24), power, IR drop
-and LVS pass. ``electrical`` fails at every corner: the worst pins are the
+and clock tree), and the goals of 0 cells added, removed, resized and moved
+pass. Levels, placement, size, structure, design, grid, parasitics,
+corners, macros, clocks, SDC, constraints, exceptions, routing, equiv, RTL,
+bench (16 of 16, ``bench_query_cycles`` 908), coverage (2 of 807 points
+left out, in the base's sequencer), gate simulation (24 of 24), power
+(272.66 mW), IR drop, DRC (404 of 2,016 windows, no judged marker) and LVS
+pass. Mutants pass with the same two survivors as run 37, the key path's
+``untagged_pending`` stuck at 0 and the request synchronizer's reset
+value. ``electrical`` fails at every corner: the worst pins are the
 scan enables of the capture flops, which the capture selects reach across
 the strip from one x1 flop, and the worst capacitances are inverters that
 drive such selects with no buffer left in reach.
@@ -306,10 +312,10 @@ What failed or went unchecked
   capacitance limit at SS (25 and 6 at FF). The strip holds 31 buffer
   spares, one a module, and the patch's long nets need more than that near
   their drivers; 7 buffers are left, none in reach of the nets still over.
-* The whole sign-off run had not finished its mutants and DRC checks when
-  this record was written, and was not repeated after the shift mode's
-  crossings were listed; ``--only crossings`` passed with them. The two
-  extra ``--seed`` DRC draws were not run on run 61's layout.
+* The whole sign-off run was not repeated after the shift mode's crossings
+  were listed; ``--only crossings`` passed with them. No ``--record`` run
+  was made, so ``record`` fails against run 37's figures. The two extra
+  ``--seed`` DRC draws were not run on run 61's layout.
 * ``make query-cycles-equiv`` was not run on run 61's netlist; sign-off's
   own equivalence check passed (16 of 29,093 compare points on random
   simulation).
