@@ -87,10 +87,16 @@ most 40 um. A module holds one buffer, so the nets whose estimated slack is
 under 100 ps take theirs first, from the least slack up, and the others
 follow from the largest load down. Such a net short of time keeps its gate
 where the buffer would be no faster by the estimate (a gate 40 + 12 C ps for
-a load C, a buffer 40 + 6.5 C ps); a net with no buffer in reach keeps its
-gate, and the stage prints both. The stage prints the spares that it used, by master and by
-module, and the free spares left at that level, by master
-(``reports/eco_spares.txt`` lists each cell's spare).
+a load C, a buffer 40 + 6.5 C ps). Where no buffer is in reach, a free
+XOR2 spare with one input on its tie net serves as a repeater: it drives no
+faster than the gate, so it is taken under the same rule, which leaves it to
+the nets with time to spare, and it keeps their slew within the limit. A part
+of a net that still exceeds 17 fF after its buffer or repeater takes one of
+its own in turn, after every net that the first pass met. A net with no
+buffer or repeater in reach keeps its gate, and the stage prints each
+choice. Once the edit is routed, the stage prints the spares that it used,
+by master and by module, and the free spares left at that level, by master
+(``reports/eco_spares.txt`` lists each cell's spare as routed).
 
 The wires of the nets whose pins changed are taken off and routed again.
 Left to itself, the router moves a neighbour's segment to make room, so for
@@ -111,7 +117,19 @@ changed net's wires against the clock nets' wider spacing
 (``scripts/eco_clock_spacing.py``). The changed nets that it finds too close
 are routed again with every other net held and the clock nets held on
 shapes widened by their rule's extra spacing within 5 um of each fault, up
-to four times, and the stage fails on any wire still closer than the rule. The stage then checks the whole
+to four times, and the stage fails on any wire still closer than the rule
+(``flow/common/eco_route.tcl`` holds these routing steps).
+
+A change's ``rewire`` lines then mend the last paths on the routed edit. Each
+takes a patch cell off its spare and puts its function on a named free
+spare, of its own master or another, whose input pins join named nets of the
+routed edit and whose output drives the cell's output net; the old spare's
+inputs go back to their tie net. Only the nets whose pins change are routed
+again, by the same steps, with every other net held, so the rest of the
+routed edit keeps its wires. The nets are named as the layout names them,
+which holds only for the layout that the change's other settings give, and
+the function that a line puts together must equal the cell's: sign-off's
+equivalence check proves it. The stage then checks the whole
 layout for markers and ends by comparing every net's wiring in the NETS
 sections of the base's DEF (``reports/eco_base.def``) and ``eco.def``. It
 prints the nets rerouted, with those whose pins did not change by name, and
@@ -175,6 +193,11 @@ comments.
        (changes only)
    * - ``region X0 Y0 X1 Y1``
      - the area, in um, that the change's spares must lie in (changes only)
+   * - ``rewire CELL SPARE PIN NET ...``
+     - after the route, the patch cell ``CELL`` (as the spare-cell netlist
+       names it) moves to the free spare ``SPARE``, whose input ``PIN``
+       joins the layout's net ``NET`` for each pair given, and whose output
+       drives the cell's output net (changes only)
    * - ``scan_mux PATTERN SELECT``
      - new registers that take their spare flop's scan multiplexer, with
        the new register ``SELECT`` on SE, their next state with ``SELECT``
@@ -208,6 +231,8 @@ The stage stops with an error, and writes no layout, where:
 - no free spare of a master is left, counting as free only the spare flops
   whose clock tree comes from the new registers' clock port;
 - a net would have two drivers, or loads and no driver;
+- a ``rewire`` line names no patch cell, a spare that holds a patch cell or
+  drives a net, or an input pin or net that the layout lacks;
 - the router finds no access point on a pin that is not a patch spare's, or
   stops on pins without access more than eight times in one route;
 - any instance is added, removed, moved or given another master;

@@ -84,7 +84,7 @@ $(SLICE_TRIAL)/patch.txt: $(SLICE_TRIAL)/synth/synth.v $(slice_eco_base)/final.d
 	$(call eco_patch,slice_trial,tsi_slice)
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
-$(SLICE_TRIAL)/eco.def: $(SLICE_TRIAL)/patch.txt $(slice_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
+$(SLICE_TRIAL)/eco.def: $(SLICE_TRIAL)/patch.txt $(slice_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/eco_route.tcl \
 		$(ROOT)/flow/slice/eco.tcl $(ROOT)/flow/slice/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl \
 		$(ROOT)/scripts/eco_assign.py $(ROOT)/scripts/eco_clock_spacing.py
@@ -141,7 +141,7 @@ $(INDEXER_TRIAL)/patch.txt: $(INDEXER_TRIAL)/synth/synth.v $(indexer_eco_base)/f
 	$(call eco_patch,indexer_trial,tsi_indexer,$(SLICE_VIEWS)/tsi_slice.lef)
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
-$(INDEXER_TRIAL)/eco.def: $(INDEXER_TRIAL)/patch.txt $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
+$(INDEXER_TRIAL)/eco.def: $(INDEXER_TRIAL)/patch.txt $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/eco_route.tcl \
 		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl \
 		$(ROOT)/scripts/eco_assign.py $(ROOT)/scripts/eco_clock_spacing.py
@@ -192,7 +192,8 @@ QUERY_CYCLES_DIR := $(ECO_CHANGES)/query_cycles
 QUERY_CYCLES_ENV = $(INDEXER_BACKEND_ENV) INDEXER_RESULTS=$(QUERY_CYCLES) ECO_BASE=$(indexer_eco_base) \
 	ECO_PATCH=$(QUERY_CYCLES)/patch.txt \
 	ECO_MODULE_GATES=$$(awk '$$1 == "module_gates" {print $$2}' $(QUERY_CYCLES_DIR)/patch.cfg) \
-	ECO_REGION="$$(awk '$$1 == "region" {print $$2, $$3, $$4, $$5}' $(QUERY_CYCLES_DIR)/patch.cfg)"
+	ECO_REGION="$$(awk '$$1 == "region" {print $$2, $$3, $$4, $$5}' $(QUERY_CYCLES_DIR)/patch.cfg)" \
+	ECO_REWIRES="$$(awk '$$1 == "rewire" {$$1 = ""; print "{" $$0 " }"}' $(QUERY_CYCLES_DIR)/patch.cfg)"
 eco_tb_sources = $(sort $(wildcard $(ROOT)/tb/*.sv))
 
 # Copy the RTL and the testbench and apply the change's patches
@@ -217,7 +218,7 @@ $(QUERY_CYCLES)/patch.txt: $(QUERY_CYCLES)/synth/synth.v $(indexer_eco_base)/fin
 	$(call eco_patch,query_cycles,tsi_indexer,$(SLICE_VIEWS)/tsi_slice.lef,$(QUERY_CYCLES_DIR))
 
 # Rewire the spares and route the changed nets, then extract, time and stream the layout
-$(QUERY_CYCLES)/eco.def: $(QUERY_CYCLES)/patch.txt $(QUERY_CYCLES_DIR)/patch.cfg $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl \
+$(QUERY_CYCLES)/eco.def: $(QUERY_CYCLES)/patch.txt $(QUERY_CYCLES_DIR)/patch.cfg $(indexer_eco_base)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/eco_route.tcl \
 		$(ROOT)/flow/indexer/eco.tcl $(ROOT)/flow/indexer/eco_report.tcl $(ROOT)/tools/eco_edit_hooks.tcl \
 		$(ROOT)/flow/common/eco_timing.tcl $(ROOT)/flow/common/eco_timing_table.tcl $(ROOT)/tools/eco_report_hooks.tcl \
 		$(ROOT)/scripts/eco_assign.py $(ROOT)/scripts/eco_clock_spacing.py

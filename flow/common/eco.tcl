@@ -676,8 +676,11 @@ foreach name $order {
 # them from the largest load down: the read's long nets need the buffers near them more than the count's and
 # capture's nets, which have a whole cycle. Such a net short of time keeps its gate where the buffer is no
 # faster by the estimate (a gate 40 + 12 C ps for a load C, a buffer 40 + 6.5 C ps), since a buffer beside the
-# loads leaves the gate the long wire and adds its own delay; any other net takes the buffer for its slew. A
-# net with no such buffer keeps its gate as driver. The buffer is not counted against the module's gate limit.
+# loads leaves the gate the long wire and adds its own delay; any other net takes the buffer for its slew. Where
+# no buffer is in reach, a free XOR2 spare with one input on its tie net repeats the net under the same rule: it
+# drives no faster than the gate, so the nets with time to spare take it, for their slew. A part of a net still
+# beyond the budget after its buffer or repeater takes one in turn, after every net of the first pass. A net with
+# neither in reach keeps its gate as driver. Neither is counted against the module's gate limit.
 set load_budget 17.0
 set critical_slack 100
 set wire_load 0.2
@@ -761,9 +764,13 @@ proc best_buffer {master gate_master x y points} {
     return [list $best $best_delay]
 }
 set buffer_master ""
+set repeater_master ""
 foreach master [dict keys $free] {
     if {[string match BUF* $master]} {
         set buffer_master $master
+    }
+    if {[string match XOR2* $master]} {
+        set repeater_master $master
     }
 }
 set net_points [dict create]
@@ -819,7 +826,10 @@ set critical [lsort -real -increasing -index 2 [lmap item $estimates {
     expr {[lindex $item 2] < $critical_slack ? $item : [continue]}
 }]]
 set buffered 0
-foreach item [concat $critical [lmap item $estimates {expr {[lindex $item 2] < $critical_slack ? [continue] : $item}}]] {
+set repeated 0
+set queue [concat $critical [lmap item $estimates {expr {[lindex $item 2] < $critical_slack ? [continue] : $item}}]]
+while {[llength $queue]} {
+    set queue [lassign $queue item]
     lassign $item net estimate slack
     lassign [dict get $net_driver $net] driver pin
     if {$buffer_master eq ""} {
@@ -828,7 +838,12 @@ foreach item [concat $critical [lmap item $estimates {expr {[lindex $item 2] < $
     lassign [[dict get $assigned $driver] getLocation] x y
     set points [dict get $net_points $net]
     set gate_master [dict get $cell_masters $driver]
-    set choice [best_buffer $buffer_master $gate_master $x $y $points]
+    set master $buffer_master
+    set choice [best_buffer $master $gate_master $x $y $points]
+    if {![llength $choice] && $repeater_master ne ""} {
+        set master $repeater_master
+        set choice [best_buffer $master $gate_master $x $y $points]
+    }
     if {![llength $choice]} {
         puts [format "eco: net %s, %.1f fF and %.0f ps of slack estimated, keeps its driver %s, with no free buffer near it" \
             $net $estimate $slack [[dict get $assigned $driver] getName]]
@@ -841,28 +856,52 @@ foreach item [concat $critical [lmap item $estimates {expr {[lindex $item 2] < $
             $net $estimate [[dict get $assigned $driver] getName] $delay $alone]
         continue
     }
-    dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $buffer]
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $buffer]
     set name eco_buffer_[incr buffered]
     set pins [dict get $cell_pins $driver]
-    lset pins [expr {[lsearch -exact $pins $pin] + 1}] [list net ${net}_buffered]
+    set input [expr {[dict exists $net_points ${net}_buffered] ? "${net}_repeated[incr repeated]" : "${net}_buffered"}]
+    lset pins [expr {[lsearch -exact $pins $pin] + 1}] [list net $input]
     dict set cell_pins $driver $pins
-    dict set cell_pins $name [list A [list net ${net}_buffered] Y [list net $net]]
-    dict set cell_masters $name $buffer_master
+    if {$master eq $buffer_master} {
+        dict set cell_pins $name [list A [list net $input] Y [list net $net]]
+    } else {
+        dict set cell_pins $name [list A [list net $input] B low Y [list net $net]]
+    }
+    dict set cell_masters $name $master
     dict set assigned $name $buffer
     lappend order $name
     lassign [$buffer getLocation] buffer_x buffer_y
     # The loads nearer the gate than the buffer stay on the gate's net
+    set near [list [list $buffer_x $buffer_y 0.7 cell $name A]]
+    set far {}
     foreach point $points {
         lassign $point load_x load_y
         if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $buffer_x) + abs($load_y - $buffer_y)} {
-            move_load $point ${net}_buffered
+            move_load $point $input
+            lappend near $point
+        } else {
+            lappend far $point
         }
     }
-    puts [format "eco: %s drives net %s, %.1f fF and %.0f ps of slack estimated, from %s, %.1f um from %s" \
-        $name $net $estimate $slack \
+    dict set net_points $input $near
+    dict set net_driver $input [list $driver $pin]
+    dict set net_points $net $far
+    dict set net_driver $net [list $name Y]
+    puts [format "eco: %s (%s) drives net %s, %.1f fF and %.0f ps of slack estimated, from %s, %.1f um from %s" \
+        $name [expr {$master eq $buffer_master ? "buffer" : "repeater"}] $net $estimate $slack \
         [$buffer getName] \
         [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double([$block getDbUnitsPerMicron])}] \
         [[dict get $assigned $driver] getName]]
+
+    # A part still beyond the budget takes a buffer of its own in turn
+    foreach part [list $input $net] {
+        lassign [dict get $net_driver $part] part_driver
+        set part_load [tree_load [list [list {*}[[dict get $assigned $part_driver] getLocation] 0.0] \
+            {*}[dict get $net_points $part]]]
+        if {$part_load > $load_budget} {
+            lappend queue [list $part $part_load $slack]
+        }
+    }
 }
 puts "eco: $buffered patch nets driven from spare buffers"
 
@@ -1228,368 +1267,110 @@ set spare_names [dict create]
 dict for {name spare} $assigned {
     dict set spare_names [$spare getName] $name
 }
-set result [route_with_access 1]
-puts "eco: routed $result"
+source $::env(ROOT)/flow/common/eco_route.tcl
 
-# Report the spares taken, by master and by module, and the pool left
-set used_masters [dict create]
-set used_modules [dict create]
-set channel [open $reports/eco_spares.txt w]
-foreach name $order {
-    set spare [dict get $assigned $name]
-    dict incr used_masters [[$spare getMaster] getName]
-    regexp {^(spare_[0-9]+)_} [$spare getName] -> module
-    dict incr used_modules $module
-    puts $channel [list $name [$spare getName] [[$spare getMaster] getName]]
-}
-close $channel
-dict for {master count} $used_masters {
-    puts "eco: spares used, $count $master"
-}
-set module_counts {}
-foreach module [lsort -dictionary [dict keys $used_modules]] {
-    lappend module_counts "$module [dict get $used_modules $module]"
-}
-puts "eco: spares used in [dict size $used_modules] modules: [join $module_counts {, }]"
-dict for {master insts} $free {
-    puts "eco: spares left, [llength $insts] $master"
-}
+# Rewire patch cells on the routed edit
+# Each rewire line of the patch settings (ECO_REWIRES, one list a line: cell, spare, then pins and nets) takes a
+# patch cell off its spare and puts its function on a free spare, of its own master or another, whose inputs
+# join the named nets of the routed edit and whose output drives the cell's output net. The old spare's inputs
+# go back to their tie net. Only the nets whose pins change are routed again, with every other net held, so the
+# rest of the routed edit stays as it is. Sign-off proves the rewired layout against the RTL.
+if {[info exists ::env(ECO_REWIRES)] && [llength $::env(ECO_REWIRES)]} {
+    if {[flow_hook eco_open] eq ""} {
+        global_route -start_incremental
+    }
+    set routed_changed $changed
+    set changed [dict create]
+    set reroute {}
+    foreach rewire $::env(ECO_REWIRES) {
+        set connects [lassign $rewire name new_name]
+        if {![dict exists $assigned $name] || [llength $connects] % 2} {
+            error "eco: rewire '$rewire' names no patch cell, or no pairs of pins and nets"
+        }
+        set old [dict get $assigned $name]
+        set new [$block findInst $new_name]
+        if {$new eq "NULL" || ![string match spare_* $new_name] || $new in [dict values $assigned]} {
+            error "eco: rewire of $name to $new_name, which is no spare or holds a patch cell"
+        }
+        foreach iterm [$new getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                error "eco: rewire of $name to $new_name, whose output drives [[$iterm getNet] getName]"
+            }
+        }
+        set master [[$new getMaster] getName]
+        if {[dict exists $free $master] && $new in [dict get $free $master]} {
+            dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $new]
+            if {![string match SDF* $master]} {
+                dict incr module_use [spare_module_name $new]
+            }
+        }
 
-# Route the marked nets again while markers remain
-# The router goes on from the wires left and can stay stuck at a spare whose pins lie close to fixed wiring. A
-# patch cell on a spare under a marker moves to another spare, and the edit is routed again from the global
-# route. Other marked nets that the edit changed lose their wires and are led afresh inside their guides. A held
-# net is never taken off.
-proc route_markers {report} {
-    if {![file exists $report]} {
-        error "eco: the router wrote no report $report"
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set nets [dict create]
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                dict set nets $name 1
+        # The output net and the named input nets, found before any pin moves
+        set output ""
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
             }
         }
-    }
-    set boxes [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-    return [list [regexp -all -line {^violation type} $text] [dict keys $nets] $boxes]
-}
-set drc_report [lindex $eco_route_args [expr {[lsearch -exact $eco_route_args -output_drc] + 1}]]
-set units [$block getDbUnitsPerMicron]
-foreach round {1 2 3 4 5 6} {
-    lassign [route_markers $drc_report] markers names boxes
-    if {$markers == 0} break
-    set under [dict create]
-    foreach {line x0 y0 x1 y1} $boxes {
-        dict for {name spare} $assigned {
-            set box [$spare getBBox]
-            if {[$box xMin] <= $x1 * $units && [$box xMax] >= $x0 * $units \
-                    && [$box yMin] <= $y1 * $units && [$box yMax] >= $y0 * $units} {
-                dict set under $name 1
+        set inputs {}
+        foreach {pin net_name} $connects {
+            set net [$block findNet $net_name]
+            set iterm [$new findITerm $pin]
+            if {$net eq "NULL" || $iterm eq "NULL" || ![$iterm isInputSignal]} {
+                error "eco: rewire of $name: $new_name has no input $pin, or the layout no net $net_name"
             }
+            lappend inputs $iterm $net
         }
-    }
-    if {[dict size $under]} {
-        puts "eco: $markers markers, moving [dict size $under] patch cells off the spares under them"
-        if {[flow_hook eco_open] eq ""} {
-            global_route -start_incremental
+        if {$output eq "" || $output eq "NULL"} {
+            error "eco: rewire of $name: [$old getName] drives no net"
         }
-        foreach name [dict keys $under] {
-            move_off_spare $name
-        }
-        route_with_access 1
-        continue
-    }
-    set marked {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [dict exists $changed $net] && ![dict exists $holds $net]} {
-            lappend marked $net
-        }
-    }
-    destroy_wires $marked
-    puts "eco: $markers markers, routing [llength $marked] marked nets again"
-    detailed_route {*}$eco_route_args
-}
-set markers [lindex [route_markers $drc_report] 0]
-if {$markers} {
-    error "eco: $markers router markers remain"
-}
 
-# Read nets' records from a DEF's NETS section
-proc def_net_record {path names} {
-    set records [dict create]
-    set channel [open $path]
-    set inside 0
-    set name ""
-    while {[gets $channel line] >= 0} {
-        if {!$inside} {
-            set inside [string match "NETS *" $line]
-            continue
-        }
-        if {[string match "END NETS*" $line]} break
-        set text [string trim $line]
-        if {[string match "- *" $text]} {
-            set name [lindex [split $text] 1]
-            set record $text
-        } else {
-            append record " " $text
-        }
-        if {$name ne "" && [string index $text end] eq ";"} {
-            if {$name in $names} {
-                dict set records $name $record
-            }
-            set name ""
-        }
-    }
-    close $channel
-    return $records
-}
-# Build a net's wire again from its record, as a DEF reader does
-proc restore_wire {net record} {
-    set tech [[ord::get_db] getTech]
-    set rule [$net getNonDefaultRule]
-    set start [string first "+ ROUTED " $record]
-    if {$start < 0} {
-        error "restore: no routed wire in the record of [$net getName]"
-    }
-    set text [string range $record [expr {$start + 9}] end]
-    set text [regsub {\s*;\s*$} $text ""]
-    set text [regsub -all {\+ [A-Z].*$} $text ""]
-    set tokens [regexp -all -inline {\S+} $text]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set index 0
-    set count [llength $tokens]
-    set x ""
-    set y ""
-    set new_path 1
-    while {$index < $count} {
-        set token [lindex $tokens $index]
-        if {$token eq "NEW"} {
-            set new_path 1
-            incr index
-            continue
-        }
-        if {$new_path} {
-            set layer [$tech findLayer $token]
-            incr index
-            set taper 0
-            if {[lindex $tokens $index] eq "TAPER"} {
-                set taper 1
-                incr index
-            }
-            if {$rule ne "NULL" && !$taper} {
-                $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-            } else {
-                $encoder newPath $layer ROUTED
-            }
-            set new_path 0
-            continue
-        }
-        if {$token eq "("} {
-            set close [lsearch -start $index $tokens ")"]
-            set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-            set px [lindex $values 0]
-            set py [lindex $values 1]
-            if {$px eq "*"} { set px $x }
-            if {$py eq "*"} { set py $y }
-            if {[llength $values] == 3} {
-                $encoder addPoint $px $py [lindex $values 2]
-            } else {
-                $encoder addPoint $px $py
-            }
-            set x $px
-            set y $py
-            set index [expr {$close + 1}]
-            continue
-        }
-        if {$token eq "RECT"} {
-            set values [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
-            $encoder addRect {*}$values
-            set index [expr {$index + 7}]
-            continue
-        }
-        set via [$tech findVia $token]
-        if {$via ne "NULL"} {
-            $encoder addTechVia $via
-        } else {
-            set via [[$net getBlock] findVia $token]
-            if {$via eq "NULL"} {
-                error "restore: unknown word $token in the record of [$net getName]"
-            }
-            $encoder addVia $via
-        }
-        incr index
-    }
-    $encoder end
-}
-
-# Give each clock net that the router moved its own wire back, and lead the patch around it
-# The router moves a clock net's segments to make room, since a clock net keeps its wider spacing only as a routed
-# net. Its wire is built again from the base's DEF and held as special wiring, and the patch nets at the markers
-# that it then meets are taken off and routed again, up to three times.
-# Count the markers on a net that the router may move
-# A held clock net lies on its widened shapes, which meet other held wires and the width rules wherever the base
-# placed them by the rule itself. Such markers name held nets alone and are left to the check of the whole layout
-# once every net has its own wires back.
-proc patch_markers {report} {
-    if {![file exists $report]} {
-        error "eco: the router wrote no report $report"
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set count 0
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                set net [$::block findNet $name]
-                if {$net ne "NULL" && ![dict exists $::holds $net]} {
-                    incr count
-                    break
-                }
+        # Take the old spare's inputs back to its tie net and its output off, then wire the new spare
+        set low [$block findNet [spare_module_name $old]_low]
+        set new_low [$block findNet [spare_module_name $new]_low]
+        foreach object [list $old $new $low $new_low $output] {
+            if {[$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend held $object
             }
         }
-    }
-    if {$count == 0 && [regexp -all -line {^violation type} $text] && ![regexp -line {^\s*srcs:} $text]} {
-        error "eco: $report lists markers without sources"
-    }
-    return $count
-}
-proc moved_clocks {} {
-    set moved {}
-    dict for {net shapes} $::clock_shapes {
-        if {![dict exists $::holds $net] && [wire_shapes [$net getWire]] ne $shapes} {
-            lappend moved $net
+        foreach tie [list $low $new_low] {
+            if {[dict exists $holds $tie]} {
+                release_net $tie
+            }
+            dict set changed $tie 1
         }
-    }
-    return $moved
-}
-foreach round {1 2 3} {
-    set moved [moved_clocks]
-    if {![llength $moved]} break
-    set names [lmap net $moved {$net getName}]
-    puts "eco: the router moved [llength $moved] clock nets, which get their own wires back: $names"
-    set records [def_net_record $reports/eco_base.def $names]
-    foreach net $moved {
-        restore_wire $net [dict get $records [$net getName]]
-        hold_net $net
-    }
-    drt::check_drc -output_file $reports/eco_clock_check_$round.rpt
-    lassign [route_markers $reports/eco_clock_check_$round.rpt] markers names boxes
-    set marked {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [dict exists $changed $net] && ![dict exists $holds $net]} {
-            lappend marked $net
+        foreach iterm [$old getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq $low} continue
+            if {[[$iterm getMTerm] getName] eq "CLK"} continue
+            dict set changed $net 1
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                $iterm connect $low
+            }
         }
-    }
-    puts "eco: $markers markers at the restored clock nets, routing [llength $marked] patch nets again"
-    destroy_wires $marked
-    log_begin $reports/eco_router_clocks_$round.log
-    set failed [catch {detailed_route {*}$eco_route_args} result]
-    log_end
-    if {$failed} {
-        error "eco: the router stopped: $result"
-    }
-    set markers [patch_markers $drc_report]
-    if {$markers} {
-        error "eco: $markers router markers on patch nets remain around the restored clock nets"
-    }
-}
-set moved [moved_clocks]
-if {[llength $moved]} {
-    error "eco: the router still moves [llength $moved] clock nets: [lmap net $moved {$net getName}]"
-}
-
-# Put back the held nets' own wires and check the whole layout
-set held_count [dict size $holds]
-foreach net [dict keys $holds] {
-    release_net $net
-}
-drt::check_drc -output_file $reports/eco_check.rpt
-set markers [lindex [route_markers $reports/eco_check.rpt] 0]
-puts "eco: $held_count held nets put back, $markers markers on the whole layout"
-if {$markers} {
-    error "eco: $markers markers on the layout with the held nets put back"
-}
-
-# Keep the patch wires at the clock nets' rule spacing
-# The router keeps a clock net's wider spacing only from wires that it routes as that clock net's. A patch net
-# routed beside a held clock net sees the default spacing alone. scripts/eco_clock_spacing.py measures every
-# changed net against the clock nets' rule, and the changed nets that it found too close in any round lose their
-# wires and are routed again with every other net held, each clock net on shapes widened within 5 um of any fault
-# found so far, up to six times.
-proc clock_spacing_faults {def} {
-    write_def $def
-    set failed [catch {exec python3 $::env(ROOT)/scripts/eco_clock_spacing.py --all $::reports/eco_base.def $def} text]
-    set faults {}
-    foreach {line net clock layer distance rule x y} [regexp -all -inline -line \
-            {^clock spacing: (\S+) to (\S+) on (\S+), (\d+) against (\d+), at \((-?\d+), (-?\d+)\)$} $text] {
-        lappend faults [list $net $clock $layer $rule $x $y]
-    }
-    if {$failed != [expr {[llength $faults] > 0}]} {
-        error "eco: the clock spacing check gave no reading: $text"
-    }
-    return $faults
-}
-set again {}
-set windows {}
-set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-foreach round {1 2 3 4 5 6 7} {
-    set faults [clock_spacing_faults $reports/eco_spacing.def]
-    puts "eco: [llength $faults] patch wires closer to a clock net than its rule, round $round"
-    if {![llength $faults]} break
-    if {$round == 7} {
-        error "eco: [llength $faults] patch wires stay closer to a clock net than its rule"
-    }
-
-    # Windows and nets gather over the rounds, so that a net routed away from one fault does not come back to it
-    foreach fault $faults {
-        lassign $fault name clock layer_name rule x y
-        lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-        set net [$block findNet [lindex $fault 0]]
-        if {$net eq "NULL" || ![dict exists $changed $net]} {
-            error "eco: [lindex $fault 0] is too close to a clock net, and the edit did not change it"
+        foreach {iterm net} $inputs {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+            dict set changed $net 1
         }
-        if {$net ni $again} {
-            lappend again $net
+        foreach iterm [$new getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
         }
+        dict set assigned $name $new
+        dict set spare_names [$new getName] $name
+        dict set cell_masters $name $master
+        puts "eco: $name rewired from [$old getName] to [$new getName] ($master), [join $connects { }]"
     }
-    foreach net [$block getNets] {
-        if {$net in $again || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        hold_net $net $windows
-    }
-    puts "eco: routing [llength $again] patch nets again beside the clock nets held on their rule within 5 um"
-    destroy_wires $again
-    log_begin $reports/eco_router_spacing_$round.log
-    set failed [catch {detailed_route {*}$eco_route_args} result]
-    log_end
-    foreach net [dict keys $holds] {
-        release_net $net
-    }
-    if {$failed} {
-        error "eco: the router stopped: $result"
-    }
-    drt::check_drc -output_file $reports/eco_spacing_check_$round.rpt
-    set markers [lindex [route_markers $reports/eco_spacing_check_$round.rpt] 0]
-    if {$markers} {
-        error "eco: $markers markers after routing the patch nets away from the clock wires"
-    }
-}
-set moved [moved_clocks]
-if {[llength $moved]} {
-    error "eco: the clock nets moved while the patch nets were kept at their spacing: [lmap net $moved {$net getName}]"
+    destroy_wires [dict keys $changed]
+    puts "eco: [llength $::env(ECO_REWIRES)] patch cells rewired on the routed edit, [dict size $changed] nets to route again"
+    source $::env(ROOT)/flow/common/eco_route.tcl
+    set changed [dict merge $routed_changed $changed]
 }
 
 # Extract the routed edit for its timing report
