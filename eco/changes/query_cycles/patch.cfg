@@ -96,6 +96,18 @@ scan_mux u_bridge.query_carry\[[12]\] u_bridge.query_clear_q[1]
 # at 14 the read met and the change routed with no marker (ECO run eco_query_cycles_004).
 module_gates 14
 
+# Patch cells rewired on the routed edit: cell, free spare, then each input pin of that spare and the net of the
+# routed edit that it joins (nets as the layout names them)
+# The next state of count bits 10 and 11 is an AO22 whose spares beside the two flops have pins that the router
+# cannot reach, so the route puts both in spare_3, 35 um west, and the carry's ripple through six x1 spares runs
+# there and back (ECO run eco_query_cycles_005). Bit 10 takes an OAI22 beside its flop, and bit 11 an XNOR2
+# beside its flop, each from the ripple's nets there. With t the carry into bit 10 and u = t & q10, the nets are
+# eco_021 = !q10, eco_167 = t, eco_168 = !t, eco_171 = u and eco_022_buffered = !q11, so the OAI22 gives
+# (q10 & !t) | (!u & t) = q10 ^ t and the XNOR2 gives !(!q11 ^ u) = q11 ^ u. The inverter that gave !u to both
+# AO22s then drives no load.
+rewire _385_ spare_5_oai22_0 A1 eco_021 A2 eco_167 B1 eco_171 B2 eco_168
+rewire _387_ spare_24_xnor0 A eco_022_buffered B eco_171
+
 # Region of the spares that the change may take, in um (x0 y0 x1 y1)
 # The change lies in the strip's control logic, south of the slice rows. The modules of the channel between the
 # rows lie 150 um north, across the slices, and hold no flops.
