@@ -1284,9 +1284,12 @@ capture register and the whole access state machine in the ID decode. It
 fits the pool (955 spares, 62 flops), but its flops take 24 of the 31
 modules with flops, so the patch spans about 400 um of the strip. With the
 reset and status mends it is again 258 spares, since its capture and clears
-take the flops' scan multiplexers, and the ECO stage adds 23 spare buffers
-on the nets that an x1 spare cannot drive; the strip's 31 buffers are too
-few for every such net.
+take the flops' scan multiplexers. The ECO stage adds 23 spare buffers and
+21 XOR2 repeaters on the nets that an x1 spare cannot drive, and the strip's
+31 buffers are still too few for every such net. Two of the count's AO22s
+would sit on spares whose pins the router cannot reach, so once the edit is
+routed an OAI22 and an XNOR2 beside their flops take their function, which
+makes 302 spares in all.
 
 Module
 ~~~~~~

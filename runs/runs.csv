@@ -116,3 +116,16 @@ indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-60.6,-116.2,21.4,0,,
 indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-42.9,-64.0,20.6,0,,
 indexer,eco_query_cycles_004,b0f2be6-dirty,eco,-3.9,-3.9,20.8,0,,
 indexer,eco_query_cycles_004,769a1ed,eco,-28.9,-48.3,20.8,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-209.1,-833.3,20.5,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-108.1,-397.8,20.0,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-192.6,-497.4,20.4,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-236.7,-403.6,20.8,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-215.5,-1161.2,20.5,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-34.4,-59.8,20.8,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-215.5,-1158.7,20.5,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-102.6,-129.8,21.1,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-372.9,-2213.3,19.0,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-126.2,-386.3,20.3,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-119.9,-339.2,20.9,0,,
+indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-46.1,-81.9,21.4,0,,
+indexer,eco_query_cycles_005,2d81a4f,eco,8.1,0.0,21.4,0,,
