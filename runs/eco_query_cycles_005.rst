@@ -137,3 +137,97 @@ Slew. The repeaters took run 61's slew misses at SS from 110 to 90 pins (88
 on run 77). The 23 scan enables of the capture and count flops stay over
 the limit: each of the four selects reaches eight to ten of them from an x1
 inverter, and four copies of the selects (run 69) left the same 23 over.
+
+Sign-off
+--------
+
+``signoff run signoff/indexer_query_cycles.toml --record --only
+lock,design,size,parasitics,slack,power,bench -j 4 --out build/so_qc77_rec``
+wrote run 77's figures to ``runs/signoff.csv`` (``slack`` passed 36 of 36
+there). The whole sign-off under ``--release`` then ran with 4 cores
+(``build/so_qc77``, 4,792 s) and gave SIGNOFF FAIL: 30 passed, and only
+``electrical`` failed. ``runs/eco_query_cycles_005_signoff.txt`` holds its
+lines as printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 61, sign-off
+     - Run 77, stage
+     - Run 77, sign-off
+   * - setup, func SS
+     - -28.9 ps
+     - +8.1 ps
+     - +8.06 ps (``spare_19_dff1`` to ``response_data[14]``)
+   * - setup, shift SS
+     - +27.4 ps
+     - +35.7 ps
+     - +35.3 ps
+   * - setup, func FF
+     - +254.5 ps
+     - +257.5 ps
+     - +254.4 ps
+   * - hold, SS and FF
+     - +24.2 ps, +8.3 ps
+     - +24.2 ps, +8.3 ps
+     - +24.2 ps, +8.35 ps
+   * - slew over the limit at SS, TT, FF (pins)
+     - 104, 45, 25
+     - 88 at SS
+     - 84, 41, 23
+   * - capacitance over the limit (pins, each corner)
+     - 6
+     - 4
+     - 4
+   * - power
+     - 272.66 mW
+     -
+     - 272.66 mW
+
+Passed: lock, placement, size, design, structure, frozen (0 cells added,
+removed, moved or resized), grid, equiv, crossings (12 of 12, with the
+shift-mode entries for the raw resets), parasitics, slack, corners, power,
+rtl, lvs, exceptions, clocks, constrained, sdc, macros, ir, routing,
+coverage (2 of 807 points left out, in the base's sequencer), bench (16 of
+16, ``bench_query_cycles`` 908), gatesim (24 of 24), mutants (the two
+survivors of run 37, in ``u_key.untagged_pending`` and the request
+synchronizer's reset value), drc (404 windows), levels, goals and record
+(16 of 16). Not applicable: antenna, rebuilt, faults. The extra ``--seed``
+DRC draws were not run.
+
+``electrical`` fails on 84 pins at SS. By the stage's own report (88 pins
+at SS) they lie in 23 nets. The extracted setup slack at SS of the driver
+(``eco.spef``) is 139 to 410 ps on 16 of them, among them three of the four
+scan-enable selects of the capture and the count (``eco_126``,
+``eco_148_buffered`` and ``eco_202``, 9 pins each and up to 780 ps of slew),
+so repeaters there would cost no setup. Five nets on the bus read
+(``eco_038``, ``eco_096``, ``eco_116``, ``eco_188`` and ``eco_189``) have 8
+to 48 ps, where an x1 repeater adds more delay than the slack, and every
+spare buffer of the strip that reaches them is taken. Two base nets that
+the patch loads (``_09056_``, 7 pins, and the QN of ``u_index.query_done``,
+2 pins) are over the limit as well.
+
+Checks beside sign-off
+----------------------
+
+With ``build/so_qc77`` linked as ``build/signoff/indexer_query_cycles``:
+
+* ``make query-cycles-flat-timing`` (``build/checks/flat_query_cycles``):
+  FLAT PASS. Setup +8.1 ps (func) and +35.7 ps (shift) at SS, hold +8.3 ps
+  at FF and +24.2 ps at SS, every slice port of every instance met; the
+  top's shares ``result_*`` 538.0 ps (budget 610), ``drain_*`` 382.5 ps and
+  ``stall`` 289.3 ps (budget 444.5). The same run on ``build/so_qc77_rec``'s
+  files (flat_016) gave the same figures.
+* ``make handoff-views``: HANDOFF PASS (44 views).
+* ``make context-check``: CONTEXT PASS, every top port within 4.0 ps of
+  flat timing (worst ``key_data[14]``, -4.0 ps in the shift mode at SS), with
+  the same 42 rows listed as in release 1.3.2.
+* ``make query-cycles-scan-shift``: SCAN PASS (18 chains).
+* ``make query-cycles-final-check``: every check passed.
+* ``make query-cycles-equiv``: INCONCLUSIVE within its 900 s budget, as on
+  earlier layouts; the layout's equivalence with the RTL rests on
+  sign-off's ``equiv`` check.
+
+**Spares** (run 77; 258 patch cells, 23 buffers and 21 repeaters), drawn in
+``doc/images/eco_query_cycles_run77.png`` from ``reports/eco_spares.txt``.
