@@ -129,11 +129,34 @@ again, by the same steps, with every other net held, so the rest of the
 routed edit keeps its wires. The nets are named as the layout names them,
 which holds only for the layout that the change's other settings give, and
 the function that a line puts together must equal the cell's: sign-off's
-equivalence check proves it. The stage then checks the whole
-layout for markers and ends by comparing every net's wiring in the NETS
-sections of the base's DEF (``reports/eco_base.def``) and ``eco.def``. It
-prints the nets rerouted, with those whose pins did not change by name, and
-that count should be 0. Check that line before you hand the change on. The
+equivalence check proves it.
+
+A change's ``split`` and ``move`` lines then repair slew and load on the
+routed edit, where a patch net runs too far for its driver. A ``split``
+line puts a repeater or a copy of a gate on a named free spare: its input
+pins join named nets of the routed edit, its output drives a new net of the
+name given, and the loads named move onto that net. The spare's other
+inputs stay on its tie net, so an XOR2 with one input left there, or an
+AO22 with both pins of one pair on the same net, repeats a signal, and a
+NOR2 or XNOR2 with one input left there, a NAND2 with both inputs on one
+net, or an AOI22 or OAI22 with its pairs so joined inverts it. A later line
+may read the net that an earlier one made, so that a chain of repeaters
+carries a signal across the strip. A ``move`` line moves the loads named onto
+an existing net of the same value, such as the output of a base buffer that
+the register's own output drives. The lines are applied in their order after
+the rewires, and every net whose pins change is routed again with the
+others held, as for a rewire. A spare that the router cannot reach moves to
+the free spare of its master nearest it, as a patch cell does. As with
+``rewire``, the nets are named as the layout names them, and sign-off's
+equivalence check proves the value that each new net carries. A spare's
+electrical load is not estimated here: the lines come from the extracted
+layout's slew and capacitance misses, and sign-off's ``electrical`` check
+judges the result.
+
+The stage then checks the whole layout for markers and ends by comparing
+every net's wiring in the NETS sections of the base's DEF
+(``reports/eco_base.def``) and ``eco.def``. It prints the nets rerouted,
+with those whose pins did not change by name, and that count should be 0. Check that line before you hand the change on. The
 results are ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef`` and ``eco.gds``.
 
 Patch timing
@@ -198,6 +221,14 @@ comments.
        names it) moves to the free spare ``SPARE``, whose input ``PIN``
        joins the layout's net ``NET`` for each pair given, and whose output
        drives the cell's output net (changes only)
+   * - ``split NET SPARE PIN NET ... : LOAD ...``
+     - after the route and the rewires, the free spare ``SPARE`` drives
+       the new net ``NET``, its input ``PIN`` joins the layout's net given
+       for each pair, and each ``LOAD`` (instance and pin) moves from its
+       net to the new one (changes only)
+   * - ``move NET : LOAD ...``
+     - after the splits before it, each ``LOAD`` moves from its net to the
+       layout's net ``NET``, which carries the same value (changes only)
    * - ``scan_mux PATTERN SELECT``
      - new registers that take their spare flop's scan multiplexer, with
        the new register ``SELECT`` on SE, their next state with ``SELECT``
@@ -233,6 +264,13 @@ The stage stops with an error, and writes no layout, where:
 - a net would have two drivers, or loads and no driver;
 - a ``rewire`` line names no patch cell, a spare that holds a patch cell or
   drives a net, or an input pin or net that the layout lacks;
+- a ``split`` line names a net that the layout already has, a spare that
+  holds a patch cell, drives a net or has an input off its tie net, or an
+  input pin or net that the layout lacks; a ``split`` or ``move`` line names
+  a load that is no connected input pin, or is on the target net already,
+  or a ``move`` line a net that the layout lacks;
+- a net has two drivers, or loads and no driver, after the rewires, splits
+  and moves;
 - the router finds no access point on a pin that is not a patch spare's, or
   stops on pins without access more than eight times in one route;
 - any instance is added, removed, moved or given another master;

@@ -193,7 +193,8 @@ QUERY_CYCLES_ENV = $(INDEXER_BACKEND_ENV) INDEXER_RESULTS=$(QUERY_CYCLES) ECO_BA
 	ECO_PATCH=$(QUERY_CYCLES)/patch.txt \
 	ECO_MODULE_GATES=$$(awk '$$1 == "module_gates" {print $$2}' $(QUERY_CYCLES_DIR)/patch.cfg) \
 	ECO_REGION="$$(awk '$$1 == "region" {print $$2, $$3, $$4, $$5}' $(QUERY_CYCLES_DIR)/patch.cfg)" \
-	ECO_REWIRES="$$(awk '$$1 == "rewire" {$$1 = ""; print "{" $$0 " }"}' $(QUERY_CYCLES_DIR)/patch.cfg)"
+	ECO_REWIRES="$$(awk '$$1 == "rewire" {$$1 = ""; print "{" $$0 " }"}' $(QUERY_CYCLES_DIR)/patch.cfg)" \
+	ECO_SPLITS="$$(awk '$$1 == "split" || $$1 == "move" {print "{" $$0 " }"}' $(QUERY_CYCLES_DIR)/patch.cfg)"
 eco_tb_sources = $(sort $(wildcard $(ROOT)/tb/*.sv))
 
 # Copy the RTL and the testbench and apply the change's patches

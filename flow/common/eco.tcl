@@ -1275,14 +1275,20 @@ source $::env(ROOT)/flow/common/eco_route.tcl
 # join the named nets of the routed edit and whose output drives the cell's output net. The old spare's inputs
 # go back to their tie net. Only the nets whose pins change are routed again, with every other net held, so the
 # rest of the routed edit stays as it is. Sign-off proves the rewired layout against the RTL.
-if {[info exists ::env(ECO_REWIRES)] && [llength $::env(ECO_REWIRES)]} {
+# The split and move lines of the patch settings (ECO_SPLITS, one list a line, in their order) then repair slew
+# and load: a split puts a free spare, whose named inputs join nets of the routed edit and whose other inputs stay
+# on its tie net, on a new net and moves the loads named after the colon onto it; a move puts those loads on an
+# existing net of the same value. A later line may read a net that an earlier one made.
+set rewires [expr {[info exists ::env(ECO_REWIRES)] ? $::env(ECO_REWIRES) : {}}]
+set splits [expr {[info exists ::env(ECO_SPLITS)] ? $::env(ECO_SPLITS) : {}}]
+if {[llength $rewires] || [llength $splits]} {
     if {[flow_hook eco_open] eq ""} {
         global_route -start_incremental
     }
     set routed_changed $changed
     set changed [dict create]
     set reroute {}
-    foreach rewire $::env(ECO_REWIRES) {
+    foreach rewire $rewires {
         set connects [lassign $rewire name new_name]
         if {![dict exists $assigned $name] || [llength $connects] % 2} {
             error "eco: rewire '$rewire' names no patch cell, or no pairs of pins and nets"
@@ -1367,8 +1373,132 @@ if {[info exists ::env(ECO_REWIRES)] && [llength $::env(ECO_REWIRES)]} {
         dict set cell_masters $name $master
         puts "eco: $name rewired from [$old getName] to [$new getName] ($master), [join $connects { }]"
     }
+
+    # Split loads off their nets onto free spares, or move them to a net of the same value
+    foreach line $splits {
+        set colon [lsearch -exact $line :]
+        set head [lrange $line 0 [expr {$colon - 1}]]
+        set loads [lrange $line [expr {$colon + 1}] end]
+        set kind [lindex $head 0]
+        if {$colon < 0 || ![llength $loads] || ($kind eq "move" && [llength $head] != 2)
+                || ($kind eq "split" && ([llength $head] < 5 || [llength $head] % 2 == 0))} {
+            error "eco: '$line' is no split or move line"
+        }
+        set target_name [lindex $head 1]
+        set target [$block findNet $target_name]
+        if {$kind eq "move"} {
+            if {$target eq "NULL"} {
+                error "eco: move to $target_name, which the layout lacks"
+            }
+        } else {
+            set connects [lassign $head kind target_name spare_name]
+            if {$target ne "NULL"} {
+                error "eco: split to $target_name, which the layout already has"
+            }
+            set spare [$block findInst $spare_name]
+            if {$spare eq "NULL" || ![string match spare_* $spare_name] || $spare in [dict values $assigned]} {
+                error "eco: split to $target_name on $spare_name, which is no spare or holds a patch cell"
+            }
+            set low [$block findNet [spare_module_name $spare]_low]
+            set output NULL
+            foreach iterm [$spare getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} continue
+                if {[$iterm isOutputSignal]} {
+                    if {[$iterm getNet] ne "NULL"} {
+                        error "eco: split to $target_name on $spare_name, whose output drives [[$iterm getNet] getName]"
+                    }
+                    set output $iterm
+                } elseif {[$iterm getNet] ne $low} {
+                    error "eco: split to $target_name on $spare_name, whose input [[$iterm getMTerm] getName] is off its tie net"
+                }
+            }
+            set inputs {}
+            foreach {pin net_name} $connects {
+                set net [$block findNet $net_name]
+                set iterm [$spare findITerm $pin]
+                if {$net eq "NULL" || $iterm eq "NULL" || ![$iterm isInputSignal]} {
+                    error "eco: split to $target_name: $spare_name has no input $pin, or the layout no net $net_name"
+                }
+                lappend inputs $iterm $net
+            }
+            set master [[$spare getMaster] getName]
+            if {[dict exists $free $master] && $spare in [dict get $free $master]} {
+                dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+            }
+            foreach object [list $spare $low] {
+                if {[$object isDoNotTouch]} {
+                    $object setDoNotTouch 0
+                    lappend held $object
+                }
+            }
+            if {[dict exists $holds $low]} {
+                release_net $low
+            }
+            dict set changed $low 1
+            set target [odb::dbNet_create $block $target_name]
+            foreach {iterm net} $inputs {
+                if {[$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend held $net
+                }
+                $iterm disconnect
+                $iterm connect $net
+                dict set changed $net 1
+            }
+            $output connect $target
+            set name "split $target_name"
+            dict set assigned $name $spare
+            dict set spare_names $spare_name $name
+            dict set cell_masters $name $master
+            lappend order $name
+        }
+
+        # Move each load from its net to the target
+        foreach load $loads {
+            set slash [string last / $load]
+            set inst [$block findInst [string range $load 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $load [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                error "eco: $kind to $target_name: $load is no connected input pin"
+            }
+            set net [$iterm getNet]
+            if {$net eq $target} {
+                error "eco: $kind to $target_name: $load is on that net already"
+            }
+            foreach object [list $inst $net] {
+                if {[$object isDoNotTouch]} {
+                    $object setDoNotTouch 0
+                    lappend held $object
+                }
+            }
+            if {[dict exists $holds $net]} {
+                release_net $net
+            }
+            $iterm disconnect
+            $iterm connect $target
+            dict set changed $net 1
+        }
+        dict set changed $target 1
+        puts "eco: [join $head { }], loads [join $loads { }]"
+    }
+
+    # Every changed net keeps one driver, and its loads
+    foreach net [dict keys $changed] {
+        set drivers [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT]]
+        set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } else {
+                incr loads
+            }
+        }
+        if {$drivers > 1 || ($drivers == 0 && $loads > 0)} {
+            error "eco: net [$net getName] has $drivers drivers and $loads loads after the rewires and splits"
+        }
+    }
     destroy_wires [dict keys $changed]
-    puts "eco: [llength $::env(ECO_REWIRES)] patch cells rewired on the routed edit, [dict size $changed] nets to route again"
+    puts "eco: [llength $rewires] patch cells rewired and [llength $splits] splits or moves on the routed edit, [dict size $changed] nets to route again"
     source $::env(ROOT)/flow/common/eco_route.tcl
     set changed [dict merge $routed_changed $changed]
 }

@@ -34,7 +34,7 @@ while {[gets $channel line] >= 0} {
             }
             lappend scan_muxes [lrange $words 1 2]
         }
-        avoid - module_gates - region - rewire {
+        avoid - module_gates - region - rewire - split - move {
         }
         default {
             error "eco_cone: unknown line '$line' in $::env(ECO_CONFIG)"
