@@ -119,3 +119,65 @@ region 0 0 1000 60
 # each module holds two or three of; its capture and clears take the flops' scan multiplexers.
 avoid AOI21x1_ASAP7_75t_L
 avoid OAI21x1_ASAP7_75t_L
+
+# Slew and load repairs on the routed edit, after the rewires, in this order
+# Without them the extracted layout had 84 pins over the 320 ps slew limit and 4 outputs over their capacitance
+# limit at SS, on 22 nets: scan-enable selects of 9 flops each, nets that cross the strip to one scan input, and
+# read nets whose loads lie 70 to 180 um apart (ECO run eco_query_cycles_006). The strip's spare buffers there are
+# all taken, so an XOR2 with B on its tie net, or an AO22 with A1 and A2 on one net, repeats a signal; a NOR2 or
+# XNOR2 with B on its tie net, a NAND2 with both inputs on one net, or an AOI22 or OAI22 with its pairs so joined,
+# inverts it, and an inverting repeater comes in pairs or copies a gate from its own input. Each driver keeps
+# within about 75 um of wire. Spares whose pins the router could not reach are left out.
+# The count's carry through bit 4 (eco_188, bit 4 and the low carry): the inverter after its NOR2 moves 35 um
+# west, between the NOR2 and its load, and the far loads of the NOR2 take their value from it again through an
+# inverter
+rewire _401_ spare_17_nor1 A eco_188
+split eco_188_w spare_15_xnor0 A eco_189 : spare_15_ao22_1/B2 spare_13_nand1/B
+# Capture select of bits 8 to 15 (eco_126, 9 scan enables from x = 169 to 323 um): a copy of its inverter in the
+# west, and two repeaters east
+split eco_126_w spare_12_xnor0 A eco_001 : spare_11_dff1/SE
+split eco_126_e spare_17_xor0 A eco_126 : spare_17_dff0/SE spare_17_dff1/SE
+split eco_126_f spare_19_xor1 A eco_126_e : spare_19_dff0/SE spare_19_dff1/SE spare_37_dff0/SE
+# Clear select of the low count (eco_148_buffered): a copy of its inverter in the east, and an inverter pair west
+split eco_148_e spare_21_nor0 A eco_009 : spare_21_dff1/SE spare_37_dff1/SE
+split eco_148_w spare_33_oai22_0 A1 eco_148_buffered A2 eco_148_buffered B1 eco_148_buffered B2 eco_148_buffered : spare_13_dff1/SE spare_11_dff0/SE
+split eco_148_x spare_33_xnor0 A eco_148_w : spare_13_dff1/SE spare_11_dff0/SE
+# Scan inputs and gate inputs that lie 110 to 185 um from their drivers: chains of repeaters
+split eco_192_a spare_17_xor1 A eco_192 : spare_30_dff0/SI
+split eco_192_b spare_33_nor2 A eco_192_a : spare_30_dff0/SI
+split eco_192_c spare_13_nand2 A eco_192_b B eco_192_b : spare_30_dff0/SI
+split eco_012_a spare_33_nor0 A eco_012 : spare_9_nor2/B
+split eco_012_b spare_13_aoi22_0 A1 eco_012_a A2 eco_012_a : spare_9_nor2/B
+split eco_012_c spare_30_ao22_0 A1 eco_012_b A2 eco_012_b : spare_9_nor2/B
+split eco_170_a spare_17_ao22_0 A1 eco_170 A2 eco_170 : spare_11_dff1/SI
+split eco_170_b spare_15_nor1 A eco_170_a : spare_11_dff1/SI
+split eco_170_c spare_12_nand2 A eco_170_b B eco_170_b : spare_11_dff1/SI
+# Capture select of bits 0 to 7 (eco_202, 8 scan enables from x = 78 to 200 um): a copy of its inverter beside
+# the select flop for the south flops, a repeater west, and a copy east
+split eco_202_s spare_10_nor0 A eco_011 : spare_8_dff0/SE spare_10_dff1/SE
+split eco_202_w spare_9_ao22_0 A1 eco_202 A2 eco_202 : spare_46_dff0/SE spare_46_dff1/SE spare_9_dff0/SE spare_9_dff1/SE
+split eco_202_e spare_30_xnor0 A eco_011 : spare_13_dff0/SE spare_30_dff0/SE
+# The read of bit 14 (8 ps of slack): one repeater halves the 140 um from its buffer to the NOR2, whose input
+# slew of 474 ps had made it slow
+split eco_038_a spare_15_xor1 A eco_038 : spare_11_nor0/B
+split eco_123_e spare_12_aoi22_0 A1 eco_046 A2 eco_046 : spare_13_dff0/D
+split eco_195_w spare_30_ao22_1 A1 eco_195 A2 eco_195 : spare_46_dff1/SI
+# The query-done register's output: the patch loads, 60 to 135 um east of it, move to the output of its base
+# buffer (BUFx4), which carries the same value, and the farthest inverter is copied from there
+move net9086 : spare_12_ao22_1/B1 spare_12_inv2/A spare_12_ao22_0/B1 spare_13_oai22_0/A2 spare_14_aoi22_0/B1 spare_11_ao22_0/A1
+split eco_116_w spare_11_aoi22_0 A1 net9086 A2 net9086 : spare_11_ao22_0/B1 spare_13_nor1/A
+split eco_177_e spare_2_inv0 A eco_023 : spare_2_ao22_1/A1 spare_4_nand1/A
+split eco_177_w spare_18_xor0 A eco_177 : spare_14_dff0/SI
+split eco_034_a spare_33_nor1 A eco_034 : spare_30_nor2/B
+split eco_034_b spare_11_oai22_0 A1 eco_034_a A2 eco_034_a B1 eco_034_a B2 eco_034_a : spare_30_nor2/B
+split eco_029_a spare_33_nand2 A eco_029 B eco_029 : spare_17_nor2/B
+split eco_029_b spare_17_nand0 A eco_029_a B eco_029_a : spare_17_nor2/B
+split eco_041_a spare_30_nand2 A eco_041 B eco_041 : spare_9_nor1/B
+split eco_041_b spare_9_xnor0 A eco_041_a : spare_9_nor1/B
+split eco_155_a spare_14_ao22_0 A1 eco_155 A2 eco_155 : spare_10_dff1/SI
+split eco_155_b spare_12_oai22_0 A1 eco_155_a A2 eco_155_a B1 eco_155_a B2 eco_155_a : spare_10_dff1/SI
+split eco_155_c spare_11_ao22_1 A1 eco_155_b A2 eco_155_b : spare_10_dff1/SI
+split eco_155_d spare_30_aoi22_0 A1 eco_155_c A2 eco_155_c : spare_10_dff1/SI
+split eco_222_m spare_19_ao22_1 A1 eco_222 A2 eco_222 : spare_21_dff0/D
+split eco_039_m spare_17_ao22_1 A1 eco_039_buffered A2 eco_039_buffered : spare_15_buf0/A
+split eco_022_m spare_6_ao22_1 A1 eco_022_buffered A2 eco_022_buffered : spare_7_buf0/A
