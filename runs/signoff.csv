@@ -22,8 +22,8 @@ indexer_query_cycles,exceptions,18
 indexer_query_cycles,hold_slack_ns,0.00835
 indexer_query_cycles,max_delays_ns,0.889
 indexer_query_cycles,period_ns,0.889
-indexer_query_cycles,power_mw,272.658
-indexer_query_cycles,setup_slack_ns,0.008056
+indexer_query_cycles,power_mw,272.659
+indexer_query_cycles,setup_slack_ns,0.008075
 indexer_query_cycles,synth_cells,27482
 indexer_query_cycles,timed_endpoints,39943
 indexer_query_cycles,wire_length_um,693508
