@@ -129,3 +129,7 @@ indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-126.2,-386.3,20.3,0,,
 indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-119.9,-339.2,20.9,0,,
 indexer,eco_query_cycles_005,53c5a7b-dirty,eco,-46.1,-81.9,21.4,0,,
 indexer,eco_query_cycles_005,2d81a4f,eco,8.1,0.0,21.4,0,,
+indexer,eco_query_cycles_006,69c1cfd-dirty,eco,0.2,0.0,21.4,0,,
+indexer,eco_query_cycles_006,69c1cfd-dirty,eco,5.9,0.0,21.4,0,,
+indexer,eco_query_cycles_006,69c1cfd-dirty,eco,8.7,0.0,21.4,0,,
+indexer,eco_query_cycles_006,7d1d746,eco,8.6,0.0,21.4,0,,
