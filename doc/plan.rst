@@ -1288,8 +1288,10 @@ take the flops' scan multiplexers. The ECO stage adds 23 spare buffers and
 21 XOR2 repeaters on the nets that an x1 spare cannot drive, and the strip's
 31 buffers are still too few for every such net. Two of the count's AO22s
 would sit on spares whose pins the router cannot reach, so once the edit is
-routed an OAI22 and an XNOR2 beside their flops take their function, which
-makes 302 spares in all.
+routed an OAI22 and an XNOR2 beside their flops take their function. The
+routed edit then takes 38 more spares as repeaters, chains of them and
+copies of the selects' inverters, on the 22 nets whose extracted slew or load
+an x1 spare cannot meet, which makes 340 spares in all.
 
 Module
 ~~~~~~

@@ -21,7 +21,8 @@ layers, equivalence with the trial's RTL, timing, DRC and LVS included
 (`runs/eco_slice_003.rst`, `runs/eco_indexer_004.rst`, with the stage that
 holds the other nets fixed).
 
-Release 1.4 is in progress and not signed off. It adds LAST_QUERY_CYCLES at
+Release 1.4 is in progress: its ECO layout passes sign-off, but no release
+run from a clean checkout has been made and it is not tagged. It adds LAST_QUERY_CYCLES at
 0x01C and the revision ID 0x54534902 as a metal-only ECO of the release 1.3.2
 top (interface specification, APB registers; design plan, Register map). The
 change's RTL and testbench patches are in `eco/changes/query_cycles/`, with
@@ -48,37 +49,37 @@ repeaters on the nets whose estimated load an x1 spare cannot drive
 (`eco/README.rst`). Once the edit is routed, two `rewire` lines of the
 change's settings put the next state of count bits 10 and 11 on an OAI22 and
 an XNOR2 beside their flops, since the router cannot reach the pins of the
-AO22 spares there. The ECO configuration's bench passes 16 of 16 items at
-RTL and on both netlists (`bench_query_cycles` 908), with a test for each
-mend that fails without it, except the query and index ports' handshake
-mends, whose state does not outlast the reset. The layout of ECO run 77
-(`runs/eco_query_cycles_005.rst`, built by commit `2d81a4f`) has 0 cells
+AO22 spares there, and 38 `split` lines and one `move` line repair slew and
+load on the 22 nets that an x1 spare drove too far: repeaters from XOR2,
+AO22 and inverting pairs, copies of the selects' inverters beside their
+flops, and the query-done register's patch loads on its base buffer's
+output (340 spares in all). The ECO configuration's bench passes 16 of 16
+items at RTL and on both netlists (`bench_query_cycles` 908), with a test for
+each mend that fails without it, except the query and index ports' handshake
+mends, whose state does not outlast the reset. The layout of ECO run 82
+(`runs/eco_query_cycles_006.rst`, built by commit `7d1d746`) has 0 cells
 added, removed, moved or resized, every rerouted net with changed pins and
-no router marker. Its whole sign-off under `--release` (`build/so_qc77`,
-`runs/eco_query_cycles_005_signoff.txt`) gives SIGNOFF FAIL with 30 checks
-passed, `slack`, `frozen`, `equiv`, `bench`, `gatesim`, `mutants`, DRC, LVS
-and `record` among them: setup +8.06 ps at SS in the functional mode and
-+35.3 ps in shift, hold +8.35 ps at FF. Only `electrical` fails: 84 pins over
-the 320 ps slew limit and 4 over the capacitance limit at SS, where x1
-spares drive the patch's long nets across 400 um of the strip. Most of them
-have 139 to 410 ps of slack, but five nets of the bus read have 8 to 48 ps,
-which an x1 repeater would spend, and the strip's 31 buffers are all taken
-near them (see the run record). Mutants caught 28 of 30 and 20 of 20 in
-control; the two survivors, as on run 37, lie in the key path's
-`untagged_pending` and the request synchronizer's reset value, and have no
-port-level effect that a test could find. Release 1.4 is therefore not signed off or tagged.
-Flat timing with the ECO top (flat_query_cycles) passes: setup +8.1 ps at SS
-in the functional mode and +35.7 ps in shift, hold +8.3 ps at FF, and every
-slice port of every instance meets. On run 77's layout
+no router marker. Its whole sign-off under `--release`
+(`runs/eco_query_cycles_006_signoff.txt`) gives SIGNOFF PASS with 31 checks
+passed: `electrical` at every corner in both modes, setup +8.08 ps at SS in
+the functional mode and +31.1 ps in shift, hold +8.35 ps at FF. Mutants
+caught 28 of 30 and 20 of 20 in control; the two survivors, as on run 37,
+lie in the key path's `untagged_pending` and the request synchronizer's
+reset value, and have no port-level effect that a test could find. Release
+1.4 is not yet released or tagged.
+Flat timing with the ECO top (flat_query_cycles) passes: setup +8.6 ps at SS
+in the functional mode and +31.6 ps in shift, hold +8.3 ps at FF, and every
+slice port of every instance meets. On run 82's layout
 `make query-cycles-scan-shift` passes, `make handoff-views` gives HANDOFF
 PASS (44 views), and `make context-check` gives CONTEXT PASS, every top port
 within 4.0 ps of flat timing with the same 42 rows listed as in release
 1.3.2. `make query-cycles-equiv` stops
-inconclusive at its 900 s budget, as on earlier layouts, so the layout's
-equivalence rests on sign-off's `equiv` check. The rebuilt base's `final.def`
+inconclusive at its 900 s budget, as on earlier layouts, so `make signoff`
+ends with that one project step not passed, and the layout's equivalence
+rests on sign-off's `equiv` check. The rebuilt base's `final.def`
 equals that of `v1.3.2` at both levels.
 
-![Spares taken by the query time change with the reset mends (red flops, blue gates) along the strip, run 77](doc/images/eco_query_cycles_run77.png)
+![Spares taken by the query time change with the reset mends and the slew repairs (red flops, blue gates) along the strip, run 82](doc/images/eco_query_cycles_run82.png)
 
 Release 1.3.2 is commit `8296f4d`, tagged `v1.3.2` (`runs/release_006.rst`).
 It is release 1.3.1 with the ECO stage that holds every other routed net
@@ -215,12 +216,12 @@ Rows that name slice_011 give figures of a slice that did not change since.
 | top logic power at SS | under release 1.1's 17.17 mW | 16.64 mW (272.64 mW less the slices' 256 mW); 18.19 mW in release 1.3, 17.00 mW in release 1.2 | 8296f4d, release_006 |
 | spare pool | at least 1% of placed cells, 16 flops in the slice and 48 at the top, every cell within 50 um of a module | slice 294 spares (1.24%), 28 flops, farthest cell 35.9 um; top 955 (2.12%), 62 flops, 45.0 um, no flops in the 16 modules with no register within 60 um | `make sizes` on slice_011 and indexer_020 |
 | metal-only ECO trials | sign-off passes every item run, only metal changed, flat timing met with the slice trial | slice: 22 of 22 checks passed, 0 cells added, removed, moved or resized, 26 nets rerouted, all with changed pins, and flat timing with the trial at all eight instances FLAT PASS (setup +77.3 ps, hold +8.3 ps); top (release 1.3.1 base): 22 of 22 passed, 0 cells changed, 30 nets rerouted, all with changed pins | 8d2ffef, eco_slice_003 (flat_011), eco_indexer_004; both trial layouts rebuilt to the same DEFs and netlists in 8296f4d, release_006 |
-| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | not met: SIGNOFF FAIL, 30 passed; `electrical` failed (84 pins over the slew limit and 4 over the capacitance limit at SS); `slack` passed (setup +8.06 ps at SS in the functional mode, +35.3 ps in shift, hold +8.35 ps at FF), and frozen, crossings, goals, levels, equiv, bench, gatesim, mutants, DRC, LVS and record passed | 2d81a4f, eco_query_cycles_005 run 77, `signoff run signoff/indexer_query_cycles.toml --release -j 4 --out build/so_qc77` |
-| flat timing with the ECO top | met at all eight instances | met: FLAT PASS, setup +8.1 ps (func) and +35.7 ps (shift) at SS, hold +8.3 ps at FF and +24.2 ps at SS; every slice port met; top's shares `result_*` 538.0 ps, `drain_*` 382.5 ps, `stall` 289.3 ps | 2d81a4f, eco_query_cycles_005 run 77, flat_query_cycles from `build/so_qc77` |
-| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 3.1 ps in both modes at SS and FF (0.0 ps for setup at SS in the functional mode, 0.4 ps in shift) | 2d81a4f, eco_query_cycles_005 run 77, `build/so_qc77_rec` |
-| release 1.4 change's bench | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16 at RTL, gate simulation 24 of 24, `bench_query_cycles` 908, coverage passed with 2 of 807 points left out (in the base's sequencer), mutants 28 of 30 and 20 of 20 in control, with the two survivors of run 37 (no port-level effect found) | 2d81a4f, `build/so_qc77` |
-| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause; the same rows in release 1.3.2 and on the ECO revision's run 77 | context_003, 8296f4d release_006; 2d81a4f `build/checks/context` |
-| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains; SCAN PASS on the ECO revision's run 77 | 8296f4d, release_006; 2d81a4f, `make query-cycles-scan-shift` |
+| release 1.4 change as a metal-only ECO of the release 1.3.2 top | SIGNOFF PASS under `--release`, 0 cells added, removed, moved or resized, every rerouted net with changed pins | met: SIGNOFF PASS, 31 passed; `electrical` 13 of 13 (slew and capacitance at SS, TT and FF in both modes); `slack` setup +8.08 ps at SS in the functional mode, +31.1 ps in shift, hold +8.35 ps at FF; frozen, crossings, goals, levels, equiv, bench, gatesim, mutants, DRC (404 windows), LVS and record passed; 440 nets rerouted, all with changed pins | layout 7d1d746, eco_query_cycles_006 run 82; run at 92bc6cf, `signoff run signoff/indexer_query_cycles.toml --release -j 4` |
+| flat timing with the ECO top | met at all eight instances | met: FLAT PASS, setup +8.6 ps (func) and +31.6 ps (shift) at SS, hold +8.3 ps at FF and +24.2 ps at SS; every slice port met; top's shares `result_*` 538.3 ps, `drain_*` 381.7 ps, `stall` 287.1 ps | 7d1d746, eco_query_cycles_006 run 82, flat_query_cycles from that sign-off run |
+| ECO stage's patch timing against sign-off (F5) | worst setup and hold within 5 ps | within 1.5 ps in both modes at SS and FF (0.5 ps for setup at SS in both modes) | 7d1d746, eco_query_cycles_006 run 82, its whole sign-off run |
+| release 1.4 change's bench | 16 of 16 items, mutants 26 of 30 and 14 of 20, coverage 90% | 16 of 16 at RTL, gate simulation 24 of 24, `bench_query_cycles` 908, coverage 100% of lines and branches with 2 of 807 points left out (in the base's sequencer), mutants 28 of 30 and 20 of 20 in control, with the two survivors of run 37 (no port-level effect found) | 7d1d746, run 82's whole sign-off run |
+| indexer views with the context SDC | every top port within 10 ps of flat timing, or listed | CONTEXT PASS on the release 1.3.1 layouts, within 4.0 ps, 42 rows listed with cause; the same rows in release 1.3.2 and on the ECO revision's run 82 (within 4.0 ps, worst `key_data[14]`) | context_003, 8296f4d release_006; 7d1d746 run 82, `make handoff-views` (HANDOFF PASS, 44 views) and `make context-check` |
+| scan shift | every chain of both levels | SCAN PASS at both levels, spare flops off the chains; SCAN PASS on the ECO revision's run 82 | 8296f4d, release_006; 7d1d746, `make query-cycles-scan-shift` |
 | mutants caught, own bench alone | 26 of 30, 14 of 20 in control | slice 28 and 19; top 27 and 19 | 8296f4d, release_006 |
 | code coverage | 90% of lines and branches | 100% at both levels, 2 points of `tsi_sequencer` excluded with their reason | 8296f4d, release_006 |
 | equivalence, final netlists and RTL | proved | both levels proved (`make slice-equiv-final`, `make indexer-equiv`, slices as boxes) | 8296f4d, release_006 |
