@@ -119,7 +119,9 @@ Runs
 Run 82's stage: 0 instances added, removed, moved or changed; 440 nets
 rerouted, none with unchanged pins; 0 markers on the whole layout; ``eco.def``
 MD5 ``c2313f84e58ffff0df5f0201632c5048``; 325 s at 8 threads beside a
-sign-off run. The patch holds 340 spares: run 77's 302 and the 38 split
+sign-off run. The same make target on a copy of the working tree, its ECO inputs as at commit
+``92bc6cf``, in an ECO folder of its own, rebuilt ``eco.def`` and ``eco.v``
+byte for byte. The patch holds 340 spares: run 77's 302 and the 38 split
 spares. Its worst setup paths at SS are the raw reset's crossing into the
 bus read (+8.6 ps to ``response_data[3]`` and +11.4 ps to
 ``u_query.ready_q``). By the extracted slack at the drivers, the read of bit
